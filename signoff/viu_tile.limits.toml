@@ -1,0 +1,24 @@
+# Tile, the hardened partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# Clocks
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
