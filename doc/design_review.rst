@@ -1,0 +1,160 @@
+=============
+Design review
+=============
+
+Before any design work, the plan was given with the requirements alone to
+reviewers who had no part in it. They worked concrete cases through it and
+recomputed its budgets, and each fault below was shown with a failing case and
+then fixed in the specification. R1 to R11 come from that review. The
+refinements made afterwards (port encodings, the reset, freeze and result-pin
+rules, mask slicing, the AXI registers and counters) got the same treatment,
+and R12 to R15 come from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 35 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A shift by register count whose count is still in R1 shifts lane 1 and
+       the upper pipe by the old count. VPADDQ xmm3 on pipe 1 in cycle p, then
+       VPSLLQ by xmm3 on pipe 0 in p+1. Lane 0 gets the new count through its
+       bypass, but the count sent to lane 1 in DS came from OP0, so bits
+       255:128 shift by the stale value.
+     - high
+     - The count is taken in EX1 after lane 0's operand B mux, reduced to
+       7 bits and sent to the other tiles, and the shift is done in EX2. The
+       broadcast element comes only from the register file.
+     - shift_all
+   * - R2
+     - Mask-write priority assumed ops sit on pipes in age order. That stops
+       512-bit ops from packing onto free pairs (A, B512, C, D512 fills four of
+       six slots), moves dependents out of their producer's pair, and read
+       literally drops the lower half of a 512-bit compare's mask.
+     - medium
+     - Pipes are assigned freely. The scheduler never presents two writers of
+       one mask register in a cycle, a 512-bit compare is one writer, and a
+       violation has a defined winner (highest pipe) and an error count.
+     - mask
+   * - R3
+     - A shifter op followed by an ALU op on one pipe freezes all six pipes.
+       With random placement and 20% shifts about 65% of cycles freeze, giving
+       about 3.6 ops per cycle against six.
+     - medium
+     - The interface asks the scheduler to steer around the pattern, the
+       arbiter stays as the backstop, and the workload reports freeze cycles
+       beside ops per cycle.
+     - workload, collide
+   * - R4
+     - The upper half of a 512-bit op whose source was just written by a
+       256-bit op has no correct source. x86 zeroes bits 511:256, but R1 and R2
+       hold no zeros and the register file is not yet written.
+     - low
+     - Every operand mux can select zero.
+     - bypass
+   * - R5
+     - The reset rules contradicted each other at the ports. Holding
+       ``iss_stall`` through the whole reset needs a path from ``rst_n`` with
+       1,111 - 610 - 610 = -109 ps, and accepting in the first cycle after
+       reset needs an unregistered reset in every tile.
+     - medium
+     - Each reset is registered at the west edge and that register is the
+       internal reset. The ports see it one cycle later, ``iss_stall`` is the
+       OR of the internal reset and the freeze, and the interface states the
+       offset.
+     - reset_core, reset_axi
+   * - R6
+     - The fallback of moving saturating and averaging ops to two cycles gives
+       VPADDSB a latency of 4 against at most 3 for add, and breaks the
+       one-cycle ALU latency.
+     - medium
+     - Fallback deleted. Every ALU op takes one EX cycle.
+     - latency
+   * - R7
+     - A one-cycle core reset that falls in a frozen cycle is lost, because the
+       hold has closed the clock gates at that edge and only the arbiter
+       clears. The old ops then write back after the reset.
+     - medium
+     - The internal resets are ORed into every clock-gate enable.
+     - reset_core
+   * - R8
+     - Counter events in a frozen cycle were dropped, so the older result's
+       write and the freeze itself were never counted.
+     - low
+     - Held ops count nothing in a frozen cycle, and the frozen cycle's own
+       events are counted.
+     - collide
+   * - R9
+     - The compare-mask bypass crossed the die twice in one cycle, about
+       1,080 of 1,111 ps at SS with RVT cells before the in-tile wires and the
+       skew between pairs.
+     - medium
+     - The sliced mask is registered in the top at the end of DS and reaches
+       the tiles during EX1, where only the merge needs it. Each cycle crosses
+       the die once.
+     - the top's global route, mask
+   * - R10
+     - The loop budget was overstated. With RVT scan flops it is about 840 ps,
+       not 950, and a depth of 3 chosen for cell count could add a mux level
+       to the loop.
+     - medium
+     - Budget restated. The R1 inputs enter the operand mux at its last level,
+       and ``FWD_DEPTH`` is chosen for size only where the loop still closes.
+     - trial placement of the tile at the slow corner, at the chosen depth
+   * - R11
+     - Sizing the tile by its height alone breaks the 3:1 outline. 10% more
+       cell area at a fixed width gives 536 x 190.6 um, which is 2.81:1.
+     - low
+     - Both tile dimensions are solved together with W = 66 + 9H.
+     - the floorplan check in CI
+   * - R12
+     - The clock-gate enable "valid work" of a stage is not defined for a
+       stage that empties. With MODE[0] set, pipe 0 gets an add in cycle c and
+       nothing in c+1. If the IS register's valid bit is gated by the incoming
+       valid, it keeps the add and issues it again in every later cycle, so a
+       second result with the same tag appears in c+4. If it is gated by its
+       own valid, an empty register never loads and the add is lost although
+       ``iss_stall`` was low.
+     - high
+     - Valid bits load in every unfrozen cycle, and only the data registers of
+       a stage are gated by the valid of the op entering it.
+     - random (gating on, idle cycles), gating
+   * - R13
+     - SHUFB is masked per byte, but the mask slice was defined with
+       n = 16 >> esize. SHUFB with esize 2 on pipe 0 and k1 =
+       0x0000_0000_FFFF_0000 gives lane 1 the slice k1[19:4] instead of
+       k1[31:16], so twelve of its bytes are merged that should be written.
+     - low
+     - The top slices SHUFB's mask with n = 16 whatever its esize.
+     - shift_all (masked SHUFB at every esize)
+   * - R14
+     - Some producer distances have no source. A VPSLLQ accepted on pipe 0 in
+       cycle s and a VPADDQ reading its result on pipe 1 in s+4 would need R4
+       in s+6, and the register file is written only at the end of s+4, after
+       the consumer's operands were driven. A scheduler that assumes R1 to
+       R\ ``FWD_DEPTH`` and then the register file selects a stage that reads
+       zero. At depth 2 the same holds three cycles after any producer.
+     - low
+     - None in the cluster. The consumer waits one or two cycles, which the
+       scheduler fills with independent ops, so throughput is unchanged. The
+       interface lists the distances that have a source.
+     - bypass
+   * - R15
+     - The die's width misses 3:1. The listed strips add 24 + 8 = 32 um to the
+       two tiles, so with W = 66 + 9H the die is 164 + 18H wide against
+       168 + 18H for 3:1, for example 531.2 x 178.4 um (2.98:1) at H = 20.4.
+     - low
+     - A 4 um east margin, so the die is 36 + 2W wide.
+     - the floorplan check in CI
+
+Cases worked through without finding a fault: two collisions on pipes one
+cycle apart (frozen cycles c+4 and c+6, each pair of results in age order), a
+one-cycle core reset in a frozen cycle, a COUNTER_CTRL write followed by a read
+at the next AXI edge, a 512-bit compare against a 256-bit compare on a higher
+pipe writing the same mask register, a 256-bit and a 512-bit shift whose count
+is in R1 of the pair's other pipe, and fine-grain clock gating with an op held
+at the issue port through a frozen cycle.
