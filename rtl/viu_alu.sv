@@ -1,0 +1,224 @@
+// Partitioned ALU of one tile, 8- to 64-bit elements in one cycle.
+// One Kogge-Stone adder per 64-bit half serves every arithmetic op and compare. Its propagate is
+// cleared at each element's first bit, where the carry-in is injected instead, so no carry crosses
+// an element. Saturation, average, min and max and the compares all select from that one adder's
+// carries and sums, and the result is an AND-OR over the op classes with one-hot selects from DS.
+module viu_alu (
+  input  logic [127:0] operand_a,
+  input  logic [127:0] operand_b,
+  input  logic [127:0] operand_c,
+
+  input  logic [3:0] esize_onehot,
+  input  logic subtract,
+  input  logic carry_in,
+  input  logic wrap,
+  input  logic saturate_signed,
+  input  logic add_saturate_unsigned,
+  input  logic subtract_saturate_unsigned,
+  input  logic average,
+  input  logic minimum,
+  input  logic maximum,
+  input  logic less_signed,
+  input  logic less_unsigned,
+  input  logic compare_vector,
+  input  logic predicate_less,
+  input  logic predicate_equal,
+  input  logic predicate_greater,
+  input  logic bitwise,
+  input  logic [7:0] logic_table,
+
+  output logic [127:0] result,
+  output logic [15:0] predicate
+);
+
+  // Element boundaries per byte
+  logic e8;
+  logic e16;
+  logic e32;
+  logic e64;
+  logic upto16;
+  logic upto32;
+  logic [15:0] byte_first;
+  logic [15:0] byte_last;
+
+  assign e8 = esize_onehot[0];
+  assign e16 = esize_onehot[1];
+  assign e32 = esize_onehot[2];
+  assign e64 = esize_onehot[3];
+  assign upto16 = e8 | e16;
+  assign upto32 = upto16 | e32;
+
+  for (genvar j = 0; j < 16; j++) begin : g_boundary
+    if (j % 8 == 0) begin : g_first64
+      assign byte_first[j] = 1'b1;
+    end else if (j % 4 == 0) begin : g_first32
+      assign byte_first[j] = upto32;
+    end else if (j % 2 == 0) begin : g_first16
+      assign byte_first[j] = upto16;
+    end else begin : g_first8
+      assign byte_first[j] = e8;
+    end
+
+    if (j % 8 == 7) begin : g_last64
+      assign byte_last[j] = 1'b1;
+    end else if (j % 4 == 3) begin : g_last32
+      assign byte_last[j] = upto32;
+    end else if (j % 2 == 1) begin : g_last16
+      assign byte_last[j] = upto16;
+    end else begin : g_last8
+      assign byte_last[j] = e8;
+    end
+  end
+
+  // Generate and propagate
+  logic [127:0] b_effective;
+  logic [127:0] g;
+  logic [127:0] p;
+
+  assign b_effective = operand_b ^ {128{subtract}};
+  assign g = operand_a & b_effective;
+  assign p = operand_a ^ b_effective;
+
+  // Carry-in and kill at element starts
+  logic [127:0] g_level [7];
+  logic [127:0] p_level [6];
+
+  for (genvar i = 0; i < 128; i++) begin : g_prefix_in
+    if (i % 8 == 0) begin : g_byte_start
+      assign g_level[0][i] = g[i] | byte_first[i/8] & p[i] & carry_in;
+      assign p_level[0][i] = p[i] & ~byte_first[i/8];
+    end else begin : g_inside
+      assign g_level[0][i] = g[i];
+      assign p_level[0][i] = p[i];
+    end
+  end
+
+  // Prefix tree, each 64-bit half on its own
+  for (genvar level = 0; level < 6; level++) begin : g_prefix
+    localparam int SPAN = 1 << level;
+
+    for (genvar i = 0; i < 128; i++) begin : g_bit
+      if (i % 64 >= SPAN) begin : g_combine
+        assign g_level[level+1][i] = g_level[level][i] | p_level[level][i] & g_level[level][i-SPAN];
+        if (level < 5) begin : g_propagate
+          assign p_level[level+1][i] = p_level[level][i] & p_level[level][i-SPAN];
+        end
+      end else begin : g_pass
+        assign g_level[level+1][i] = g_level[level][i];
+        if (level < 5) begin : g_propagate
+          assign p_level[level+1][i] = p_level[level][i];
+        end
+      end
+    end
+  end
+
+  // Carries and sum
+  logic [127:0] carry;
+  logic [127:0] sum;
+
+  for (genvar i = 0; i < 128; i++) begin : g_sum
+    if (i % 64 == 0) begin : g_half_start
+      assign carry[i] = carry_in;
+    end else if (i % 8 == 0) begin : g_byte_start
+      assign carry[i] = byte_first[i/8] ? carry_in : g_level[6][i-1];
+    end else begin : g_inside
+      assign carry[i] = g_level[6][i-1];
+    end
+  end
+
+  assign sum = p ^ carry;
+
+  // Byte flags, as if the byte ended its element
+  // Each flag is a mux on the byte's carry-out between two values that are ready before the carries,
+  // so only one gate follows the prefix tree. Signed less is p ^ carry-out at the top bit.
+  logic [15:0] carry_out_byte;
+  logic [15:0] less_byte;
+  logic [15:0] override_byte;
+  logic [15:0] equal_byte;
+
+  for (genvar j = 0; j < 16; j++) begin : g_byte_flag
+    localparam int TOP = 8*j + 7;
+    logic less_if_carry;
+    logic less_if_no_carry;
+    logic override_if_carry;
+    logic override_if_no_carry;
+
+    assign less_if_carry = less_signed & ~p[TOP];
+    assign less_if_no_carry = less_signed & p[TOP] | less_unsigned;
+    assign override_if_carry = saturate_signed & ~g_level[6][TOP-1] | add_saturate_unsigned;
+    assign override_if_no_carry = saturate_signed & g_level[6][TOP-1] | subtract_saturate_unsigned;
+
+    assign carry_out_byte[j] = g_level[6][TOP];
+    assign less_byte[j] = carry_out_byte[j] ? less_if_carry : less_if_no_carry;
+    assign override_byte[j] = carry_out_byte[j] ? override_if_carry : override_if_no_carry;
+    assign equal_byte[j] = &p[8*j +: 8];
+  end
+
+  // Element flags, from the element's top byte
+  logic [15:0] less;
+  logic [15:0] override;
+  logic [15:0] equal;
+  logic [15:0] a_sign;
+  logic [15:0] element_predicate;
+
+  for (genvar j = 0; j < 16; j++) begin : g_element_flag
+    localparam int TOP16 = j | 1;
+    localparam int TOP32 = j | 3;
+    localparam int TOP64 = j | 7;
+
+    assign less[j] = e8 & less_byte[j] | e16 & less_byte[TOP16] | e32 & less_byte[TOP32] | e64 & less_byte[TOP64];
+    assign override[j] = e8 & override_byte[j] | e16 & override_byte[TOP16] | e32 & override_byte[TOP32] | e64 & override_byte[TOP64];
+    assign equal[j] = e8 & equal_byte[j] | e16 & (&equal_byte[TOP16-1 +: 2]) | e32 & (&equal_byte[TOP32-3 +: 4]) | e64 & (&equal_byte[TOP64-7 +: 8]);
+    assign a_sign[j] = e8 & operand_a[8*j+7] | e16 & operand_a[8*TOP16+7] | e32 & operand_a[8*TOP32+7] | e64 & operand_a[8*TOP64+7];
+    assign element_predicate[j] = less[j] ? predicate_less : (predicate_equal & equal[j] | predicate_greater & ~equal[j]);
+  end
+
+  // Result bits
+  logic arithmetic;
+  logic min_max;
+
+  assign arithmetic = wrap | saturate_signed | add_saturate_unsigned | subtract_saturate_unsigned;
+  assign min_max = minimum | maximum;
+
+  for (genvar i = 0; i < 128; i++) begin : g_result
+    localparam int J = i / 8;
+    logic saturated_bit;
+    logic override_bit;
+    logic arithmetic_bit;
+    logic average_bit;
+    logic min_max_bit;
+    logic bitwise_bit;
+
+    if (i % 64 == 63) begin : g_half_top
+      assign saturated_bit = a_sign[J];
+      assign average_bit = carry_out_byte[J];
+    end else if (i % 8 == 7) begin : g_byte_top
+      assign saturated_bit = byte_last[J] ~^ a_sign[J];
+      assign average_bit = byte_last[J] ? carry_out_byte[J] : sum[i+1];
+    end else begin : g_inside
+      assign saturated_bit = ~a_sign[J];
+      assign average_bit = sum[i+1];
+    end
+
+    assign override_bit = saturate_signed ? saturated_bit : add_saturate_unsigned;
+    assign arithmetic_bit = override[J] ? override_bit : sum[i];
+    assign min_max_bit = less[J] ? (minimum ? operand_a[i] : operand_b[i]) : (maximum ? operand_a[i] : operand_b[i]);
+    assign bitwise_bit = logic_table[{operand_c[i], operand_a[i], operand_b[i]}];
+
+    assign result[i] = arithmetic & arithmetic_bit | average & average_bit | min_max & min_max_bit | compare_vector & element_predicate[J] | bitwise & bitwise_bit;
+  end
+
+  // Compare mask, element i in bit i
+  for (genvar i = 0; i < 16; i++) begin : g_predicate
+    if (i < 2) begin : g_all
+      assign predicate[i] = e8 & element_predicate[i] | e16 & element_predicate[2*i] | e32 & element_predicate[4*i] | e64 & element_predicate[8*i];
+    end else if (i < 4) begin : g_upto32
+      assign predicate[i] = e8 & element_predicate[i] | e16 & element_predicate[2*i] | e32 & element_predicate[4*i];
+    end else if (i < 8) begin : g_upto16
+      assign predicate[i] = e8 & element_predicate[i] | e16 & element_predicate[2*i];
+    end else begin : g_byte
+      assign predicate[i] = e8 & element_predicate[i];
+    end
+  end
+
+endmodule

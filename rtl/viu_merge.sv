@@ -1,0 +1,108 @@
+// Mask merge, result stages and result pins of one tile.
+// ALU results are merged with C under the mask in EX1 and enter R1, shifter results are merged in
+// EX2 and enter R2, and otherwise each stage takes the one before it. The result pins show R2 while
+// it holds a shifter result not yet written, else R1.
+module viu_merge
+  import viu_pkg::*;
+#(
+  localparam int RESULT_STAGES = (FWD_DEPTH > 2) ? FWD_DEPTH : 2
+) (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic [RESULT_STAGES-1:0] enable_result,
+
+  // EX1 merge
+  input  logic [127:0] alu_result,
+  input  logic [15:0] alu_predicate,
+  input  logic [127:0] operand_c,
+  input  logic [15:0] mask_bits,
+  input  logic mask_zero,
+  input  logic [3:0] esize_onehot,
+
+  // EX2 merge
+  input  logic [127:0] shift_result,
+  input  logic [127:0] ex2_c,
+  input  logic [15:0] ex2_mask_bits,
+  input  logic ex2_mask_zero,
+  input  logic [3:0] ex2_mask_esize,
+
+  input  logic ex2_from_shifter,
+  input  logic result_from_r2,
+
+  output logic [FWD_DEPTH*128-1:0] fwd_out,
+  output logic [127:0] res,
+  output logic [15:0] cmp_mask
+);
+
+  // Mask bit of the element holding each byte
+  function automatic logic [15:0] byte_mask(input logic [15:0] bits, input logic [3:0] esize);
+    logic [15:0] expanded;
+
+    for (int j = 0; j < 16; j++) begin
+      expanded[j] = esize[0] & bits[j] | esize[1] & bits[j/2] | esize[2] & bits[j/4] | esize[3] & bits[j/8];
+    end
+    return expanded;
+  endfunction
+
+  function automatic logic [127:0] merge(
+    input logic [127:0] value,
+    input logic [127:0] old,
+    input logic [15:0] enable,
+    input logic zero
+  );
+    logic [127:0] merged;
+
+    for (int i = 0; i < 128; i++) begin
+      merged[i] = enable[i/8] ? value[i] : ~zero & old[i];
+    end
+    return merged;
+  endfunction
+
+  logic [127:0] alu_merged;
+  logic [127:0] shift_merged;
+
+  assign alu_merged = merge(alu_result, operand_c, byte_mask(mask_bits, esize_onehot), mask_zero);
+  assign shift_merged = merge(shift_result, ex2_c, byte_mask(ex2_mask_bits, ex2_mask_esize), ex2_mask_zero);
+
+  // Result stages
+  logic [RESULT_STAGES*128-1:0] stage;
+  logic [127:0] stage_next [RESULT_STAGES];
+
+  assign stage_next[0] = alu_merged;
+  assign stage_next[1] = ex2_from_shifter ? shift_merged : stage[127:0];
+
+  for (genvar k = 2; k < RESULT_STAGES; k++) begin : g_later
+    assign stage_next[k] = stage[(k-1)*128 +: 128];
+  end
+
+  for (genvar k = 0; k < RESULT_STAGES; k++) begin : g_stage
+    logic stage_clk;
+    logic [127:0] value;
+
+    viu_clock_gate u_gate (
+      .clk(clk),
+      .en(enable_result[k]),
+      .test_en(scan_en),
+      .gclk(stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      value <= stage_next[k];
+    end
+
+    assign stage[k*128 +: 128] = value;
+
+    // Compare mask, in step with R1
+    if (k == 0) begin : g_compare
+      always_ff @(posedge stage_clk) begin
+        cmp_mask <= alu_predicate & mask_bits;
+      end
+    end
+  end
+
+  assign fwd_out = stage[FWD_DEPTH*128-1:0];
+
+  // Result pins
+  assign res = result_from_r2 ? stage[255:128] : stage[127:0];
+
+endmodule

@@ -1,0 +1,160 @@
+// Shifter of one tile: element shifts and the in-lane byte shuffle, done in EX2.
+// A, B, C, the mask and the shift count are registered at the end of EX1. Right shifts reverse
+// the lane, shift left and reverse back, so one six-stage left shifter serves every direction.
+// Each stage fills bits that would cross an element boundary, and a count of 64 or more gives
+// the fill alone.
+module viu_shifter (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic enable_shift,
+
+  // EX1 operands and mask
+  input  logic [127:0] operand_a,
+  input  logic [127:0] operand_b,
+  input  logic [127:0] operand_c,
+  input  logic [15:0] mask_bits,
+  input  logic mask_zero,
+
+  // EX1 controls
+  input  logic [3:0] esize_onehot,
+  input  logic shift_right,
+  input  logic shift_arithmetic,
+  input  logic shift_per_element,
+  input  logic shift_shuffle,
+  input  logic count_from_imm,
+  input  logic count_from_own,
+  input  logic count_from_pair,
+  input  logic [6:0] imm_count,
+  input  logic [6:0] shift_count_own,
+  input  logic [6:0] shift_count_pair,
+
+  // EX2 outputs to the merge
+  output logic [127:0] shift_result,
+  output logic [127:0] ex2_c,
+  output logic [15:0] ex2_mask_bits,
+  output logic ex2_mask_zero,
+  output logic [3:0] ex2_mask_esize
+);
+
+  // EX1 to EX2 registers
+  logic shift_clk;
+  logic [127:0] ex2_a;
+  logic [127:0] ex2_b;
+  logic [6:0] count;
+  logic [3:0] esize;
+  logic right;
+  logic arithmetic;
+  logic per_element;
+  logic shuffle;
+
+  viu_clock_gate u_gate_shift (
+    .clk(clk),
+    .en(enable_shift),
+    .test_en(scan_en),
+    .gclk(shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    ex2_a <= operand_a;
+    ex2_b <= operand_b;
+    ex2_c <= operand_c;
+    ex2_mask_bits <= mask_bits;
+    ex2_mask_zero <= mask_zero;
+    count <= {7{count_from_imm}} & imm_count | {7{count_from_own}} & shift_count_own | {7{count_from_pair}} & shift_count_pair;
+    esize <= esize_onehot;
+    right <= shift_right;
+    arithmetic <= shift_arithmetic;
+    per_element <= shift_per_element;
+    shuffle <= shift_shuffle;
+  end
+
+  // SHUFB masks per byte
+  assign ex2_mask_esize = shuffle ? 4'b0001 : esize;
+
+  // Count per byte, in lane order
+  logic [15:0] high_two;
+  logic [15:0] any_bit;
+  logic [5:0] amount [16];
+  logic [15:0] beyond;
+  logic [15:0] sign_fill;
+
+  for (genvar j = 0; j < 16; j++) begin : g_byte_count
+    assign high_two[j] = |ex2_b[8*j+6 +: 2];
+    assign any_bit[j] = |ex2_b[8*j +: 8];
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_element_count
+    localparam int FIRST16 = j & ~1;
+    localparam int FIRST32 = j & ~3;
+    localparam int FIRST64 = j & ~7;
+    logic [5:0] element_amount;
+    logic element_beyond;
+
+    assign element_amount = {6{esize[0]}} & ex2_b[8*j +: 6] | {6{esize[1]}} & ex2_b[8*FIRST16 +: 6] | {6{esize[2]}} & ex2_b[8*FIRST32 +: 6] | {6{esize[3]}} & ex2_b[8*FIRST64 +: 6];
+    assign element_beyond = esize[0] & high_two[j] | esize[1] & (high_two[FIRST16] | any_bit[FIRST16+1]) | esize[2] & (high_two[FIRST32] | (|any_bit[FIRST32+1 +: 3])) | esize[3] & (high_two[FIRST64] | (|any_bit[FIRST64+1 +: 7]));
+
+    assign amount[j] = per_element ? element_amount : count[5:0];
+    assign beyond[j] = per_element ? element_beyond : count[6];
+    assign sign_fill[j] = arithmetic & (esize[0] & ex2_a[8*j+7] | esize[1] & ex2_a[8*(j|1)+7] | esize[2] & ex2_a[8*(j|3)+7] | esize[3] & ex2_a[8*(j|7)+7]);
+  end
+
+  // Reverse for right shifts
+  logic [127:0] stage_data [7];
+  logic [5:0] stage_amount [16];
+  logic [15:0] stage_beyond;
+  logic [15:0] stage_fill;
+
+  for (genvar i = 0; i < 128; i++) begin : g_reverse_in
+    assign stage_data[0][i] = right ? ex2_a[127-i] : ex2_a[i];
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_reverse_count
+    assign stage_amount[j] = right ? amount[15-j] : amount[j];
+    assign stage_beyond[j] = right ? beyond[15-j] : beyond[j];
+    assign stage_fill[j] = right & sign_fill[15-j];
+  end
+
+  // Left shift by 1, 2, 4, 8, 16 and 32
+  for (genvar level = 0; level < 6; level++) begin : g_stage
+    localparam int SPAN = 1 << level;
+
+    for (genvar i = 0; i < 128; i++) begin : g_bit
+      localparam int J = i / 8;
+
+      if (i >= SPAN) begin : g_source
+        logic same_element;
+
+        // Source bit lies in the same element
+        assign same_element = esize[0] & (i % 8 >= SPAN) | esize[1] & (i % 16 >= SPAN) | esize[2] & (i % 32 >= SPAN) | esize[3] & (i % 64 >= SPAN);
+        assign stage_data[level+1][i] = ~stage_amount[J][level] ? stage_data[level][i] : same_element ? stage_data[level][i-SPAN] : stage_fill[J];
+      end else begin : g_fill
+        assign stage_data[level+1][i] = stage_amount[J][level] ? stage_fill[J] : stage_data[level][i];
+      end
+    end
+  end
+
+  // Out-of-range counts and reverse back
+  logic [127:0] shifted;
+  logic [127:0] shifted_lane;
+
+  for (genvar i = 0; i < 128; i++) begin : g_reverse_out
+    assign shifted[i] = stage_beyond[i/8] ? stage_fill[i/8] : stage_data[6][i];
+  end
+
+  for (genvar i = 0; i < 128; i++) begin : g_lane_order
+    assign shifted_lane[i] = right ? shifted[127-i] : shifted[i];
+  end
+
+  // Byte shuffle
+  logic [127:0] shuffled;
+
+  for (genvar j = 0; j < 16; j++) begin : g_shuffle
+    logic [3:0] index;
+
+    assign index = ex2_b[8*j +: 4];
+    assign shuffled[8*j +: 8] = ex2_b[8*j+7] ? 8'h00 : ex2_a[8*index +: 8];
+  end
+
+  assign shift_result = shuffle ? shuffled : shifted_lane;
+
+endmodule
