@@ -1,0 +1,101 @@
+// AXI4-Lite handshakes and responses for the register map
+module viu_axi_slave (
+  input  logic axi_clk,
+  input  logic scan_en,
+  input  logic axi_rst,
+  input  logic core_rst,
+
+  input  logic axi_awvalid,
+  output logic axi_awready,
+  input  logic axi_wvalid,
+  output logic axi_wready,
+  output logic axi_bvalid,
+  input  logic axi_bready,
+  output logic [1:0] axi_bresp,
+  input  logic axi_arvalid,
+  output logic axi_arready,
+  output logic axi_rvalid,
+  input  logic axi_rready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0] axi_rresp,
+
+  input  logic write_mapped,
+  input  logic write_core,
+  input  logic read_mapped,
+  input  logic read_core,
+  input  logic [31:0] read_data,
+  output logic write_accept,
+  output logic read_accept
+);
+
+  // Accept
+  // Core-domain registers wait while the core is in reset, and the rest of the map is still served.
+  assign write_accept = axi_awvalid & axi_wvalid & ~axi_bvalid & ~axi_rst & ~(core_rst & write_core);
+  assign read_accept = axi_arvalid & ~axi_rvalid & ~axi_rst & ~(core_rst & read_core);
+
+  assign axi_awready = write_accept;
+  assign axi_wready = write_accept;
+  assign axi_arready = read_accept;
+
+  // Write response
+  logic write_error;
+
+  viu_dff_r u_bvalid (
+    .clk(axi_clk),
+    .rst(axi_rst),
+    .en(1'b1),
+    .d(write_accept | (axi_bvalid & ~axi_bready)),
+    .q(axi_bvalid)
+  );
+
+  viu_dff_r u_write_error (
+    .clk(axi_clk),
+    .rst(axi_rst),
+    .en(write_accept),
+    .d(~write_mapped),
+    .q(write_error)
+  );
+
+  assign axi_bresp = {write_error, 1'b0};
+
+  // Read response
+  logic read_error;
+  logic rdata_enable;
+  logic rdata_clk;
+
+  viu_dff_r u_rvalid (
+    .clk(axi_clk),
+    .rst(axi_rst),
+    .en(1'b1),
+    .d(read_accept | (axi_rvalid & ~axi_rready)),
+    .q(axi_rvalid)
+  );
+
+  viu_dff_r u_read_error (
+    .clk(axi_clk),
+    .rst(axi_rst),
+    .en(read_accept),
+    .d(~read_mapped),
+    .q(read_error)
+  );
+
+  assign axi_rresp = {read_error, 1'b0};
+
+  assign rdata_enable = axi_rst | read_accept;
+
+  viu_clock_gate u_rdata_gate (
+    .clk(axi_clk),
+    .en(rdata_enable),
+    .test_en(scan_en),
+    .gclk(rdata_clk)
+  );
+
+  viu_dff_r #(.WIDTH(32)) u_rdata (
+    .clk(rdata_clk),
+    .rst(axi_rst),
+    .en(1'b1),
+    .d(read_data),
+    .q(axi_rdata)
+  );
+
+endmodule
