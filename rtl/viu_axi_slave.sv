@@ -30,8 +30,11 @@ module viu_axi_slave (
 
   // Accept
   // Core-domain registers wait while the core is in reset, and the rest of the map is still served.
-  assign write_accept = axi_awvalid & axi_wvalid & ~axi_bvalid & ~axi_rst & ~(core_rst & write_core);
-  assign read_accept = axi_arvalid & ~axi_rvalid & ~axi_rst & ~(core_rst & read_core);
+  logic write_pending;
+  logic read_pending;
+
+  assign write_accept = axi_awvalid & axi_wvalid & ~write_pending & ~axi_rst & ~(core_rst & write_core);
+  assign read_accept = axi_arvalid & ~read_pending & ~axi_rst & ~(core_rst & read_core);
 
   assign axi_awready = write_accept;
   assign axi_wready = write_accept;
@@ -44,9 +47,12 @@ module viu_axi_slave (
     .clk(axi_clk),
     .rst(axi_rst),
     .en(1'b1),
-    .d(write_accept | (axi_bvalid & ~axi_bready)),
-    .q(axi_bvalid)
+    .d(write_accept | (write_pending & ~axi_bready)),
+    .q(write_pending)
   );
+
+  // Responses are held low through the first cycle of a reset too.
+  assign axi_bvalid = write_pending & ~axi_rst;
 
   viu_dff_r u_write_error (
     .clk(axi_clk),
@@ -67,9 +73,11 @@ module viu_axi_slave (
     .clk(axi_clk),
     .rst(axi_rst),
     .en(1'b1),
-    .d(read_accept | (axi_rvalid & ~axi_rready)),
-    .q(axi_rvalid)
+    .d(read_accept | (read_pending & ~axi_rready)),
+    .q(read_pending)
   );
+
+  assign axi_rvalid = read_pending & ~axi_rst;
 
   viu_dff_r u_read_error (
     .clk(axi_clk),

@@ -142,17 +142,9 @@ module viu_csr
     logic shadow_enable;
     logic shadow_clk;
 
-    // Events are registered before the add to keep the late issue-port inputs off the 48-bit carry,
-    // so a counter trails its events by one core cycle. A clear also drops the registered event.
+    // A clear wins over an event in the same cycle.
     assign counter_rst = core_rst | clear[i];
-
-    viu_dff_r #(.WIDTH(3)) u_event (
-      .clk(clk),
-      .rst(counter_rst),
-      .en(1'b1),
-      .d(events[i] & {3{count_on & enables[i]}}),
-      .q(increment)
-    );
+    assign increment = events[i] & {3{count_on & enables[i]}};
 
     assign counter_enable = counter_rst | (|increment);
 
