@@ -1,0 +1,166 @@
+# viu_tile, the hardened 128-bit lane
+
+TILE := viu_tile
+TILE_DIR := build/viu_tile
+TILE_LOGS := $(TILE_DIR)/logs
+TILE_REPORTS := $(TILE_DIR)/reports
+TILE_STAMPS := $(TILE_DIR)/stamps
+TILE_JSON := designs/viu_tile.json
+TILE_FUNC_SDC := constraints/viu_tile.func.sdc
+TILE_SHIFT_SDC := constraints/viu_tile.shift.sdc
+TILE_LEF := $(TILE_DIR)/views/$(TILE).lef
+TILE_LIBS := $(foreach corner,SS TT FF,$(TILE_DIR)/views/$(TILE)_$(corner).lib)
+TILE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TILE_JSON)"))["files"]))')
+
+ASAP7_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Synthesis
+# SS Liberty of the RVT and LVT flavours. SLVT stays out of synthesis to leave the whole
+# allowance of 28% to later repair.
+TILE_SYNTH_LIBS := $(foreach vt,RVT LVT,\
+  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TILE_FLOP_LIB := $(ASAP7_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+TILE_FLOP := DFFHQNx1_ASAP7_75t_R
+# Every register maps to DFFHQNx1, the one flop that the scan swap turns into SDFHx1.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* \
+  DFFHQNx2_* DFFHQNx3_* DFFASRHQNx1_*
+TILE_CLOCK_PS := 1111
+
+# Floorplan
+# Width 66 + 9 H um for height H keeps the cluster's die three times as wide as tall.
+TILE_UTILIZATION := 0.52
+TILE_WIDTH_BASE := 66
+TILE_WIDTH_SLOPE := 9
+TILE_TAP_DISTANCE := 25
+
+# Power grid straps: width, spacing, pitch and offset in um
+# The pin script reads the M5 pattern too, so that no pin lands on a strap.
+TILE_M3_STRAP := 0.09 0.054 10.8 5.4
+TILE_M5_STRAP := 0.12 0.072 5.4 2.7
+
+# Scan
+TILE_SCAN_CHAINS := 5
+TILE_SCAN_MAX := 400
+
+# Placement
+TILE_DENSITY := 0.62
+
+TILE_ENV = TILE_REPORTS=$(TILE_REPORTS) TILE_FUNC_SDC=$(TILE_FUNC_SDC) \
+  TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_WIDTH_BASE=$(TILE_WIDTH_BASE) \
+  TILE_WIDTH_SLOPE=$(TILE_WIDTH_SLOPE) TILE_TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
+  TILE_M3_STRAP="$(TILE_M3_STRAP)" TILE_M5_STRAP="$(TILE_M5_STRAP)" \
+  TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS) TILE_SCAN_MAX=$(TILE_SCAN_MAX) \
+  TILE_DENSITY=$(TILE_DENSITY)
+
+.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-views tile-early tile-clean
+tile-synth: $(TILE_DIR)/1_synth.v
+tile-floorplan: $(TILE_DIR)/2_floorplan.odb
+tile-pins: $(TILE_DIR)/3_pins.odb
+tile-pdn: $(TILE_DIR)/4_pdn.odb
+tile-scan: $(TILE_DIR)/5_scan.odb
+tile-place: $(TILE_DIR)/6_place.odb
+tile-views: $(TILE_LEF) $(TILE_LIBS)
+
+# 1 synthesis
+$(TILE_STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(TILE_RTL) flow/synth.tcl flow/tile/synth_report.py,TILE_RTL TILE_SYNTH_LIBS TILE_FLOP_LIB TILE_DONT_USE TILE_FLOP TILE_CLOCK_PS)
+
+$(TILE_DIR)/1_synth.v: $(TILE_STAMPS)/synth.sha
+	@mkdir -p $(TILE_LOGS) $(TILE_REPORTS)/synth
+	rm -f $(TILE_LOGS)/1_synth.time
+	SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_RTL)" SYNTH_BLACKBOXES= \
+	SYNTH_LIBS="$(TILE_SYNTH_LIBS)" SYNTH_FLOP_LIB=$(TILE_FLOP_LIB) \
+	SYNTH_DONT_USE="$(TILE_DONT_USE)" SYNTH_CLOCK_PS=$(TILE_CLOCK_PS) \
+	SYNTH_DRIVER=BUFx2_ASAP7_75t_R SYNTH_LOAD_FF=3.898 \
+	SYNTH_TIEHI="TIEHIx1_ASAP7_75t_R H" SYNTH_TIELO="TIELOx1_ASAP7_75t_R L" \
+	SYNTH_BUFFER="BUFx2_ASAP7_75t_R A Y" \
+	SYNTH_REPORTS=$(TILE_REPORTS)/synth SYNTH_OUT=$@ \
+	$(TIMED) $(TILE_LOGS)/1_synth.time $(YOSYS) -q -l $(TILE_LOGS)/1_synth.log -c flow/synth.tcl
+	$(PYTHON) flow/tile/synth_report.py $(TILE_REPORTS)/synth $(TILE_FLOP) | tee $(TILE_REPORTS)/1_synth.txt
+
+# 2 floorplan, 3 pins, 4 power grid, 5 scan flops
+$(TILE_STAMPS)/floorplan.sha: $(TILE_DIR)/1_synth.v FORCE
+	$(call content_stamp,$< flow/common.tcl flow/tile/floorplan.py,TILE_UTILIZATION TILE_WIDTH_BASE TILE_WIDTH_SLOPE TILE_TAP_DISTANCE)
+
+$(TILE_DIR)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sha
+	rm -f $(TILE_LOGS)/2_floorplan.time
+	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/1_synth.v TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/2_floorplan.time $(OPENROAD_PY) flow/tile/floorplan.py 2>&1 | tee $(TILE_LOGS)/2_floorplan.log
+
+$(TILE_STAMPS)/pins.sha: $(TILE_DIR)/2_floorplan.odb FORCE
+	$(call content_stamp,$< flow/tile/pins.py,TILE_M5_STRAP)
+
+$(TILE_DIR)/3_pins.odb: $(TILE_STAMPS)/pins.sha
+	rm -f $(TILE_LOGS)/3_pins.time
+	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/2_floorplan.odb TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/3_pins.time $(OPENROAD_PY) flow/tile/pins.py 2>&1 | tee $(TILE_LOGS)/3_pins.log
+
+$(TILE_STAMPS)/pdn.sha: $(TILE_DIR)/3_pins.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/tile/pdn.tcl,TILE_M3_STRAP TILE_M5_STRAP)
+
+$(TILE_DIR)/4_pdn.odb: $(TILE_STAMPS)/pdn.sha
+	rm -f $(TILE_LOGS)/4_pdn.log $(TILE_LOGS)/4_pdn.time
+	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/3_pins.odb TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/4_pdn.time $(OPENROAD_TCL) -log $(TILE_LOGS)/4_pdn.log flow/tile/pdn.tcl
+
+$(TILE_STAMPS)/scan.sha: $(TILE_DIR)/4_pdn.odb FORCE
+	$(call content_stamp,$< flow/tile/scan_swap.py,)
+
+$(TILE_DIR)/5_scan.odb: $(TILE_STAMPS)/scan.sha
+	rm -f $(TILE_LOGS)/5_scan.time
+	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/4_pdn.odb TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/5_scan.time $(OPENROAD_PY) flow/tile/scan_swap.py 2>&1 | tee $(TILE_LOGS)/5_scan.log
+
+# 6 placement: global placement, chain stitching, repair and legalisation
+$(TILE_STAMPS)/global_place.sha: $(TILE_DIR)/5_scan.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/tile/global_place.tcl $(TILE_FUNC_SDC),TILE_DENSITY)
+
+$(TILE_DIR)/6_1_global_place.odb: $(TILE_STAMPS)/global_place.sha
+	rm -f $(TILE_LOGS)/6_1_global_place.log $(TILE_LOGS)/6_1_global_place.time
+	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/5_scan.odb TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/6_1_global_place.time $(OPENROAD_TCL) -log $(TILE_LOGS)/6_1_global_place.log flow/tile/global_place.tcl
+
+$(TILE_STAMPS)/stitch.sha: $(TILE_DIR)/6_1_global_place.odb FORCE
+	$(call content_stamp,$< flow/tile/scan_stitch.py,TILE_SCAN_CHAINS TILE_SCAN_MAX)
+
+$(TILE_DIR)/6_2_stitch.odb: $(TILE_STAMPS)/stitch.sha
+	rm -f $(TILE_LOGS)/6_2_stitch.time
+	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/6_1_global_place.odb TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/6_2_stitch.time $(OPENROAD_PY) flow/tile/scan_stitch.py 2>&1 | tee $(TILE_LOGS)/6_2_stitch.log
+
+$(TILE_STAMPS)/place.sha: $(TILE_DIR)/6_2_stitch.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/tile/place.tcl $(TILE_FUNC_SDC),)
+
+$(TILE_DIR)/6_place.odb: $(TILE_STAMPS)/place.sha
+	rm -f $(TILE_LOGS)/6_place.log $(TILE_LOGS)/6_place.time
+	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/6_2_stitch.odb TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/6_place.time $(OPENROAD_TCL) -log $(TILE_LOGS)/6_place.log flow/tile/place.tcl
+
+# 7 views for the cluster's trial placement, one session a corner
+$(TILE_STAMPS)/views.sha: $(TILE_DIR)/6_place.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/tile/views.tcl $(TILE_FUNC_SDC),)
+
+$(TILE_LEF): $(TILE_STAMPS)/views.sha
+	@mkdir -p $(@D)
+	rm -f $(TILE_LOGS)/7_views_lef.log $(TILE_LOGS)/7_views_lef.time
+	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/6_place.odb TILE_VIEW=lef TILE_VIEWS=1 TILE_OUTPUT=$@ KIT_CORNERS=SS \
+	$(TIMED) $(TILE_LOGS)/7_views_lef.time $(OPENROAD_TCL) -log $(TILE_LOGS)/7_views_lef.log flow/tile/views.tcl
+
+$(TILE_DIR)/views/$(TILE)_%.lib: $(TILE_STAMPS)/views.sha
+	@mkdir -p $(@D)
+	rm -f $(TILE_LOGS)/7_views_$*.log $(TILE_LOGS)/7_views_$*.time
+	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/6_place.odb TILE_VIEW=liberty TILE_VIEWS=1 TILE_OUTPUT=$@ KIT_CORNERS=$* \
+	$(TIMED) $(TILE_LOGS)/7_views_$*.time $(OPENROAD_TCL) -log $(TILE_LOGS)/7_views_$*.log flow/tile/views.tcl
+
+# Constraint and tap check of the placed tile
+tile-early: $(TILE_DIR)/6_place.odb
+	signoff validate signoff/$(TILE).toml
+	signoff run signoff/$(TILE).toml --early $< --out $(TILE_DIR)/early
+
+tile-clean:
+	rm -rf $(TILE_DIR)/*.v $(TILE_DIR)/*.odb $(TILE_DIR)/views $(TILE_DIR)/logs $(TILE_DIR)/reports \
+	  $(TILE_DIR)/stamps $(TILE_DIR)/early
