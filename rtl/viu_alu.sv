@@ -3,14 +3,16 @@
 // cleared at each element's first bit, where the carry-in is injected instead, so no carry crosses
 // an element. Saturation, average, min and max and the compares all select from that one adder's
 // carries and sums, and the result is an AND-OR over the op classes with one-hot selects from DS.
-module viu_alu (
+module viu_alu #(
+  localparam int SLICES = 4
+) (
   input  logic [127:0] operand_a,
   input  logic [127:0] operand_b,
   input  logic [127:0] operand_c,
 
-  input  logic [3:0] esize_onehot,
-  input  logic subtract,
-  input  logic carry_in,
+  input  logic [SLICES-1:0][3:0] esize_onehot,
+  input  logic [SLICES-1:0] subtract,
+  input  logic [SLICES-1:0] carry_in,
   input  logic wrap,
   input  logic saturate_signed,
   input  logic add_saturate_unsigned,
@@ -31,42 +33,46 @@ module viu_alu (
   output logic [15:0] predicate
 );
 
-  // Element boundaries per byte
-  logic e8;
-  logic e16;
-  logic e32;
-  logic e64;
-  logic upto16;
-  logic upto32;
+  // Element boundaries per byte, from the slice's own copy of the element size
+  logic [SLICES-1:0] e8;
+  logic [SLICES-1:0] e16;
+  logic [SLICES-1:0] e32;
+  logic [SLICES-1:0] e64;
+  logic [SLICES-1:0] upto16;
+  logic [SLICES-1:0] upto32;
   logic [15:0] byte_first;
   logic [15:0] byte_last;
 
-  assign e8 = esize_onehot[0];
-  assign e16 = esize_onehot[1];
-  assign e32 = esize_onehot[2];
-  assign e64 = esize_onehot[3];
-  assign upto16 = e8 | e16;
-  assign upto32 = upto16 | e32;
+  for (genvar s = 0; s < SLICES; s++) begin : g_size
+    assign e8[s] = esize_onehot[s][0];
+    assign e16[s] = esize_onehot[s][1];
+    assign e32[s] = esize_onehot[s][2];
+    assign e64[s] = esize_onehot[s][3];
+    assign upto16[s] = e8[s] | e16[s];
+    assign upto32[s] = upto16[s] | e32[s];
+  end
 
   for (genvar j = 0; j < 16; j++) begin : g_boundary
+    localparam int S = j / 4;
+
     if (j % 8 == 0) begin : g_first64
       assign byte_first[j] = 1'b1;
     end else if (j % 4 == 0) begin : g_first32
-      assign byte_first[j] = upto32;
+      assign byte_first[j] = upto32[S];
     end else if (j % 2 == 0) begin : g_first16
-      assign byte_first[j] = upto16;
+      assign byte_first[j] = upto16[S];
     end else begin : g_first8
-      assign byte_first[j] = e8;
+      assign byte_first[j] = e8[S];
     end
 
     if (j % 8 == 7) begin : g_last64
       assign byte_last[j] = 1'b1;
     end else if (j % 4 == 3) begin : g_last32
-      assign byte_last[j] = upto32;
+      assign byte_last[j] = upto32[S];
     end else if (j % 2 == 1) begin : g_last16
-      assign byte_last[j] = upto16;
+      assign byte_last[j] = upto16[S];
     end else begin : g_last8
-      assign byte_last[j] = e8;
+      assign byte_last[j] = e8[S];
     end
   end
 
@@ -75,7 +81,10 @@ module viu_alu (
   logic [127:0] g;
   logic [127:0] p;
 
-  assign b_effective = operand_b ^ {128{subtract}};
+  for (genvar s = 0; s < SLICES; s++) begin : g_invert
+    assign b_effective[32*s +: 32] = operand_b[32*s +: 32] ^ {32{subtract[s]}};
+  end
+
   assign g = operand_a & b_effective;
   assign p = operand_a ^ b_effective;
 
@@ -85,7 +94,7 @@ module viu_alu (
 
   for (genvar i = 0; i < 128; i++) begin : g_prefix_in
     if (i % 8 == 0) begin : g_byte_start
-      assign g_level[0][i] = g[i] | byte_first[i/8] & p[i] & carry_in;
+      assign g_level[0][i] = g[i] | byte_first[i/8] & p[i] & carry_in[i/32];
       assign p_level[0][i] = p[i] & ~byte_first[i/8];
     end else begin : g_inside
       assign g_level[0][i] = g[i];
@@ -118,9 +127,9 @@ module viu_alu (
 
   for (genvar i = 0; i < 128; i++) begin : g_sum
     if (i % 64 == 0) begin : g_half_start
-      assign carry[i] = carry_in;
+      assign carry[i] = carry_in[i/32];
     end else if (i % 8 == 0) begin : g_byte_start
-      assign carry[i] = byte_first[i/8] ? carry_in : g_level[6][i-1];
+      assign carry[i] = byte_first[i/8] ? carry_in[i/32] : g_level[6][i-1];
     end else begin : g_inside
       assign carry[i] = g_level[6][i-1];
     end
@@ -165,11 +174,12 @@ module viu_alu (
     localparam int TOP16 = j | 1;
     localparam int TOP32 = j | 3;
     localparam int TOP64 = j | 7;
+    localparam int S = j / 4;
 
-    assign less[j] = e8 & less_byte[j] | e16 & less_byte[TOP16] | e32 & less_byte[TOP32] | e64 & less_byte[TOP64];
-    assign override[j] = e8 & override_byte[j] | e16 & override_byte[TOP16] | e32 & override_byte[TOP32] | e64 & override_byte[TOP64];
-    assign equal[j] = e8 & equal_byte[j] | e16 & (&equal_byte[TOP16-1 +: 2]) | e32 & (&equal_byte[TOP32-3 +: 4]) | e64 & (&equal_byte[TOP64-7 +: 8]);
-    assign a_sign[j] = e8 & operand_a[8*j+7] | e16 & operand_a[8*TOP16+7] | e32 & operand_a[8*TOP32+7] | e64 & operand_a[8*TOP64+7];
+    assign less[j] = e8[S] & less_byte[j] | e16[S] & less_byte[TOP16] | e32[S] & less_byte[TOP32] | e64[S] & less_byte[TOP64];
+    assign override[j] = e8[S] & override_byte[j] | e16[S] & override_byte[TOP16] | e32[S] & override_byte[TOP32] | e64[S] & override_byte[TOP64];
+    assign equal[j] = e8[S] & equal_byte[j] | e16[S] & (&equal_byte[TOP16-1 +: 2]) | e32[S] & (&equal_byte[TOP32-3 +: 4]) | e64[S] & (&equal_byte[TOP64-7 +: 8]);
+    assign a_sign[j] = e8[S] & operand_a[8*j+7] | e16[S] & operand_a[8*TOP16+7] | e32[S] & operand_a[8*TOP32+7] | e64[S] & operand_a[8*TOP64+7];
     assign element_predicate[j] = less[j] ? predicate_less : (predicate_equal & equal[j] | predicate_greater & ~equal[j]);
   end
 
@@ -210,14 +220,16 @@ module viu_alu (
 
   // Compare mask, element i in bit i
   for (genvar i = 0; i < 16; i++) begin : g_predicate
+    localparam int S = i / 4;
+
     if (i < 2) begin : g_all
-      assign predicate[i] = e8 & element_predicate[i] | e16 & element_predicate[2*i] | e32 & element_predicate[4*i] | e64 & element_predicate[8*i];
+      assign predicate[i] = e8[S] & element_predicate[i] | e16[S] & element_predicate[2*i] | e32[S] & element_predicate[4*i] | e64[S] & element_predicate[8*i];
     end else if (i < 4) begin : g_upto32
-      assign predicate[i] = e8 & element_predicate[i] | e16 & element_predicate[2*i] | e32 & element_predicate[4*i];
+      assign predicate[i] = e8[S] & element_predicate[i] | e16[S] & element_predicate[2*i] | e32[S] & element_predicate[4*i];
     end else if (i < 8) begin : g_upto16
-      assign predicate[i] = e8 & element_predicate[i] | e16 & element_predicate[2*i];
+      assign predicate[i] = e8[S] & element_predicate[i] | e16[S] & element_predicate[2*i];
     end else begin : g_byte
-      assign predicate[i] = e8 & element_predicate[i];
+      assign predicate[i] = e8[S] & element_predicate[i];
     end
   end
 

@@ -1,11 +1,12 @@
 // Mask merge, result stages and result pins of one tile.
 // ALU results are merged with C under the mask in EX1 and enter R1, shifter results are merged in
 // EX2 and enter R2, and otherwise each stage takes the one before it. The result pins show R2 while
-// it holds a shifter result not yet written, else R1.
+// it holds a shifter result not yet written, else R1, with one copy of that select per 32-bit slice.
 module viu_merge
   import viu_pkg::*;
 #(
-  localparam int RESULT_STAGES = (FWD_DEPTH > 2) ? FWD_DEPTH : 2
+  localparam int RESULT_STAGES = (FWD_DEPTH > 2) ? FWD_DEPTH : 2,
+  localparam int SLICES = 4
 ) (
   input  logic clk,
   input  logic scan_en,
@@ -17,29 +18,29 @@ module viu_merge
   input  logic [127:0] operand_c,
   input  logic [15:0] mask_bits,
   input  logic mask_zero,
-  input  logic [3:0] esize_onehot,
+  input  logic [SLICES-1:0][3:0] esize_onehot,
 
   // EX2 merge
   input  logic [127:0] shift_result,
   input  logic [127:0] ex2_c,
   input  logic [15:0] ex2_mask_bits,
   input  logic ex2_mask_zero,
-  input  logic [3:0] ex2_mask_esize,
+  input  logic [SLICES-1:0][3:0] ex2_mask_esize,
 
   input  logic ex2_from_shifter,
-  input  logic result_from_r2,
+  input  logic [SLICES-1:0] result_from_r2,
 
   output logic [FWD_DEPTH*128-1:0] fwd_out,
   output logic [127:0] res,
   output logic [15:0] cmp_mask
 );
 
-  // Mask bit of the element holding each byte
-  function automatic logic [15:0] byte_mask(input logic [15:0] bits, input logic [3:0] esize);
+  // Mask bit of the element holding each byte, with the element size of the byte's slice
+  function automatic logic [15:0] byte_mask(input logic [15:0] bits, input logic [SLICES-1:0][3:0] esize);
     logic [15:0] expanded;
 
     for (int j = 0; j < 16; j++) begin
-      expanded[j] = esize[0] & bits[j] | esize[1] & bits[j/2] | esize[2] & bits[j/4] | esize[3] & bits[j/8];
+      expanded[j] = esize[j/4][0] & bits[j] | esize[j/4][1] & bits[j/2] | esize[j/4][2] & bits[j/4] | esize[j/4][3] & bits[j/8];
     end
     return expanded;
   endfunction
@@ -103,6 +104,8 @@ module viu_merge
   assign fwd_out = stage[FWD_DEPTH*128-1:0];
 
   // Result pins
-  assign res = result_from_r2 ? stage[255:128] : stage[127:0];
+  for (genvar s = 0; s < SLICES; s++) begin : g_result_pins
+    assign res[32*s +: 32] = result_from_r2[s] ? stage[128+32*s +: 32] : stage[32*s +: 32];
+  end
 
 endmodule

@@ -1,11 +1,13 @@
 // Operand registers and the operand, bypass and broadcast muxes of one tile.
-// Operands are taken into OP0 at the end of IS and move to OP1 in DS, while the broadcast element
-// from the pipe's lane-0 tile is registered already replicated to 32 or 64 bits. In EX1 each operand
-// is an AND-OR of its one-hot selects, so no select at all gives zero. The R1 stages of this pipe and
-// of the pair's other pipe enter at the last level, which keeps FWD_DEPTH out of the forwarding loop.
+// Operands are taken into OP0 at the end of IS and move to OP1 in DS, together with the broadcast
+// elements of the own and the lower pipe. In EX1 each operand is an AND-OR of one-hot selects, with
+// one copy of the selects per 32-bit slice, so no select at all gives zero. The R1 stages of this pipe
+// and of the pair's other pipe enter at the last level, which keeps FWD_DEPTH out of the forwarding loop.
 module viu_operand
   import viu_pkg::*;
-(
+#(
+  localparam int SLICES = 4
+) (
   input  logic clk,
   input  logic scan_en,
   input  logic enable_issue,
@@ -16,24 +18,25 @@ module viu_operand
   input  logic [127:0] opb,
   input  logic [127:0] opc,
 
-  // Broadcast element in DS
-  input  logic ctl_upper,
-  input  logic [1:0] ctl_esize,
+  // Broadcast elements in DS
   output logic [63:0] bcast_out,
   input  logic [63:0] bcast_own,
   input  logic [63:0] bcast_pair,
 
-  // Selects in EX1
-  input  logic select_a_file,
-  input  logic [FWD_DEPTH-1:0] select_a_own,
-  input  logic [FWD_DEPTH-1:0] select_a_pair,
-  input  logic select_b_file,
-  input  logic select_b_broadcast,
-  input  logic [FWD_DEPTH-1:0] select_b_own,
-  input  logic [FWD_DEPTH-1:0] select_b_pair,
-  input  logic select_c_file,
-  input  logic [FWD_DEPTH-1:0] select_c_own,
-  input  logic [FWD_DEPTH-1:0] select_c_pair,
+  // Selects in EX1, one copy per slice
+  input  logic [SLICES-1:0] select_a_file,
+  input  logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_own,
+  input  logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_pair,
+  input  logic [SLICES-1:0] select_b_file,
+  input  logic [SLICES-1:0] select_b_bcast_own_low,
+  input  logic [SLICES-1:0] select_b_bcast_own_high,
+  input  logic [SLICES-1:0] select_b_bcast_pair_low,
+  input  logic [SLICES-1:0] select_b_bcast_pair_high,
+  input  logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_own,
+  input  logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_pair,
+  input  logic [SLICES-1:0] select_c_file,
+  input  logic [SLICES-1:0][FWD_DEPTH-1:0] select_c_own,
+  input  logic [SLICES-1:0][FWD_DEPTH-1:0] select_c_pair,
 
   // Result stages R1 in [127:0], R2 in [255:128], ...
   input  logic [FWD_DEPTH*128-1:0] own_results,
@@ -45,6 +48,11 @@ module viu_operand
   output logic [127:0] operand_c,
   output logic [6:0] shift_count_out
 );
+
+  // Shift count of a 64-bit value, 64 for any count of 64 or more
+  function automatic logic [6:0] count_of(input logic [63:0] value);
+    return (|value[63:6]) ? 7'd64 : {1'b0, value[5:0]};
+  endfunction
 
   // OP0
   logic issue_clk;
@@ -67,13 +75,15 @@ module viu_operand
 
   assign bcast_out = op0_b[63:0];
 
-  // OP1 and broadcast element
+  // OP1 and broadcast elements
+  // B is reduced to its shift count a cycle early, so the count mux in EX1 starts from a register.
   logic decode_clk;
   logic [127:0] op1_a;
   logic [127:0] op1_b;
   logic [127:0] op1_c;
-  logic [63:0] bcast_source;
-  logic [63:0] bcast_element;
+  logic [6:0] op1_count;
+  logic [63:0] own_element;
+  logic [63:0] pair_element;
 
   viu_clock_gate u_gate_decode (
     .clk(clk),
@@ -82,47 +92,77 @@ module viu_operand
     .gclk(decode_clk)
   );
 
-  assign bcast_source = ctl_upper ? bcast_pair : bcast_own;
-
   always_ff @(posedge decode_clk) begin
     op1_a <= op0_a;
     op1_b <= op0_b;
     op1_c <= op0_c;
-    bcast_element[31:0] <= bcast_source[31:0];
-    bcast_element[63:32] <= (ctl_esize == ESIZE_64) ? bcast_source[63:32] : bcast_source[31:0];
+    op1_count <= count_of(op0_b[63:0]);
+    own_element <= bcast_own;
+    pair_element <= bcast_pair;
   end
 
-  // Sources behind R1
-  function automatic logic [127:0] select_stages(
-    input logic [FWD_DEPTH-1:0] select_own,
-    input logic [FWD_DEPTH-1:0] select_pair,
-    input logic [FWD_DEPTH*128-1:0] own,
-    input logic [FWD_DEPTH*128-1:0] pair
-  );
-    logic [127:0] value;
+  // Operand muxes per slice
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW = 32 * s;
+    logic [31:0] later_a;
+    logic [31:0] later_b;
+    logic [31:0] later_c;
+    logic [31:0] broadcast_word;
 
-    value = '0;
-    for (int k = 1; k < FWD_DEPTH; k++) begin
-      value = value | ({128{select_own[k]}} & own[k*128 +: 128]) | ({128{select_pair[k]}} & pair[k*128 +: 128]);
+    // Sources behind R1
+    always_comb begin
+      later_a = '0;
+      later_b = '0;
+      later_c = '0;
+      for (int k = 1; k < FWD_DEPTH; k++) begin
+        later_a = later_a | ({32{select_a_own[s][k]}} & own_results[k*128+LOW +: 32]) | ({32{select_a_pair[s][k]}} & pair_results[k*128+LOW +: 32]);
+        later_b = later_b | ({32{select_b_own[s][k]}} & own_results[k*128+LOW +: 32]) | ({32{select_b_pair[s][k]}} & pair_results[k*128+LOW +: 32]);
+        later_c = later_c | ({32{select_c_own[s][k]}} & own_results[k*128+LOW +: 32]) | ({32{select_c_pair[s][k]}} & pair_results[k*128+LOW +: 32]);
+      end
     end
-    return value;
-  endfunction
 
-  // Kept as nets so that synthesis cannot move the R1 inputs away from the last level.
-  (* keep *) logic [127:0] far_a;
-  (* keep *) logic [127:0] far_b;
-  (* keep *) logic [127:0] far_c;
+    // A 32-bit element fills every word, a 64-bit one alternates its halves
+    if (s % 2 == 0) begin : g_low_word
+      assign broadcast_word = ({32{select_b_bcast_own_low[s]}} & own_element[31:0]) | ({32{select_b_bcast_pair_low[s]}} & pair_element[31:0]);
+    end else begin : g_high_word
+      assign broadcast_word = ({32{select_b_bcast_own_low[s]}} & own_element[31:0]) | ({32{select_b_bcast_own_high[s]}} & own_element[63:32]) | ({32{select_b_bcast_pair_low[s]}} & pair_element[31:0]) | ({32{select_b_bcast_pair_high[s]}} & pair_element[63:32]);
+    end
 
-  assign far_a = ({128{select_a_file}} & op1_a) | select_stages(select_a_own, select_a_pair, own_results, pair_results);
-  assign far_b = ({128{select_b_file}} & op1_b) | ({128{select_b_broadcast}} & {2{bcast_element}}) | select_stages(select_b_own, select_b_pair, own_results, pair_results);
-  assign far_c = ({128{select_c_file}} & op1_c) | select_stages(select_c_own, select_c_pair, own_results, pair_results);
+    // Kept as nets so that synthesis cannot move the R1 inputs away from the last level.
+    (* keep *) logic [31:0] far_a;
+    (* keep *) logic [31:0] far_b;
+    (* keep *) logic [31:0] far_c;
 
-  // Last level: own and pair R1
-  assign operand_a = far_a | ({128{select_a_own[0]}} & own_results[127:0]) | ({128{select_a_pair[0]}} & pair_results[127:0]);
-  assign operand_b = far_b | ({128{select_b_own[0]}} & own_results[127:0]) | ({128{select_b_pair[0]}} & pair_results[127:0]);
-  assign operand_c = far_c | ({128{select_c_own[0]}} & own_results[127:0]) | ({128{select_c_pair[0]}} & pair_results[127:0]);
+    assign far_a = ({32{select_a_file[s]}} & op1_a[LOW +: 32]) | later_a;
+    assign far_b = ({32{select_b_file[s]}} & op1_b[LOW +: 32]) | broadcast_word | later_b;
+    assign far_c = ({32{select_c_file[s]}} & op1_c[LOW +: 32]) | later_c;
 
-  // Shift count, 64 for any count of 64 or more
-  assign shift_count_out = (|operand_b[63:6]) ? 7'd64 : {1'b0, operand_b[5:0]};
+    // Last level: own and pair R1
+    assign operand_a[LOW +: 32] = far_a | ({32{select_a_own[s][0]}} & own_results[LOW +: 32]) | ({32{select_a_pair[s][0]}} & pair_results[LOW +: 32]);
+    assign operand_b[LOW +: 32] = far_b | ({32{select_b_own[s][0]}} & own_results[LOW +: 32]) | ({32{select_b_pair[s][0]}} & pair_results[LOW +: 32]);
+    assign operand_c[LOW +: 32] = far_c | ({32{select_c_own[s][0]}} & own_results[LOW +: 32]) | ({32{select_c_pair[s][0]}} & pair_results[LOW +: 32]);
+  end
+
+  // Shift count
+  // Every source of B is reduced to 7 bits on its own and the counts pass through a copy of the
+  // B mux, so the forwarded R1 inputs meet only the reduction and one mux level before the pin.
+  // The selects are one-hot, which makes this equal to reducing the muxed B. The copy of slice 1
+  // is used because that slice lies next to the pin.
+  localparam int COUNT_SLICE = 1;
+  logic [6:0] later_count;
+
+  always_comb begin
+    later_count = '0;
+    for (int k = 1; k < FWD_DEPTH; k++) begin
+      later_count = later_count | ({7{select_b_own[COUNT_SLICE][k]}} & count_of(own_results[k*128 +: 64])) | ({7{select_b_pair[COUNT_SLICE][k]}} & count_of(pair_results[k*128 +: 64]));
+    end
+  end
+
+  // A 32-bit element stands in both halves of B[63:0].
+  (* keep *) logic [6:0] far_count;
+
+  assign far_count = ({7{select_b_file[COUNT_SLICE]}} & op1_count) | ({7{select_b_bcast_own_low[COUNT_SLICE]}} & count_of({2{own_element[31:0]}})) | ({7{select_b_bcast_own_high[COUNT_SLICE]}} & count_of(own_element)) | ({7{select_b_bcast_pair_low[COUNT_SLICE]}} & count_of({2{pair_element[31:0]}})) | ({7{select_b_bcast_pair_high[COUNT_SLICE]}} & count_of(pair_element)) | later_count;
+
+  assign shift_count_out = far_count | ({7{select_b_own[COUNT_SLICE][0]}} & count_of(own_results[63:0])) | ({7{select_b_pair[COUNT_SLICE][0]}} & count_of(pair_results[63:0]));
 
 endmodule

@@ -2,8 +2,10 @@
 // A, B, C, the mask and the shift count are registered at the end of EX1. Right shifts reverse
 // the lane, shift left and reverse back, so one six-stage left shifter serves every direction.
 // Each stage fills bits that would cross an element boundary, and a count of 64 or more gives
-// the fill alone.
-module viu_shifter (
+// the fill alone. The element size, direction and per-element flag have one EX2 flop per 32-bit slice.
+module viu_shifter #(
+  localparam int SLICES = 4
+) (
   input  logic clk,
   input  logic scan_en,
   input  logic enable_shift,
@@ -16,7 +18,7 @@ module viu_shifter (
   input  logic mask_zero,
 
   // EX1 controls
-  input  logic [3:0] esize_onehot,
+  input  logic [SLICES-1:0][3:0] esize_onehot,
   input  logic shift_right,
   input  logic shift_arithmetic,
   input  logic shift_per_element,
@@ -33,7 +35,7 @@ module viu_shifter (
   output logic [127:0] ex2_c,
   output logic [15:0] ex2_mask_bits,
   output logic ex2_mask_zero,
-  output logic [3:0] ex2_mask_esize
+  output logic [SLICES-1:0][3:0] ex2_mask_esize
 );
 
   // EX1 to EX2 registers
@@ -41,10 +43,10 @@ module viu_shifter (
   logic [127:0] ex2_a;
   logic [127:0] ex2_b;
   logic [6:0] count;
-  logic [3:0] esize;
-  logic right;
+  logic [SLICES-1:0][3:0] esize;
+  logic [SLICES-1:0] right;
   logic arithmetic;
-  logic per_element;
+  logic [SLICES-1:0] per_element;
   logic shuffle;
 
   viu_clock_gate u_gate_shift (
@@ -61,15 +63,22 @@ module viu_shifter (
     ex2_mask_bits <= mask_bits;
     ex2_mask_zero <= mask_zero;
     count <= {7{count_from_imm}} & imm_count | {7{count_from_own}} & shift_count_own | {7{count_from_pair}} & shift_count_pair;
-    esize <= esize_onehot;
-    right <= shift_right;
     arithmetic <= shift_arithmetic;
-    per_element <= shift_per_element;
     shuffle <= shift_shuffle;
   end
 
-  // SHUFB masks per byte
-  assign ex2_mask_esize = shuffle ? 4'b0001 : esize;
+  // Controls with one copy per slice
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_control
+    (* keep *)
+    always_ff @(posedge shift_clk) begin
+      esize[s] <= esize_onehot[s];
+      right[s] <= shift_right;
+      per_element[s] <= shift_per_element;
+    end
+
+    // SHUFB masks per byte
+    assign ex2_mask_esize[s] = shuffle ? 4'b0001 : esize[s];
+  end
 
   // Count per byte, in lane order
   logic [15:0] high_two;
@@ -87,15 +96,16 @@ module viu_shifter (
     localparam int FIRST16 = j & ~1;
     localparam int FIRST32 = j & ~3;
     localparam int FIRST64 = j & ~7;
+    localparam int S = j / 4;
     logic [5:0] element_amount;
     logic element_beyond;
 
-    assign element_amount = {6{esize[0]}} & ex2_b[8*j +: 6] | {6{esize[1]}} & ex2_b[8*FIRST16 +: 6] | {6{esize[2]}} & ex2_b[8*FIRST32 +: 6] | {6{esize[3]}} & ex2_b[8*FIRST64 +: 6];
-    assign element_beyond = esize[0] & high_two[j] | esize[1] & (high_two[FIRST16] | any_bit[FIRST16+1]) | esize[2] & (high_two[FIRST32] | (|any_bit[FIRST32+1 +: 3])) | esize[3] & (high_two[FIRST64] | (|any_bit[FIRST64+1 +: 7]));
+    assign element_amount = {6{esize[S][0]}} & ex2_b[8*j +: 6] | {6{esize[S][1]}} & ex2_b[8*FIRST16 +: 6] | {6{esize[S][2]}} & ex2_b[8*FIRST32 +: 6] | {6{esize[S][3]}} & ex2_b[8*FIRST64 +: 6];
+    assign element_beyond = esize[S][0] & high_two[j] | esize[S][1] & (high_two[FIRST16] | any_bit[FIRST16+1]) | esize[S][2] & (high_two[FIRST32] | (|any_bit[FIRST32+1 +: 3])) | esize[S][3] & (high_two[FIRST64] | (|any_bit[FIRST64+1 +: 7]));
 
-    assign amount[j] = per_element ? element_amount : count[5:0];
-    assign beyond[j] = per_element ? element_beyond : count[6];
-    assign sign_fill[j] = arithmetic & (esize[0] & ex2_a[8*j+7] | esize[1] & ex2_a[8*(j|1)+7] | esize[2] & ex2_a[8*(j|3)+7] | esize[3] & ex2_a[8*(j|7)+7]);
+    assign amount[j] = per_element[S] ? element_amount : count[5:0];
+    assign beyond[j] = per_element[S] ? element_beyond : count[6];
+    assign sign_fill[j] = arithmetic & (esize[S][0] & ex2_a[8*j+7] | esize[S][1] & ex2_a[8*(j|1)+7] | esize[S][2] & ex2_a[8*(j|3)+7] | esize[S][3] & ex2_a[8*(j|7)+7]);
   end
 
   // Reverse for right shifts
@@ -105,13 +115,13 @@ module viu_shifter (
   logic [15:0] stage_fill;
 
   for (genvar i = 0; i < 128; i++) begin : g_reverse_in
-    assign stage_data[0][i] = right ? ex2_a[127-i] : ex2_a[i];
+    assign stage_data[0][i] = right[i/32] ? ex2_a[127-i] : ex2_a[i];
   end
 
   for (genvar j = 0; j < 16; j++) begin : g_reverse_count
-    assign stage_amount[j] = right ? amount[15-j] : amount[j];
-    assign stage_beyond[j] = right ? beyond[15-j] : beyond[j];
-    assign stage_fill[j] = right & sign_fill[15-j];
+    assign stage_amount[j] = right[j/4] ? amount[15-j] : amount[j];
+    assign stage_beyond[j] = right[j/4] ? beyond[15-j] : beyond[j];
+    assign stage_fill[j] = right[j/4] & sign_fill[15-j];
   end
 
   // Left shift by 1, 2, 4, 8, 16 and 32
@@ -120,12 +130,13 @@ module viu_shifter (
 
     for (genvar i = 0; i < 128; i++) begin : g_bit
       localparam int J = i / 8;
+      localparam int S = i / 32;
 
       if (i >= SPAN) begin : g_source
         logic same_element;
 
         // Source bit lies in the same element
-        assign same_element = esize[0] & (i % 8 >= SPAN) | esize[1] & (i % 16 >= SPAN) | esize[2] & (i % 32 >= SPAN) | esize[3] & (i % 64 >= SPAN);
+        assign same_element = esize[S][0] & (i % 8 >= SPAN) | esize[S][1] & (i % 16 >= SPAN) | esize[S][2] & (i % 32 >= SPAN) | esize[S][3] & (i % 64 >= SPAN);
         assign stage_data[level+1][i] = ~stage_amount[J][level] ? stage_data[level][i] : same_element ? stage_data[level][i-SPAN] : stage_fill[J];
       end else begin : g_fill
         assign stage_data[level+1][i] = stage_amount[J][level] ? stage_fill[J] : stage_data[level][i];
@@ -142,7 +153,7 @@ module viu_shifter (
   end
 
   for (genvar i = 0; i < 128; i++) begin : g_lane_order
-    assign shifted_lane[i] = right ? shifted[127-i] : shifted[i];
+    assign shifted_lane[i] = right[i/32] ? shifted[127-i] : shifted[i];
   end
 
   // Byte shuffle

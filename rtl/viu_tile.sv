@@ -38,6 +38,7 @@ module viu_tile
 );
 
   localparam int RESULT_STAGES = (FWD_DEPTH > 2) ? FWD_DEPTH : 2;
+  localparam int SLICES = 4;
 
   assign scan_out = '0;
 
@@ -46,19 +47,22 @@ module viu_tile
   logic enable_decode;
   logic enable_shift;
   logic [RESULT_STAGES-1:0] enable_result;
-  logic select_a_file;
-  logic [FWD_DEPTH-1:0] select_a_own;
-  logic [FWD_DEPTH-1:0] select_a_pair;
-  logic select_b_file;
-  logic select_b_broadcast;
-  logic [FWD_DEPTH-1:0] select_b_own;
-  logic [FWD_DEPTH-1:0] select_b_pair;
-  logic select_c_file;
-  logic [FWD_DEPTH-1:0] select_c_own;
-  logic [FWD_DEPTH-1:0] select_c_pair;
-  logic [3:0] esize_onehot;
-  logic alu_subtract;
-  logic alu_carry_in;
+  logic [SLICES-1:0] select_a_file;
+  logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_own;
+  logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_pair;
+  logic [SLICES-1:0] select_b_file;
+  logic [SLICES-1:0] select_b_bcast_own_low;
+  logic [SLICES-1:0] select_b_bcast_own_high;
+  logic [SLICES-1:0] select_b_bcast_pair_low;
+  logic [SLICES-1:0] select_b_bcast_pair_high;
+  logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_own;
+  logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_pair;
+  logic [SLICES-1:0] select_c_file;
+  logic [SLICES-1:0][FWD_DEPTH-1:0] select_c_own;
+  logic [SLICES-1:0][FWD_DEPTH-1:0] select_c_pair;
+  logic [SLICES-1:0][3:0] esize_onehot;
+  logic [SLICES-1:0] alu_subtract;
+  logic [SLICES-1:0] alu_carry_in;
   logic alu_wrap;
   logic alu_saturate_signed;
   logic alu_add_saturate_unsigned;
@@ -83,7 +87,7 @@ module viu_tile
   logic count_from_pair;
   logic [6:0] imm_count;
   logic ex2_from_shifter;
-  logic result_from_r2;
+  logic [SLICES-1:0] result_from_r2;
 
   viu_tile_ctl u_ctl (
     .clk(clk),
@@ -107,7 +111,10 @@ module viu_tile
     .select_a_own(select_a_own),
     .select_a_pair(select_a_pair),
     .select_b_file(select_b_file),
-    .select_b_broadcast(select_b_broadcast),
+    .select_b_bcast_own_low(select_b_bcast_own_low),
+    .select_b_bcast_own_high(select_b_bcast_own_high),
+    .select_b_bcast_pair_low(select_b_bcast_pair_low),
+    .select_b_bcast_pair_high(select_b_bcast_pair_high),
     .select_b_own(select_b_own),
     .select_b_pair(select_b_pair),
     .select_c_file(select_c_file),
@@ -156,8 +163,6 @@ module viu_tile
     .opa(opa),
     .opb(opb),
     .opc(opc),
-    .ctl_upper(ctl_upper),
-    .ctl_esize(ctl_esize),
     .bcast_out(bcast_out),
     .bcast_own(bcast_own),
     .bcast_pair(bcast_pair),
@@ -165,7 +170,10 @@ module viu_tile
     .select_a_own(select_a_own),
     .select_a_pair(select_a_pair),
     .select_b_file(select_b_file),
-    .select_b_broadcast(select_b_broadcast),
+    .select_b_bcast_own_low(select_b_bcast_own_low),
+    .select_b_bcast_own_high(select_b_bcast_own_high),
+    .select_b_bcast_pair_low(select_b_bcast_pair_low),
+    .select_b_bcast_pair_high(select_b_bcast_pair_high),
     .select_b_own(select_b_own),
     .select_b_pair(select_b_pair),
     .select_c_file(select_c_file),
@@ -214,7 +222,7 @@ module viu_tile
   logic [127:0] ex2_c;
   logic [15:0] ex2_mask_bits;
   logic ex2_mask_zero;
-  logic [3:0] ex2_mask_esize;
+  logic [SLICES-1:0][3:0] ex2_mask_esize;
 
   viu_shifter u_shifter (
     .clk(clk),

@@ -1,11 +1,13 @@
 // Tile control: control word decode, valid pipeline, clock-gate enables and result select.
 // The control word from the top is decoded in DS and registered as one-hot selects, so EX1 and EX2
 // start from flops. Valid bits follow each op through EX1, EX2 and the result stages, and set the
-// enable of every register group. The written mark lets a frozen cycle drive R2 and the next one R1.
+// enable of every register group. The operand and result selects, the element size and the adder's
+// inversion and carry-in are registered once per 32-bit slice, so none of them crosses the whole tile.
 module viu_tile_ctl
   import viu_pkg::*;
 #(
-  localparam int RESULT_STAGES = (FWD_DEPTH > 2) ? FWD_DEPTH : 2
+  localparam int RESULT_STAGES = (FWD_DEPTH > 2) ? FWD_DEPTH : 2,
+  localparam int SLICES = 4
 ) (
   input  logic clk,
   input  logic rst,
@@ -29,22 +31,25 @@ module viu_tile_ctl
   output logic enable_shift,
   output logic [RESULT_STAGES-1:0] enable_result,
 
-  // Operand selects in EX1
-  output logic select_a_file,
-  output logic [FWD_DEPTH-1:0] select_a_own,
-  output logic [FWD_DEPTH-1:0] select_a_pair,
-  output logic select_b_file,
-  output logic select_b_broadcast,
-  output logic [FWD_DEPTH-1:0] select_b_own,
-  output logic [FWD_DEPTH-1:0] select_b_pair,
-  output logic select_c_file,
-  output logic [FWD_DEPTH-1:0] select_c_own,
-  output logic [FWD_DEPTH-1:0] select_c_pair,
+  // Operand selects in EX1, one copy per slice
+  output logic [SLICES-1:0] select_a_file,
+  output logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_own,
+  output logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_pair,
+  output logic [SLICES-1:0] select_b_file,
+  output logic [SLICES-1:0] select_b_bcast_own_low,
+  output logic [SLICES-1:0] select_b_bcast_own_high,
+  output logic [SLICES-1:0] select_b_bcast_pair_low,
+  output logic [SLICES-1:0] select_b_bcast_pair_high,
+  output logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_own,
+  output logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_pair,
+  output logic [SLICES-1:0] select_c_file,
+  output logic [SLICES-1:0][FWD_DEPTH-1:0] select_c_own,
+  output logic [SLICES-1:0][FWD_DEPTH-1:0] select_c_pair,
 
-  // ALU controls in EX1
-  output logic [3:0] esize_onehot,
-  output logic alu_subtract,
-  output logic alu_carry_in,
+  // ALU controls in EX1, the first three one copy per slice
+  output logic [SLICES-1:0][3:0] esize_onehot,
+  output logic [SLICES-1:0] alu_subtract,
+  output logic [SLICES-1:0] alu_carry_in,
   output logic alu_wrap,
   output logic alu_saturate_signed,
   output logic alu_add_saturate_unsigned,
@@ -73,7 +78,7 @@ module viu_tile_ctl
 
   // Result stage controls
   output logic ex2_from_shifter,
-  output logic result_from_r2
+  output logic [SLICES-1:0] result_from_r2
 );
 
   // Opcode decode
@@ -181,15 +186,23 @@ module viu_tile_ctl
     assign c_pair_next[k] = ctl_sel_c == {SEL_CLASS_PAIR, STAGE};
   end
 
+  // Broadcast word per slice
+  // The own/pair choice and the element width are folded into the one-hot selects here, because
+  // ctl_upper and ctl_esize arrive late in DS and would otherwise steer 64 flops of the element.
+  // An even slice always takes bits 31:0 of the element, an odd slice bits 63:32 of a 64-bit element.
+  logic b_broadcast;
+  logic b_broadcast_wide;
+
+  assign b_broadcast = ctl_sel_b == SEL_BCAST;
+  assign b_broadcast_wide = ctl_esize == ESIZE_64;
+
   // Valid pipeline
   logic ex1_alu_valid;
   logic ex1_shift_valid;
   logic ex2_shift_valid;
-  logic r2_from_shifter;
   logic [RESULT_STAGES-2:0] result_valid;
   logic [RESULT_STAGES-1:0] stage_work;
   logic valid_clk;
-  logic written;
 
   viu_clock_gate u_gate_valid (
     .clk(clk),
@@ -222,14 +235,6 @@ module viu_tile_ctl
     .q(ex2_shift_valid)
   );
 
-  viu_dff_r #(.WIDTH(1)) u_r2_from_shifter (
-    .clk(valid_clk),
-    .rst(rst),
-    .en(1'b1),
-    .d(ex2_shift_valid),
-    .q(r2_from_shifter)
-  );
-
   viu_dff_r #(.WIDTH(1)) u_r1_valid (
     .clk(valid_clk),
     .rst(rst),
@@ -257,17 +262,18 @@ module viu_tile_ctl
     );
   end
 
-  // The written mark runs on the free clock because it must change in a frozen cycle.
-  viu_dff_r #(.WIDTH(1)) u_written (
-    .clk(clk),
-    .rst(rst),
-    .en(1'b1),
-    .d(hold & r2_from_shifter),
-    .q(written)
-  );
-
   assign ex2_from_shifter = ex2_shift_valid;
-  assign result_from_r2 = r2_from_shifter & ~written;
+
+  // Result select per slice, set while R2 holds a shifter result not yet written
+  // It runs on the free clock and clears in a frozen cycle, because that cycle writes R2 and the next
+  // one must show R1. This is R2's shifter valid bit with the written mark folded in. The reset sits
+  // in D because the keep attribute does not reach into viu_dff_r, and synthesis would merge the copies.
+  for (genvar s = 0; s < SLICES; s++) begin : g_result_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      result_from_r2[s] <= ~rst & ~hold & ex2_shift_valid;
+    end
+  end
 
   // Clock-gate enables
   logic advance;
@@ -295,21 +301,51 @@ module viu_tile_ctl
     .gclk(decode_clk)
   );
 
-  always_ff @(posedge decode_clk) begin
-    select_a_file <= ctl_sel_a == SEL_RF;
-    select_a_own <= a_own_next;
-    select_a_pair <= a_pair_next;
-    select_b_file <= ctl_sel_b == SEL_RF;
-    select_b_broadcast <= ctl_sel_b == SEL_BCAST;
-    select_b_own <= b_own_next;
-    select_b_pair <= b_pair_next;
-    select_c_file <= ctl_sel_c == SEL_RF;
-    select_c_own <= c_own_next;
-    select_c_pair <= c_pair_next;
+  // Selects and adder controls, one copy per slice
+  // Each copy drives only the 32 bits of its own slice, and the keep attribute stops synthesis from
+  // merging the copies back into one flop.
+  logic subtract_next;
 
-    esize_onehot <= 4'b0001 << ctl_esize;
-    alu_subtract <= is_sub | is_subs | is_subus | is_mins | is_minu | is_maxs | is_maxu | is_cmpeq | is_cmpgt | compare_mask_form;
-    alu_carry_in <= is_sub | is_subs | is_subus | is_mins | is_minu | is_maxs | is_maxu | is_cmpeq | is_cmpgt | compare_mask_form | is_avg;
+  assign subtract_next = is_sub | is_subs | is_subus | is_mins | is_minu | is_maxs | is_maxu | is_cmpeq | is_cmpgt | compare_mask_form;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_select
+    (* keep *)
+    always_ff @(posedge decode_clk) begin
+      esize_onehot[s] <= 4'b0001 << ctl_esize;
+      alu_subtract[s] <= subtract_next;
+      alu_carry_in[s] <= subtract_next | is_avg;
+      select_a_file[s] <= ctl_sel_a == SEL_RF;
+      select_a_own[s] <= a_own_next;
+      select_a_pair[s] <= a_pair_next;
+      select_b_file[s] <= ctl_sel_b == SEL_RF;
+      select_b_own[s] <= b_own_next;
+      select_b_pair[s] <= b_pair_next;
+      select_c_file[s] <= ctl_sel_c == SEL_RF;
+      select_c_own[s] <= c_own_next;
+      select_c_pair[s] <= c_pair_next;
+    end
+
+    if (s % 2 == 0) begin : g_low_word
+      (* keep *)
+      always_ff @(posedge decode_clk) begin
+        select_b_bcast_own_low[s] <= b_broadcast & ~ctl_upper;
+        select_b_bcast_pair_low[s] <= b_broadcast & ctl_upper;
+      end
+
+      assign select_b_bcast_own_high[s] = 1'b0;
+      assign select_b_bcast_pair_high[s] = 1'b0;
+    end else begin : g_high_word
+      (* keep *)
+      always_ff @(posedge decode_clk) begin
+        select_b_bcast_own_low[s] <= b_broadcast & ~ctl_upper & ~b_broadcast_wide;
+        select_b_bcast_own_high[s] <= b_broadcast & ~ctl_upper & b_broadcast_wide;
+        select_b_bcast_pair_low[s] <= b_broadcast & ctl_upper & ~b_broadcast_wide;
+        select_b_bcast_pair_high[s] <= b_broadcast & ctl_upper & b_broadcast_wide;
+      end
+    end
+  end
+
+  always_ff @(posedge decode_clk) begin
     alu_wrap <= is_add | is_sub;
     alu_saturate_signed <= is_adds | is_subs;
     alu_add_saturate_unsigned <= is_addus;
