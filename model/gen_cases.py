@@ -521,10 +521,36 @@ def trace_shift_all(fwd_depth):
                           b=count, imm=rng.randrange(256)))
         schedule.issue(ops)
         schedule.issue()
+
+    # per-element counts with a single bit set at bit 5 or above
+    # The bit rotates through the elements, so every element of every tile sees each bit once at each
+    # width. Results go to one sink register per pipe, which nothing reads, to keep registers free.
+    sinks = tuple(range(REGISTERS - PIPES, REGISTERS))
+    loads = Registers(schedule, reserved=(ONES, ZEROS) + sinks)
+    for wide in (False, True):
+        bits = 512 if wide else 256
+        for esize in range(4):
+            width = vm.ESIZE_BITS[esize]
+            elements = bits // width
+            positions = list(range(5, width))
+            for turn in range(len(positions)):
+                ops = []
+                for pipe in ((0, 2, 4) if wide else range(PIPES)):
+                    name = vm.VARIABLE_SHIFTS[(turn + pipe + esize) % 3]
+                    counts = [1 << positions[(i + turn) % len(positions)] for i in range(elements)]
+
+                    # low bits 01 keep every element apart from zero and from its sign fill
+                    a_value = rng.getrandbits(bits) & ~vm.join([3] * elements, width) | vm.join([1] * elements, width)
+                    ops.append(Op(name, esize, pipe, wide, dst=sinks[pipe], a=loads.take(a_value),
+                                  b=loads.take(vm.join(counts, width))))
+                schedule.issue(ops)
+    schedule.issue()
     return schedule, ("Every shifter opcode at every element size, 256 and 512 bits, with counts 0, 1, w-1, w, w+1, "
-                       "63, 64, 255 and large 64-bit counts, per-element counts and byte shuffles, partly masked. It ends "
-                       "with shifts by a register count that an ADD on the own or the pair's pipe produced in the "
-                       "previous step, read through R1, at 256 and 512 bits and every element size.")
+                       "63, 64, 255 and large 64-bit counts, per-element counts and byte shuffles, partly masked. Then "
+                       "shifts by a register count that an ADD on the own or the pair's pipe produced in the previous "
+                       "step, read through R1, at 256 and 512 bits and every element size. It ends with SLLV, SRLV and "
+                       "SRAV on every pipe whose count elements each hold one set bit from bit 5 up to bit w-1, "
+                       "rotated so that every element of every tile sees each such bit at 256 and at 512 bits.")
 
 
 def trace_bypass(fwd_depth):

@@ -610,6 +610,30 @@ def test_shift_all_coverage():
                     assert (vm.OPCODES[name], esize, wide, route) in forwarded
 
 
+def test_shift_all_high_counts():
+    seen = set()
+    for group in steps_of(load_trace("shift_all")[0]):
+        for pipe, fields in enumerate(group):
+            if not fields["valid"] or fields["kreg"] or fields["sel_b"] != vs.SEL_RF:
+                continue
+            if vm.NAMES[fields["opcode"]] not in vm.VARIABLE_SHIFTS:
+                continue
+            width = vm.ESIZE_BITS[fields["esize"]]
+            per_tile = 128 // width
+            for index, count in enumerate(vm.split(fields["opb"], width, 256 // width)):
+                if count >> 5 and count & (count - 1) == 0:
+                    lane, position = divmod(index, per_tile)
+                    seen.add((pipe, lane, fields["wide"], fields["esize"], position, count.bit_length() - 1))
+    for pipe in range(vs.PIPES):
+        for lane in (0, 1):
+            for wide in (0, 1):
+                for esize in range(4):
+                    width = vm.ESIZE_BITS[esize]
+                    for position in range(128 // width):
+                        for bit in range(5, width):
+                            assert (pipe, lane, wide, esize, position, bit) in seen
+
+
 def test_bypass_coverage():
     depth = vs.read_fwd_depth()
     seen = set()

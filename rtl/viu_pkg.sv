@@ -2,7 +2,7 @@
 package viu_pkg;
 
   // Result stages visible to the bypass (1 to 3)
-  localparam int FWD_DEPTH = 2;
+  localparam int FWD_DEPTH = 3;
 
   localparam int PIPES = 6;
   localparam int LANES = 2;

@@ -929,6 +929,14 @@ module viu_cluster_tb;
     end
   endtask
 
+  // High words alone return the shadow, which an AXI reset clears
+  task automatic read_high_words();
+    for (int i = 0; i < EVENTS; i++) begin
+      axi_read(ADDR_COUNTER_BASE + 12'(8 * i + 4));
+      if (axi_rdata !== 32'd0) fail($sformatf("COUNTER_HI %0d read %h before any low read, expected 0", i, axi_rdata));
+    end
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count) @(negedge clk);
   endtask
@@ -1175,6 +1183,7 @@ module viu_cluster_tb;
                      write_handshake_cycle, read_handshake_cycle, release_edge));
     end
     axi_read(ADDR_MODE);
+    read_high_words();
     finish_trace();
     read_counters();
   endtask
@@ -1187,6 +1196,7 @@ module viu_cluster_tb;
     axi_read(ADDR_MODE);
     axi_read(ADDR_COUNTER_CTRL);
     axi_read(ADDR_STATUS);
+    read_high_words();
     wait (step >= 20);
 
     // Counters during traffic, high word latched by the low read
