@@ -123,7 +123,11 @@ pipelined away. The mux takes the two R1 inputs at its last level, so
 ``FWD_DEPTH`` adds no logic to the loop. ``FWD_DEPTH`` sets tile area more than
 anything else. Trial synthesis counts the tile at each depth, and we pick the
 depth, within 1 to 3, that comes nearest 26,000 cells per tile while the loop
-still closes.
+still closes. ``FWD_DEPTH`` is 3: the tile synthesizes to 22,936 cells at depth 2
+and 24,925 at depth 3, and the tile placed at depth 3 has the loop at -2.2 ps
+at the slow corner after setup repair (run record "Tile trial placement at
+FWD_DEPTH 3"). The plan's estimate of 26,000 cells per tile stays about 4% high
+even at the largest depth.
 
 Broadcast and shift count
 -------------------------
@@ -132,13 +136,20 @@ The broadcast element stands for the memory operand of x86 embedded broadcast,
 which the register file delivers on operand B. It is taken from OP0 in DS and
 never from the bypass. The lane-0 tile of each pipe sends bits 63:0 of its OP0
 B to its lane-1 tile, and the lower pipe of a pair also sends it to both tiles
-of the upper pipe for a 512-bit op. Each tile replicates the 64-bit element,
-or the 32-bit element in bits 31:0 when esize is not 3, across its lane.
+of the upper pipe for a 512-bit op. Each tile registers both elements it
+receives (its own pipe's and the lower pipe's) at the end of DS and picks one in
+EX1, in the operand B select, because the choice depends on ``ctl_upper``, which
+crosses the die in DS and arrives too late to steer 64 bits before the DS
+register. The chosen element is replicated as 64 bits, or as the 32 bits in
+31:0 when esize is not 3, across the lane.
 
 A shift by register count can depend on a result still in R1, so the count is
 taken in EX1 after lane 0's operand B mux. Lane 0 reduces bits 63:0 to 7 bits
 (64 for any value of 64 or more) and sends them to lane 1 and, for a 512-bit
-op, to both tiles of the upper pipe. The receiving tiles register the count for
+op, to both tiles of the upper pipe. To keep the 58-input reduction off the
+end of the B mux, each candidate source is reduced on its own (OP1's already in
+DS) and the 7-bit counts are then selected with operand B's select, which gives
+the same count. The receiving tiles register the count for
 EX2, where the shift is done. Immediate counts are reduced the same way.
 
 Opcodes
@@ -263,7 +274,9 @@ Each tile drives its result pins from R2 when R2 holds a shifter result not yet
 written, else from R1. In a frozen cycle a shifter result in R2 is written and
 marked written, and an ALU result in R1 waits. In the next cycle the mark
 steers the pins to R1 and the ALU result is written. The mark is kept on the
-free-running clock and is cleared when the pipeline next advances. A mask-form
+free-running clock and is cleared when the pipeline next advances. In the tile
+the mark is folded into the result select itself, a free-running register that
+loads "a shifter result enters R2 and the cycle is not frozen". A mask-form
 compare in R1 writes its mask register only at the end of an unfrozen cycle.
 
 Held ops count nothing in a frozen cycle. The frozen cycle's own events, the
@@ -328,7 +341,9 @@ Modes and clock gating
 The cluster has two timing modes. In ``func``, ``core_clk`` runs at 1.111 ns
 and ``axi_clk`` at 2.222 ns, and ``scan_en`` is low. In ``shift``, ``core_clk``
 runs at 10 ns, ``scan_en`` is high and turns on every clock gate, including the
-AXI clock gate, so every register shifts on ``core_clk``.
+AXI clock gate, so every register shifts on ``core_clk``. The AXI clock gate's
+own enable is ``aclk_en`` alone and is not ORed with a reset, since it makes a
+clock rather than holding a register group.
 
 Fine-grain clock gating is on when MODE[0] is set. Every group of pipeline
 registers sits behind a ``viu_clock_gate`` whose enable is the domain's reset
@@ -479,7 +494,33 @@ Units
      - 3,500
 
 That is about 26,000 cells per tile and 15,000 in the top, 327,000 in all. Trial
-synthesis replaces these estimates.
+synthesis replaces these estimates (run record "Tile trial placement at
+FWD_DEPTH 3" and the top's trial placement record):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12
+
+   * - Level
+     - Estimate
+     - First synthesis
+   * - tile, ``FWD_DEPTH`` 3
+     - 26,000
+     - 24,925
+   * - top, before repeaters
+     - 11,500
+     - 13,917
+   * - cluster, twelve tiles and the top
+     - 327,000
+     - 313,017
+
+The mask registers take most of the top (10,162 cells against 4,000), because
+six pipes read and write them with a bypass on every read.
+
+A tile is 128 bit columns laid side by side over about 240 um, so a register
+that drives all 128 bits drives a wire across the whole tile. The operand
+selects, the result select and the ALU and shifter controls are therefore kept
+as one copy per 32-bit slice, each placed with the slice it drives.
 
 Floorplan
 =========
@@ -605,9 +646,9 @@ Scan
 ====
 
 Every register is scanned. A tile has five chains of at most 400 flops, 2,000 in
-all, against an estimate of about 1,600 flops at ``FWD_DEPTH`` 2 (OP0 and OP1
-at 384 each, the EX2 registers at about 410, R1 and R2, the broadcast register
-and control) and 1,730 at depth 3. The top has six chains, at most 2,400 flops.
+all, and holds 1,902 flops at ``FWD_DEPTH`` 3 (OP0 and OP1 at 384 each, the EX2
+registers, R1 to R3, the two broadcast registers, the slice copies of the
+control registers and control). The top has six chains, at most 2,400 flops.
 Each chain has its own ``scan_in`` and ``scan_out`` port. The flow stitches the
 chains by placement after the scan flops are swapped in.
 
@@ -654,7 +695,7 @@ less the 33 ps setup uncertainty, 1,078 ps for ``core_clk``.
      - up to 500 um
    * - Shift count, lane 0's B mux to the other tiles' EX2 registers
      - one cycle, starting after the B mux
-     - up to 500 um
+     - about 290 um between the count pins
    * - Hold, freeze register to every clock gate (about 100)
      - one cycle
      - up to 500 um

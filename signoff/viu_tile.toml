@@ -4,8 +4,8 @@ design = "designs/viu_tile.json"
 
 [files]
 synth = "build/viu_tile/1_synth.v"
-odb = "build/viu_tile/final.odb"
-gds = "build/viu_tile/final.gds"
+odb = "build/viu_tile/6_final.odb"
+gds = "build/viu_tile/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -85,18 +85,18 @@ input_ns = [0.0, 0.810]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Shift count from lane 0's B mux to the other tiles' EX2 register, up to 500 um: launch 453 ps, wire 423 ps, capture 202 ps
+# Shift count from lane 0's B mux to the other tiles' EX2 register, 290 um between the pins: launch 750 ps, wire 175 ps, capture 153 ps
 [[timing.port]]
 name = ["shift_count_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.625]
+output_ns = [0.0, 0.361]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = ["shift_count_own*", "shift_count_pair*"]
 modes = ["func"]
-input_ns = [0.0, 0.875]
+input_ns = [0.0, 0.925]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
