@@ -26,21 +26,14 @@ scan-shift-cluster:
 	  --work $(SCAN_SHIFT_DIR)/viu_cluster | tee $(SCAN_SHIFT_DIR)/viu_cluster.txt
 
 # Four-state check of the RTL
-# Icarus 13 cannot index the outer dimension of a packed array argument with a loop variable, which
-# viu_merge's byte_mask does. The check compiles a copy of the RTL in which that argument is one flat
-# vector with the same bits.
 XCHECK_DIR ?= build/xcheck
 XCHECK_BENCH ?= tests/xcheck/viu_cluster_xcheck.sv
 XCHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/viu_cluster.json"))["files"]))')
 
 xcheck:
 	rm -rf $(XCHECK_DIR)
-	mkdir -p $(XCHECK_DIR)/rtl
-	cp $(XCHECK_RTL) $(XCHECK_DIR)/rtl/
-	perl -pi -e 's/input logic \[SLICES-1:0\]\[3:0\] esize\)/input logic [4*SLICES-1:0] esize)/; s/esize\[j\/4\]\[(\d)\]/esize[4*(j\/4)+$$1]/g' \
-	  $(XCHECK_DIR)/rtl/viu_merge.sv
+	mkdir -p $(XCHECK_DIR)
 	iverilog -g2012 -s viu_cluster_xcheck -o $(XCHECK_DIR)/xcheck.vvp \
-	  $(addprefix $(XCHECK_DIR)/rtl/,$(notdir $(XCHECK_RTL))) tb/models/ICGx1_ASAP7_75t_R.sv $(XCHECK_BENCH) \
-	  2> $(XCHECK_DIR)/compile.log || { grep -v 'sorry: constant selects' $(XCHECK_DIR)/compile.log; false; }
+	  $(XCHECK_RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(XCHECK_BENCH) 2> $(XCHECK_DIR)/compile.log || { cat $(XCHECK_DIR)/compile.log; false; }
 	vvp -n $(XCHECK_DIR)/xcheck.vvp | tee $(XCHECK_DIR)/xcheck.log
 	grep -q '^XCHECK PASS' $(XCHECK_DIR)/xcheck.log

@@ -36,11 +36,13 @@ module viu_merge
 );
 
   // Mask bit of the element holding each byte, with the element size of the byte's slice
-  function automatic logic [15:0] byte_mask(input logic [15:0] bits, input logic [SLICES-1:0][3:0] esize);
+  // The sizes come in flat, four one-hot bits per slice, because Icarus cannot index a packed
+  // two-dimensional argument with a loop variable.
+  function automatic logic [15:0] byte_mask(input logic [15:0] bits, input logic [4*SLICES-1:0] esize);
     logic [15:0] expanded;
 
     for (int j = 0; j < 16; j++) begin
-      expanded[j] = esize[j/4][0] & bits[j] | esize[j/4][1] & bits[j/2] | esize[j/4][2] & bits[j/4] | esize[j/4][3] & bits[j/8];
+      expanded[j] = esize[4*(j/4)] & bits[j] | esize[4*(j/4)+1] & bits[j/2] | esize[4*(j/4)+2] & bits[j/4] | esize[4*(j/4)+3] & bits[j/8];
     end
     return expanded;
   endfunction
