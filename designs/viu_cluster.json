@@ -44,7 +44,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/viu_model.py",
-  "macros": [],
+  "macros": ["viu_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/cluster.mk", "sdc": ["constraints/viu_cluster.func.sdc", "constraints/viu_cluster.shift.sdc"]},
   "goal": {"figure": "bench_ops_per_cycle", "claimed": null},

@@ -93,6 +93,24 @@ def layer_number(name):
     return int(name[1:]) if re.fullmatch(r"M\d", name) else 0
 
 
+# Next scan flop on a net, through repair buffers and inverter pairs
+def scan_input(net, seen, depth=0):
+    for iterm in net.getITerms():
+        if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in seen:
+            return iterm.getInst()
+    if depth > 8:
+        return None
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        if iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", master):
+            output = iterm.getInst().findITerm("Y")
+            if output and output.getNet():
+                found = scan_input(output.getNet(), seen, depth + 1)
+                if found is not None:
+                    return found
+    return None
+
+
 # Scan chains
 # Every scan flop is reached from exactly one scan_in port through SI, and no chain exceeds the limit.
 def chains(block, limit, count):
@@ -106,15 +124,11 @@ def chains(block, limit, count):
         name, _ = bus_bit(bterm.getName())
         if not re.fullmatch(r"scan_in\w*", name):
             continue
+        seen = set()
         net = bterm.getNet()
         length = 0
-        seen = set()
         while net is not None:
-            following = None
-            for iterm in net.getITerms():
-                if iterm.getMTerm().getName() == "SI" and iterm.getInst().getName() not in seen:
-                    following = iterm.getInst()
-                    break
+            following = scan_input(net, seen)
             if following is None:
                 break
             seen.add(following.getName())

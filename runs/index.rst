@@ -1,0 +1,72 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS, 5% derates, 33 ps setup
+uncertainty) and hold at the fast corner (FF, 8 ps), both on placement parasitics before the clock tree
+unless the stage says otherwise. Area is standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 8 9 8 8 6 9 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - First tile placement, default ABC script, FWD_DEPTH 2
+     - tile
+     - placement
+     - -613.4
+     - -137.9
+     - -8.1
+     - not routed
+     - not routed
+     - not read
+     - tile_trial.rst
+   * - Tile placement, delay mapper, FWD_DEPTH 2
+     - tile
+     - placement
+     - -368.6
+     - -51.4
+     - -6.9
+     - not routed
+     - not routed
+     - not read
+     - tile_trial.rst
+   * - Tile with slice copies, setup repair, FWD_DEPTH 3 (old shift-count split)
+     - tile
+     - placement
+     - -296.5
+     - -2.1
+     - not read
+     - not routed
+     - not routed
+     - 3,143
+     - tile_trial.rst
+   * - Tile trial placement at FWD_DEPTH 3
+     - tile
+     - placement
+     - -10.4
+     - -0.2
+     - +4.8
+     - not routed
+     - not routed
+     - 3,221
+     - tile_trial.rst
+   * - First top placement and global route (trial tile model, ideal clock)
+     - top
+     - global route
+     - -984
+     - -131
+     - not read
+     - 66,893
+     - not routed
+     - not read
+     - cluster_groute1.rst
