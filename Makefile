@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := tile-place
 
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 YOSYS ?= yosys
 OPENROAD ?= openroad
 THREADS := 4
@@ -41,3 +42,7 @@ place: tile-place
 views: tile-views
 early: tile-early
 clean: tile-clean
+
+# Own checks and the test command
+include flow/checks.mk
+include flow/ci.mk

@@ -49,20 +49,33 @@ TILE_SCAN_MAX := 400
 # Placement
 TILE_DENSITY := 0.62
 
+# Threshold flavours from placement on, and the specification's share of SLVT cells in percent
+# Setup repair may swap to SLVT. Synthesis maps to RVT and LVT only, and every stage that can swap
+# reports the split and fails above the share.
+TILE_LATE_VTS := R L SL
+TILE_SLVT_PCT := 28
+
 TILE_ENV = TILE_REPORTS=$(TILE_REPORTS) TILE_FUNC_SDC=$(TILE_FUNC_SDC) \
   TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_WIDTH_BASE=$(TILE_WIDTH_BASE) \
   TILE_WIDTH_SLOPE=$(TILE_WIDTH_SLOPE) TILE_TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
   TILE_M3_STRAP="$(TILE_M3_STRAP)" TILE_M5_STRAP="$(TILE_M5_STRAP)" \
   TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS) TILE_SCAN_MAX=$(TILE_SCAN_MAX) \
-  TILE_DENSITY=$(TILE_DENSITY)
+  TILE_DENSITY=$(TILE_DENSITY) TILE_SLVT_PCT=$(TILE_SLVT_PCT)
 
-.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-views tile-early tile-clean
+# Sessions from placement on load SLVT too, and time setup at SS and hold at FF.
+TILE_LATE_ENV = KIT_VTS="$(TILE_LATE_VTS)" KIT_CORNERS="SS FF"
+
+.PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place tile-cts tile-route tile-final \
+  tile-views tile-signoff tile-early tile-clean
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-pins: $(TILE_DIR)/3_pins.odb
 tile-pdn: $(TILE_DIR)/4_pdn.odb
 tile-scan: $(TILE_DIR)/5_scan.odb
 tile-place: $(TILE_DIR)/6_place.odb
+tile-cts: $(TILE_DIR)/7_cts.odb
+tile-route: $(TILE_DIR)/6_final.odb
+tile-final: $(TILE_DIR)/6_final.gds
 tile-views: $(TILE_LEF) $(TILE_LIBS)
 
 # 1 synthesis
@@ -133,34 +146,76 @@ $(TILE_DIR)/6_2_stitch.odb: $(TILE_STAMPS)/stitch.sha
 	$(TIMED) $(TILE_LOGS)/6_2_stitch.time $(OPENROAD_PY) flow/tile/scan_stitch.py 2>&1 | tee $(TILE_LOGS)/6_2_stitch.log
 
 $(TILE_STAMPS)/place.sha: $(TILE_DIR)/6_2_stitch.odb FORCE
-	$(call content_stamp,$< flow/common.tcl flow/tile/place.tcl $(TILE_FUNC_SDC),)
+	$(call content_stamp,$< flow/common.tcl flow/tile/report.tcl flow/tile/place.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT)
 
 $(TILE_DIR)/6_place.odb: $(TILE_STAMPS)/place.sha
 	rm -f $(TILE_LOGS)/6_place.log $(TILE_LOGS)/6_place.time
-	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/6_2_stitch.odb TILE_OUTPUT=$@ \
+	$(TILE_ENV) $(TILE_LATE_ENV) TILE_INPUT=$(TILE_DIR)/6_2_stitch.odb TILE_OUTPUT=$@ \
 	$(TIMED) $(TILE_LOGS)/6_place.time $(OPENROAD_TCL) -log $(TILE_LOGS)/6_place.log flow/tile/place.tcl
 
-# 7 views for the cluster's trial placement, one session a corner
-$(TILE_STAMPS)/views.sha: $(TILE_DIR)/6_place.odb FORCE
-	$(call content_stamp,$< flow/common.tcl flow/tile/views.tcl $(TILE_FUNC_SDC),)
+# 7 clock tree, with setup and hold repair on the built tree
+$(TILE_STAMPS)/cts.sha: $(TILE_DIR)/6_place.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/tile/report.tcl flow/tile/cts.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT)
+
+$(TILE_DIR)/7_cts.odb: $(TILE_STAMPS)/cts.sha
+	rm -f $(TILE_LOGS)/7_cts.log $(TILE_LOGS)/7_cts.time
+	$(TILE_ENV) $(TILE_LATE_ENV) TILE_INPUT=$(TILE_DIR)/6_place.odb TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/7_cts.time $(OPENROAD_TCL) -log $(TILE_LOGS)/7_cts.log flow/tile/cts.tcl
+
+# 8 global route, 9 detailed route and fill into the final database, its DEF and SPEF
+$(TILE_STAMPS)/groute.sha: $(TILE_DIR)/7_cts.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/tile/report.tcl flow/tile/groute.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT)
+
+$(TILE_DIR)/8_groute.odb: $(TILE_STAMPS)/groute.sha
+	rm -f $(TILE_LOGS)/8_groute.log $(TILE_LOGS)/8_groute.time
+	$(TILE_ENV) $(TILE_LATE_ENV) TILE_INPUT=$(TILE_DIR)/7_cts.odb TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/8_groute.time $(OPENROAD_TCL) -log $(TILE_LOGS)/8_groute.log flow/tile/groute.tcl
+
+$(TILE_STAMPS)/route.sha: $(TILE_DIR)/8_groute.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/tile/report.tcl flow/tile/route.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT)
+
+$(TILE_DIR)/6_final.odb: $(TILE_STAMPS)/route.sha
+	rm -f $(TILE_LOGS)/9_route.log $(TILE_LOGS)/9_route.time
+	$(TILE_ENV) $(TILE_LATE_ENV) TILE_INPUT=$(TILE_DIR)/8_groute.odb TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/9_route.time $(OPENROAD_TCL) -log $(TILE_LOGS)/9_route.log flow/tile/route.tcl
+
+# GDS, streamed by KLayout from the final DEF
+$(TILE_STAMPS)/gds.sha: $(TILE_DIR)/6_final.odb FORCE
+	$(call content_stamp,$(TILE_DIR)/6_final.def flow/tile/gds.py,TILE_LATE_VTS)
+
+$(TILE_DIR)/6_final.gds: $(TILE_STAMPS)/gds.sha
+	rm -f $(TILE_LOGS)/10_gds.time
+	TILE_TOP=$(TILE) TILE_DEF=$(TILE_DIR)/6_final.def KIT_VTS="$(TILE_LATE_VTS)" TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/10_gds.time $(KLAYOUT_PYTHON) flow/tile/gds.py 2>&1 | tee $(TILE_LOGS)/10_gds.log
+
+# Views of the routed tile for the cluster, one session a corner
+$(TILE_STAMPS)/views.sha: $(TILE_DIR)/6_final.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/tile/views.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS)
 
 $(TILE_LEF): $(TILE_STAMPS)/views.sha
 	@mkdir -p $(@D)
-	rm -f $(TILE_LOGS)/7_views_lef.log $(TILE_LOGS)/7_views_lef.time
-	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/6_place.odb TILE_VIEW=lef TILE_VIEWS=1 TILE_OUTPUT=$@ KIT_CORNERS=SS \
-	$(TIMED) $(TILE_LOGS)/7_views_lef.time $(OPENROAD_TCL) -log $(TILE_LOGS)/7_views_lef.log flow/tile/views.tcl
+	rm -f $(TILE_LOGS)/views_lef.log $(TILE_LOGS)/views_lef.time
+	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/6_final.odb TILE_VIEW=lef TILE_VIEWS=1 TILE_OUTPUT=$@ \
+	KIT_VTS="$(TILE_LATE_VTS)" KIT_CORNERS=SS \
+	$(TIMED) $(TILE_LOGS)/views_lef.time $(OPENROAD_TCL) -log $(TILE_LOGS)/views_lef.log flow/tile/views.tcl
 
 $(TILE_DIR)/views/$(TILE)_%.lib: $(TILE_STAMPS)/views.sha
 	@mkdir -p $(@D)
-	rm -f $(TILE_LOGS)/7_views_$*.log $(TILE_LOGS)/7_views_$*.time
-	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/6_place.odb TILE_VIEW=liberty TILE_VIEWS=1 TILE_OUTPUT=$@ KIT_CORNERS=$* \
-	$(TIMED) $(TILE_LOGS)/7_views_$*.time $(OPENROAD_TCL) -log $(TILE_LOGS)/7_views_$*.log flow/tile/views.tcl
+	rm -f $(TILE_LOGS)/views_$*.log $(TILE_LOGS)/views_$*.time
+	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/6_final.odb TILE_VIEW=liberty TILE_VIEWS=1 TILE_OUTPUT=$@ \
+	KIT_VTS="$(TILE_LATE_VTS)" KIT_CORNERS=$* \
+	$(TIMED) $(TILE_LOGS)/views_$*.time $(OPENROAD_TCL) -log $(TILE_LOGS)/views_$*.log flow/tile/views.tcl
 
 # Constraint and tap check of the placed tile
 tile-early: $(TILE_DIR)/6_place.odb
 	signoff validate signoff/$(TILE).toml
 	signoff run signoff/$(TILE).toml --early $< --out $(TILE_DIR)/early
 
+# Whole sign-off run of the routed tile
+tile-signoff: $(TILE_DIR)/1_synth.v $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.gds
+	signoff validate signoff/$(TILE).toml
+	signoff run signoff/$(TILE).toml -j $(THREADS) --out $(TILE_DIR)/signoff
+
 tile-clean:
-	rm -rf $(TILE_DIR)/*.v $(TILE_DIR)/*.odb $(TILE_DIR)/views $(TILE_DIR)/logs $(TILE_DIR)/reports \
-	  $(TILE_DIR)/stamps $(TILE_DIR)/early
+	rm -rf $(TILE_DIR)/*.v $(TILE_DIR)/*.odb $(TILE_DIR)/*.def $(TILE_DIR)/*.spef $(TILE_DIR)/*.gds \
+	  $(TILE_DIR)/views $(TILE_DIR)/logs $(TILE_DIR)/reports $(TILE_DIR)/stamps $(TILE_DIR)/early $(TILE_DIR)/signoff

@@ -4,7 +4,7 @@ read_db $::env(TILE_INPUT)
 kit_settings
 read_sdc $::env(TILE_FUNC_SDC)
 
-# Scan enable is left free in the flow, or repair would skip its net of about 1,600 SE pins as a constant.
+# Scan enable is left free in the flow, or repair would skip its net of about 1,900 SE pins as a constant.
 unset_case_analysis [get_ports scan_en]
 
 global_placement -timing_driven -density $::env(TILE_DENSITY)

@@ -1,0 +1,29 @@
+# Tile global route on M2 to M5, with the timing on routed wire estimates
+source flow/common.tcl
+source flow/tile/report.tcl
+read_db $::env(TILE_INPUT)
+kit_settings
+set ::clock_tree_built 1
+read_sdc $::env(TILE_FUNC_SDC)
+
+# Layers
+# M6 and above belong to the cluster's wires over the tile, and M1 to the cells' pins and rails.
+# Nearly all the wiring runs east and west on M2 and M4, so those two keep only a tenth in reserve.
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2 0.1
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.1
+set_global_routing_layer_adjustment M5 0.25
+
+# The route is kept even where it overflows, so that the detailed router and sign-off count what is
+# left. The overflow stands in the congestion report and in the log.
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $::env(TILE_REPORTS)/8_groute_congestion.rpt
+
+# The kit's technology LEF has no antenna rules, so no diodes are inserted.
+
+write_db $::env(TILE_OUTPUT)
+
+estimate_parasitics -global_routing
+report_wire_length -global_route -summary
+tile_reports 8_groute
