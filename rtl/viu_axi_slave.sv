@@ -1,9 +1,10 @@
 // AXI4-Lite handshakes and responses for the register map
 module viu_axi_slave (
+  input  logic clk,
   input  logic axi_clk,
   input  logic scan_en,
+  input  logic rst_n,
   input  logic axi_rst,
-  input  logic core_rst,
 
   input  logic axi_awvalid,
   output logic axi_awready,
@@ -27,6 +28,15 @@ module viu_axi_slave (
   output logic write_accept,
   output logic read_accept
 );
+
+  // Core reset copy
+  // Kept apart from the main core_rst and its buffer tree, since the readies have 188 ps after a core edge.
+  logic core_rst;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    core_rst <= ~rst_n;
+  end
 
   // Accept
   // Core-domain registers wait while the core is in reset, and the rest of the map is still served.

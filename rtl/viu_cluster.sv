@@ -168,6 +168,9 @@ module viu_cluster
   logic axi_rst;
   logic axi_clk;
 
+  // Synthesis merges a kept register into an equal one without keep, so both copies of the core
+  // reset carry it, this one and the AXI slave's.
+  (* keep *)
   always_ff @(posedge clk) begin
     core_rst <= ~rst_n;
   end
@@ -338,10 +341,11 @@ module viu_cluster
   logic read_accept;
 
   viu_axi_slave u_axi_slave (
+    .clk(clk),
     .axi_clk(axi_clk),
     .scan_en(scan_en),
+    .rst_n(rst_n),
     .axi_rst(axi_rst),
-    .core_rst(core_rst),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_wvalid(axi_wvalid),

@@ -1,7 +1,9 @@
 // Register map behind the AXI4-Lite slave: mode bits, counter control and the eight event counters.
 // MODE, the high-half shadows and the pending COUNTER_CTRL write live on axi_clk, the control register
 // and the counters on core_clk. A COUNTER_CTRL write is applied in the core cycle after its handshake,
-// the one with aclk_en low, so the next read at an axi_clk edge sees it.
+// the one with aclk_en low, so the next read at an axi_clk edge sees it. Each counter takes its events
+// from a small register one cycle late, and a read adds that register back in, so it still returns the
+// count up to the cycle before the read.
 module viu_csr
   import viu_pkg::*;
 (
@@ -121,9 +123,10 @@ module viu_csr
 
   // Event counters
   logic [EVENTS-1:0][2:0] events;
+  logic [EVENTS-1:0][2:0] increment_q;
   logic [EVENTS-1:0][COUNTER_WIDTH-1:0] counter;
-  logic [EVENTS-1:0][31:0] counter_low;
   logic [EVENTS-1:0][15:0] shadow;
+  logic [COUNTER_WIDTH-1:0] read_sum;
 
   assign events[EVENT_ISSUE] = issue_count;
   assign events[EVENT_RESULT] = result_count;
@@ -142,11 +145,22 @@ module viu_csr
     logic shadow_enable;
     logic shadow_clk;
 
-    // A clear wins over an event in the same cycle.
+    // A clear wins over an event in the same cycle, so it also drops the registered increment.
     assign counter_rst = core_rst | clear[i];
     assign increment = events[i] & {3{count_on & enables[i]}};
 
-    assign counter_enable = counter_rst | (|increment);
+    // Increment register
+    // The issue-port counts arrive too late to pass through the 48-bit adder in their own cycle.
+    viu_dff_r #(.WIDTH(3)) u_increment (
+      .clk(clk),
+      .rst(counter_rst),
+      .en(1'b1),
+      .d(increment),
+      .q(increment_q[i])
+    );
+
+    // Counter
+    assign counter_enable = counter_rst | (|increment_q[i]);
 
     viu_clock_gate u_counter_gate (
       .clk(clk),
@@ -159,11 +173,9 @@ module viu_csr
       .clk(counter_clk),
       .rst(counter_rst),
       .en(1'b1),
-      .d(counter[i] + {{(COUNTER_WIDTH - 3){1'b0}}, increment}),
+      .d(counter[i] + {{(COUNTER_WIDTH - 3){1'b0}}, increment_q[i]}),
       .q(counter[i])
     );
-
-    assign counter_low[i] = counter[i][31:0];
 
     // High-half shadow, latched by a low read
     assign shadow_enable = axi_rst | (read_accept & read_low & (read_index == i));
@@ -179,16 +191,20 @@ module viu_csr
       .clk(shadow_clk),
       .rst(axi_rst),
       .en(1'b1),
-      .d(counter[i][47:32]),
+      .d(read_sum[47:32]),
       .q(shadow[i])
     );
   end
+
+  // Counter read
+  // The high shadow loads from this same sum, so the two words of a read belong to one count.
+  assign read_sum = counter[read_index] + {{(COUNTER_WIDTH - 3){1'b0}}, increment_q[read_index]};
 
   // Read data
   logic [31:0] read_counter_value;
   logic [15:0] read_shadow_value;
 
-  assign read_counter_value = counter_low[read_index];
+  assign read_counter_value = read_sum[31:0];
   assign read_shadow_value = shadow[read_index];
 
   always_comb begin
