@@ -8,7 +8,8 @@ recomputed its budgets, and each fault below was shown with a failing case and
 then fixed in the specification. R1 to R11 come from that review. The
 refinements made afterwards (port encodings, the reset, freeze and result-pin
 rules, mask slicing, the AXI registers and counters) got the same treatment,
-and R12 to R15 come from it.
+and R12 to R15 come from it. R16 to R20 are faults that later runs showed, with the run
+that found each.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +151,52 @@ and R12 to R15 come from it.
      - low
      - A 4 um east margin, so the die is 36 + 2W wide.
      - the floorplan check in CI
+   * - R16
+     - The event counters added the issue port's
+       accepts in the accept cycle: the 610 ps input budget left the 48-bit
+       adders -388 ps at the slow corner on 144 endpoints of the top's
+       trial placement.
+     - medium
+     - Each counter registers its event count and adds it a cycle later, and
+       a read adds the registered count back through one adder, so a read
+       still counts every cycle before its handshake.
+     - axi, collide, workload; the top's placement
+   * - R17
+     - The cluster-wide ``core_rst`` register also decided the AXI ready
+       signals, which have 188 ps after a core edge that is not an AXI edge:
+       -76 ps at the top's trial placement, from the reset's fanout.
+     - low
+     - The AXI slave has its own copy of the core reset register.
+     - reset_core, axi; the top's placement
+   * - R18
+     - The shift count's budget assumed 500 um of top wire and left the tile
+       222 ps from ``fwd_in`` to ``shift_count_out``: -296.5 ps at the tile's
+       trial placement. The pins sit at the centres of the tiles' north edges,
+       about 290 um apart at most.
+     - medium
+     - The split is 750 ps launch, 175 ps wire, 153 ps capture, and the count
+       is reduced per source before its select.
+     - trial placement of the tile at the slow corner
+   * - R19
+     - The tile is 21 um tall and routes east-west on M2 and M4 only. The
+       shifter reversed the lane for right shifts, twice, and with the byte
+       shuffle about 907 nets cross the tile's middle against about 880
+       tracks: global route overflowed by 26,719, 99% east-west between
+       x = 64 and 192 um.
+     - high
+     - Open. Shifting in place without the reversal brings a trial global
+       route to 4,867 overflow; the rest lies at the middles of the 64-bit
+       elements, where the widest shift stage and the adder's longest prefix
+       wires cross.
+     - global route of the tile
+   * - R20
+     - The top's M6 reads 6 of 9 tracks used in every gcell over every tile
+       before any net is routed, so the control, mask and broadcast wires that
+       run east on M6 overflow in the pair channels (63,933 on M6).
+     - high
+     - Open. The tile's abstract has no obstruction above M5; the top's via
+       stacks from M8 to the tiles' M5 straps are the first suspect.
+     - global route of the top
 
 Cases worked through without finding a fault: two collisions on pipes one
 cycle apart (frozen cycles c+4 and c+6, each pair of results in age order), a

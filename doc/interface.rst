@@ -604,7 +604,7 @@ Resets
      - 610 ps
 
 ``rst_n`` (core domain) and ``axi_aresetn`` (AXI domain) are synchronous and
-active low. Each is registered once at the west edge, and that register is the
+active low. Each is registered at the west edge, and that register is the
 domain's internal reset. The ports therefore see a reset start and end one
 cycle of its own clock after the pin. ``axi_aresetn`` is sampled only at AXI
 edges, so it must be low across at least one AXI edge to take effect.

@@ -323,11 +323,14 @@ rules are in the interface specification, section AXI4-Lite slave.
 Resets
 ======
 
-Each reset input is registered once at the west edge, and that register is the
+Each reset input is registered at the west edge, and that register is the
 domain's internal reset (``core_rst`` on ``core_clk``, ``axi_rst`` on
 ``axi_clk``). Registering it keeps the 610 ps port budget off the reset's
 fanout, and it is why the ports see each reset one cycle late. ``iss_stall`` is
-the OR of ``core_rst`` and the freeze, both registers.
+the OR of ``core_rst`` and the freeze, both registers. The AXI slave has its own
+copy of the core reset register, loaded from the same pin in the same cycle, so
+that the AXI ready signals do not wait for the cluster-wide reset's fanout
+within the 188 ps that a core edge leaves them.
 
 The core reset clears every valid bit, the freeze and ``coll``, k1 to k7, the
 counters and COUNTER_CTRL. Data registers (operands, results) are not reset.
@@ -509,10 +512,10 @@ FWD_DEPTH 3" and the top's trial placement record):
      - 24,925
    * - top, before repeaters
      - 11,500
-     - 13,917
+     - 14,659
    * - cluster, twelve tiles and the top
      - 327,000
-     - 313,017
+     - 313,759
 
 The mask registers take most of the top (10,162 cells against 4,000), because
 six pipes read and write them with a bypass on every read.
