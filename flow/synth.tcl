@@ -25,6 +25,22 @@ proc read_design {args} {
   }
   read_slang {*}$slang_args {*}$::env(SYNTH_FILES)
   hierarchy -check -top $::top
+
+  # read_slang puts every parameter of a black-boxed module, local ones included, on its instances.
+  # They are dropped here, because the macro's views have none and OpenROAD refuses the instance.
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    set dump $::reports/blackbox_$module.il
+    tee -q -o $dump dump t:$module
+    set channel [open $dump]
+    set names {}
+    foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $channel]] {
+      lappend names $name
+    }
+    close $channel
+    foreach name [lsort -unique $names] {
+      setparam -unset $name t:$module
+    }
+  }
 }
 
 # Cells per unit

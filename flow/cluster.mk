@@ -1,0 +1,129 @@
+# viu_cluster, the top level: synthesis to global route
+
+CLUSTER := viu_cluster
+CLUSTER_DIR := build/viu_cluster
+CLUSTER_LOGS := $(CLUSTER_DIR)/logs
+CLUSTER_REPORTS := $(CLUSTER_DIR)/reports
+CLUSTER_STAMPS := $(CLUSTER_DIR)/stamps
+CLUSTER_FUNC_SDC := constraints/viu_cluster.func.sdc
+CLUSTER_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/viu_cluster.json"))["files"]))')
+
+# Tile views
+# Until the tile is placed, a trial abstract of the planned size can stand in: make cluster-place
+# CLUSTER_TILE_VIEWS=<folder>.
+CLUSTER_TILE_VIEWS ?= build/viu_tile/views
+CLUSTER_TILE_LEF := $(CLUSTER_TILE_VIEWS)/viu_tile.lef
+CLUSTER_TILE_LIB := $(CLUSTER_TILE_VIEWS)/viu_tile_SS.lib
+
+# Synthesis
+# The tile is a black box here and comes in at the floorplan as its abstract.
+CLUSTER_SYNTH_LIBS := $(foreach vt,RVT LVT,\
+  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CLUSTER_FLOP_LIB := $(ASAP7_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFHQNx2_* DFFHQNx3_* DFFASRHQNx1_*
+CLUSTER_CLOCK_PS := 1111
+CLUSTER_PLANNED_CELLS := 15000
+
+# Placement
+CLUSTER_DENSITY := 0.6
+
+CLUSTER_ENV = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_REPORTS=$(CLUSTER_REPORTS) \
+  CLUSTER_FUNC_SDC=$(CLUSTER_FUNC_SDC) CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) \
+  CLUSTER_TILE_LIB=$(CLUSTER_TILE_LIB) CLUSTER_DENSITY=$(CLUSTER_DENSITY)
+
+CLUSTER_SETTINGS := CLUSTER_DENSITY CLUSTER_TILE_VIEWS
+
+.PHONY: cluster-synth cluster-floorplan cluster-pins cluster-pdn cluster-place cluster-groute cluster-pictures \
+  cluster-clean
+cluster-synth: $(CLUSTER_DIR)/1_synth.v
+cluster-floorplan: $(CLUSTER_DIR)/2_1_floorplan.odb
+cluster-pins: $(CLUSTER_DIR)/2_2_pins.odb
+cluster-pdn: $(CLUSTER_DIR)/2_3_pdn.odb
+cluster-place: $(CLUSTER_DIR)/3_place.odb
+cluster-groute: $(CLUSTER_DIR)/5_1_groute.odb
+
+synth: cluster-synth
+place: cluster-place
+clean: cluster-clean
+
+# 1 synthesis
+$(CLUSTER_STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(CLUSTER_RTL) flow/synth.tcl flow/cluster/synth_count.py,CLUSTER_RTL CLUSTER_DONT_USE CLUSTER_CLOCK_PS)
+
+$(CLUSTER_DIR)/1_synth.v: $(CLUSTER_STAMPS)/synth.sha
+	@mkdir -p $(CLUSTER_LOGS) $(CLUSTER_REPORTS)/synth
+	rm -f $(CLUSTER_LOGS)/1_synth.log
+	SYNTH_TOP=$(CLUSTER) SYNTH_FILES="$(CLUSTER_RTL)" SYNTH_BLACKBOXES=viu_tile \
+	SYNTH_LIBS="$(CLUSTER_SYNTH_LIBS)" SYNTH_FLOP_LIB=$(CLUSTER_FLOP_LIB) \
+	SYNTH_DONT_USE="$(CLUSTER_DONT_USE)" SYNTH_CLOCK_PS=$(CLUSTER_CLOCK_PS) \
+	SYNTH_DRIVER=BUFx2_ASAP7_75t_R SYNTH_LOAD_FF=3.898 \
+	SYNTH_TIEHI="TIEHIx1_ASAP7_75t_R H" SYNTH_TIELO="TIELOx1_ASAP7_75t_R L" \
+	SYNTH_BUFFER="BUFx2_ASAP7_75t_R A Y" \
+	SYNTH_REPORTS=$(CLUSTER_REPORTS)/synth SYNTH_OUT=$@ \
+	$(TIMED) $(CLUSTER_LOGS)/1_synth.log $(YOSYS) -q -l $(CLUSTER_LOGS)/1_synth.log -c flow/synth.tcl
+	$(PYTHON) flow/cluster/synth_count.py $(CLUSTER_REPORTS)/synth $(CLUSTER_PLANNED_CELLS) \
+	  | tee $(CLUSTER_REPORTS)/1_synth.txt
+
+# 2 floorplan with the tiles placed, pins, power grid
+$(CLUSTER_STAMPS)/floorplan.sha: $(CLUSTER_DIR)/1_synth.v FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_LEF) flow/common.tcl flow/cluster/floorplan.py,)
+
+$(CLUSTER_DIR)/2_1_floorplan.odb: $(CLUSTER_STAMPS)/floorplan.sha
+	rm -f $(CLUSTER_LOGS)/2_1_floorplan.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/1_synth.v CLUSTER_OUTPUT=$@ \
+	$(TIMED) $(CLUSTER_LOGS)/2_1_floorplan.log $(OPENROAD_PY) flow/cluster/floorplan.py \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/2_1_floorplan.log
+
+$(CLUSTER_STAMPS)/pins.sha: $(CLUSTER_DIR)/2_1_floorplan.odb FORCE
+	$(call content_stamp,$< flow/cluster/pins.py,)
+
+$(CLUSTER_DIR)/2_2_pins.odb: $(CLUSTER_STAMPS)/pins.sha
+	rm -f $(CLUSTER_LOGS)/2_2_pins.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/2_1_floorplan.odb CLUSTER_OUTPUT=$@ \
+	$(TIMED) $(CLUSTER_LOGS)/2_2_pins.log $(OPENROAD_PY) flow/cluster/pins.py \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/2_2_pins.log
+
+$(CLUSTER_STAMPS)/pdn.sha: $(CLUSTER_DIR)/2_2_pins.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/cluster/pdn.tcl flow/cluster/power_sources.py,)
+
+$(CLUSTER_DIR)/2_3_pdn.odb: $(CLUSTER_STAMPS)/pdn.sha
+	rm -f $(CLUSTER_LOGS)/2_3_pdn.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/2_2_pins.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
+	$(TIMED) $(CLUSTER_LOGS)/2_3_pdn.log $(OPENROAD_TCL) flow/cluster/pdn.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/2_3_pdn.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$@ CLUSTER_OUTPUT=$(CLUSTER_REPORTS)/power_sources.toml \
+	$(OPENROAD_PY) flow/cluster/power_sources.py
+
+# 3 placement of the top's cells, tiles fixed, clocks ideal, timed at the slow corner
+$(CLUSTER_STAMPS)/place.sha: $(CLUSTER_DIR)/2_3_pdn.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/place.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),$(CLUSTER_SETTINGS))
+
+$(CLUSTER_DIR)/3_place.odb: $(CLUSTER_STAMPS)/place.sha
+	rm -f $(CLUSTER_LOGS)/3_place.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/2_3_pdn.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
+	$(TIMED) $(CLUSTER_LOGS)/3_place.log $(OPENROAD_TCL) flow/cluster/place.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/3_place.log
+
+# 5 global route, once
+$(CLUSTER_STAMPS)/groute.sha: $(CLUSTER_DIR)/3_place.odb FORCE
+	$(call content_stamp,$< flow/cluster/groute.tcl flow/cluster/report.tcl flow/cluster/layer_use.py,)
+
+$(CLUSTER_DIR)/5_1_groute.odb: $(CLUSTER_STAMPS)/groute.sha
+	rm -f $(CLUSTER_LOGS)/5_1_groute.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/3_place.odb CLUSTER_OUTPUT=$@ \
+	$(TIMED) $(CLUSTER_LOGS)/5_1_groute.log $(OPENROAD_TCL) flow/cluster/groute.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/5_1_groute.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$@ $(OPENROAD_PY) flow/cluster/layer_use.py \
+	  | tee $(CLUSTER_REPORTS)/5_1_layer_use.txt
+
+# Layout and congestion pictures
+cluster-pictures: $(CLUSTER_DIR)/5_1_groute.odb
+	CLUSTER_INPUT=$< CLUSTER_REPORTS=$(CLUSTER_REPORTS) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -gui -no_settings flow/cluster/picture.tcl
+
+cluster-clean:
+	rm -rf $(CLUSTER_DIR)/*.v $(CLUSTER_DIR)/*.odb $(CLUSTER_LOGS) $(CLUSTER_REPORTS) $(CLUSTER_STAMPS)

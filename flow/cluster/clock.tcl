@@ -1,0 +1,161 @@
+# Cluster clock: own trunk and spines to the tiles, a built tree for the top's registers
+source flow/common.tcl
+source /opt/signoff/sdc.tcl
+set reports $::env(CLUSTER_REPORTS)
+read_db $::env(CLUSTER_INPUT)
+read_liberty -corner SS $::env(CLUSTER_TILE_LIB)
+kit_settings
+read_sdc $::env(CLUSTER_FUNC_SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set clock_port [$block findBTerm clk]
+set root_net [$clock_port getNet]
+
+# One clock buffer at x, y um, fed from a net, driving a new net of its own name
+proc add_clock_buffer {name x y input} {
+  set inst [odb::dbInst_create $::block $::clock_buffer $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus FIRM
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Geometry from the placed tiles
+# A pair's channel lies between its lower tile's top edge and its upper tile's bottom edge, and each
+# tile's clock pin is at the middle of the edge that faces that channel.
+proc centre_x {inst} {
+  set box [[$::block findInst $inst] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+}
+foreach pair {0 1 2} {
+  set lower [[$block findInst u_tile_p[expr {2 * $pair}]_l0] getBBox]
+  set upper [[$block findInst u_tile_p[expr {2 * $pair + 1}]_l0] getBBox]
+  set channel_y($pair) [expr {([$lower yMax] + [$upper yMin]) / 2.0 / $dbu}]
+}
+set half_x(0) [centre_x u_tile_p0_l0]
+set half_x(1) [centre_x u_tile_p0_l1]
+set west_tile [[$block findInst u_tile_p0_l0] getBBox]
+set east_tile [[$block findInst u_tile_p0_l1] getBBox]
+set gap_x [expr {([$west_tile xMax] + [$east_tile xMin]) / 2.0 / $dbu}]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+
+# The port must face the middle pair's channel, where the trunk runs.
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+if {abs($port_y - $channel_y(1)) > 5.0} {
+  error "clk is at y = $port_y um, more than 5 um off the middle pair's channel at $channel_y(1) um"
+}
+
+# Sinks of the top, taken off the port's net before the trunk is built
+set top_sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[[$iterm getInst] getMaster] ne [[$block findInst u_tile_p0_l0] getMaster]} {
+    lappend top_sinks $iterm
+  }
+}
+foreach iterm [$root_net getITerms] {
+  $iterm disconnect
+}
+
+# Root and trunk
+# The root stands in the west strip beside the port. The trunk runs east in the middle pair's channel
+# on M6, with a repeater in the gap between the halves, to a spine driver at the middle of each half.
+set root [add_clock_buffer clock_root 2.0 $channel_y(1) $root_net]
+set spine(0) [add_clock_buffer clock_spine_l0 $half_x(0) $channel_y(1) $root]
+set trunk_east [add_clock_buffer clock_trunk_gap $gap_x $channel_y(1) $root]
+set spine(1) [add_clock_buffer clock_spine_l1 $half_x(1) $channel_y(1) $trunk_east]
+
+# Spines and taps
+# Each spine runs north and south on M7 over the middle of its half and feeds one tap in every pair
+# channel. A tap drives the clock pins of the pair's two tiles in its half, which face it across the
+# channel, so the two tiles of the loop share their last buffer.
+set tap_nets {}
+foreach lane {0 1} {
+  foreach pair {0 1 2} {
+    set tap [add_clock_buffer clock_tap_p${pair}_l${lane} $half_x($lane) $channel_y($pair) $spine($lane)]
+    foreach pipe [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      [[$block findInst u_tile_p${pipe}_l${lane}] findITerm clk] connect $tap
+    }
+    lappend tap_nets $tap
+  }
+}
+
+# Top's own registers
+# They hang from the root on a net of their own, in the west strip, and the tree builder builds their
+# tree and the trees behind every clock gate of the top, the AXI clock gate included. Only listed nets
+# are built, so every gated net is listed, and the trunk and taps are left as they are.
+set top_root_x [expr {[$west_tile xMin] / 2.0 / $dbu}]
+set top_root [add_clock_buffer clock_top $top_root_x $channel_y(1) $root]
+foreach iterm $top_sinks {
+  $iterm connect $top_root
+}
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set built_nets [lmap net [concat [list $top_root] $gated_nets] {$net getName}]
+clock_tree_synthesis -clk_nets $built_nets -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+detailed_placement
+
+# Balance against the tiles
+# A tile's registers see the trunk, the tap and the tile's own insertion delay, the mean of the
+# clock_tree_path arcs in its timing model (about 250 ps at SS). Delay buffers go in at the top's root
+# until the mean latency of the top's registers is within 20 ps of the tiles'.
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_FUNC_SDC)
+estimate_parasitics -placement
+
+set channel [open $::env(CLUSTER_TILE_LIB)]
+set arc {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+set paths [regexp -all -inline $arc [read $channel]]
+close $channel
+if {[llength $paths] != 4} {
+  error "expected a min and a max clock_tree_path on the tile's clock pin in $::env(CLUSTER_TILE_LIB)"
+}
+set tile_insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+
+proc mean_latencies {} {
+  set tiles {}
+  foreach pin [get_pins u_tile_p*/clk] {
+    set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
+    lappend tiles [expr {[lindex [dict values $corners] 0] * 1e12 + $::tile_insertion}]
+  }
+  set top {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend top [expr {[lindex [dict values $corners] 0] * 1e12}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}] \
+    [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]]
+}
+
+for {set step 0} {$step < 20} {incr step} {
+  lassign [mean_latencies] tile_mean top_mean
+  puts [format "balance step %d: tiles %.1f ps, top %.1f ps" $step $tile_mean $top_mean]
+  if {abs($tile_mean - $top_mean) <= 20.0} {
+    break
+  }
+  if {$top_mean > $tile_mean} {
+    error [format "the top's registers are %.1f ps later than the tiles'" [expr {$top_mean - $tile_mean}]]
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$top_root getName] \
+    -location [list $top_root_x $channel_y(1)] -buffer_name clock_top_delay_$step
+  estimate_parasitics -placement
+}
+if {abs($tile_mean - $top_mean) > 20.0} {
+  error [format "the top's registers stay %.1f ps ahead of the tiles" [expr {$tile_mean - $top_mean}]]
+}
+detailed_placement
+check_placement -verbose
+
+write_db $::env(CLUSTER_OUTPUT)
+
+report_clock_skew -setup -include_internal_latency -digits 1 > $reports/4_clock_skew.rpt
+report_clock_latency -include_internal_latency -digits 1 > $reports/4_clock_latency.rpt

@@ -1,0 +1,187 @@
+# Cluster floorplan: die from the tile's size, tiles stacked by pipe, rows, taps and tracks
+import os
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    if design.evalTclString(f"catch {{{command}}} message") != "0":
+        sys.exit(f"ERROR floorplan: {command}: {design.evalTclString('set message')}")
+
+
+def fail(message):
+    sys.exit(f"ERROR floorplan: {message}")
+
+
+# Tile abstract without its M5 obstruction
+# The global router takes about 5 of the 9 M6 tracks in every gcell over a macro whose abstract blocks
+# M5 whole, although the tile leaves M6 free. M5 is blocked by obstructions of the top instead, laid
+# below once the tiles are placed, and the abstract is read from a copy without its M5 rectangle.
+with open(os.environ["CLUSTER_TILE_LEF"]) as source:
+    abstract = source.read()
+head, found, obstructions = abstract.partition("\n  OBS\n")
+m5_rule = re.compile(r"^    LAYER M5 ;\n(?:     RECT [^\n]*\n)+", re.MULTILINE)
+if not found or len(m5_rule.findall(obstructions)) != 1:
+    sys.exit("ERROR floorplan: the tile abstract has no single M5 obstruction to move")
+tile_lef = os.path.join(os.environ["CLUSTER_DIR"], "viu_tile_top.lef")
+with open(tile_lef, "w") as copy:
+    copy.write(head + found + m5_rule.sub("", obstructions))
+
+tcl("source flow/common.tcl")
+tcl(f"read_lef {tile_lef}")
+tcl(f"read_verilog {os.environ['CLUSTER_INPUT']}")
+tcl("link_design viu_cluster")
+
+db = design.getDb()
+block = design.getBlock()
+dbu = db.getTech().getDbUnitsPerMicron()
+site = db.findLib("asap7sc7p5t_28_R_1x_220121a").findSite("asap7sc7p5t")
+site_width = site.getWidth()
+row_height = site.getHeight()
+
+
+def um(value):
+    return value / dbu
+
+
+def rows(microns):
+    return round(microns * dbu / row_height) * row_height
+
+
+def sites(microns):
+    return round(microns * dbu / site_width) * site_width
+
+
+# Tiles
+tiles = {}
+for inst in block.getInsts():
+    if not inst.getMaster().isBlock():
+        continue
+    match = re.fullmatch(r"u_tile_p(\d)_l(\d)", inst.getName())
+    if not match:
+        fail(f"unexpected macro {inst.getName()}")
+    tiles[int(match[1]), int(match[2])] = inst
+if sorted(tiles) != [(pipe, lane) for pipe in range(6) for lane in range(2)]:
+    fail(f"expected the twelve tiles u_tile_p0_l0 to u_tile_p5_l1, found {sorted(tiles)}")
+
+master = tiles[0, 0].getMaster()
+tile_width = master.getWidth()
+tile_height = master.getHeight()
+if tile_height % row_height:
+    fail(f"tile height {um(tile_height)} um is not a whole number of rows")
+
+# Strips and channels
+# Every vertical size is whole rows and every horizontal one whole sites, so that both tile
+# orientations land on the row grid and the strips keep full rows.
+west_strip = sites(24.0)
+half_gap = sites(8.0)
+south_strip = rows(10.0)
+north_strip = rows(6.0)
+channel = rows(8.0)
+channel_limit = 12.0 * dbu
+
+
+def die_height():
+    return south_strip + 6 * tile_height + 5 * channel + north_strip
+
+
+# The die is three times as wide as tall. If the tiles are too wide for that, the channels grow.
+needed_width = west_strip + 2 * tile_width + half_gap + site_width
+while 3 * die_height() < needed_width:
+    channel += row_height
+    if channel > channel_limit:
+        fail(f"a {um(tile_width)} um tile needs channels over 12 um to keep the die at 3:1")
+height = die_height()
+width = 3 * height
+lane_x = [west_strip, west_strip + -(-(tile_width + half_gap) // site_width) * site_width]
+east_strip = width - lane_x[1] - tile_width
+
+# The core stops one row short of the south and north edges, so that no rail lies on the die's edge.
+tcl(
+    f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {um(width)} {um(height)}}}"
+    f" -core_area {{0 {um(row_height)} {um(width)} {um(height - row_height)}}}"
+)
+tcl("source $::platform/openRoad/make_tracks.tcl")
+
+# Tile placement
+# Pipe 0 is at the bottom and the pair's upper tile is mirrored, so that the two tiles of a pair face
+# each other across the pair's channel with their forwarding pins.
+print(f"{'tile':14} {'x':>9} {'y':>9}  orient")
+for (pipe, lane), inst in sorted(tiles.items()):
+    x = lane_x[lane]
+    y = south_strip + pipe * (tile_height + channel)
+    inst.setOrient("MX" if pipe % 2 else "R0")
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("FIRM")
+    box = inst.getBBox()
+    if (box.xMin(), box.yMin()) != (x, y):
+        fail(f"{inst.getName()} landed at {um(box.xMin())}, {um(box.yMin())}")
+    print(f"{inst.getName():14} {um(x):9.3f} {um(y):9.3f}  {inst.getOrient()}")
+
+print(f"die {um(width):.3f} x {um(height):.3f} um, aspect {width / height:.3f}")
+print(f"tile {um(tile_width):.3f} x {um(tile_height):.3f} um")
+print(f"west strip {um(lane_x[0]):.3f}, gap between halves {um(lane_x[1] - lane_x[0] - tile_width):.3f},"
+      f" east strip {um(east_strip):.3f} um")
+print(f"south strip {um(south_strip):.3f}, channels {um(channel):.3f}, north strip {um(north_strip):.3f} um")
+
+# M5 over the tiles
+# The obstructions leave open every M5 pin of the tile, with one M5 pitch beside each signal pin and
+# below its end for the access via.
+m5 = db.getTech().findLayer("M5")
+m5_pitch = m5.getPitch()
+obstruction_count = 0
+
+
+def obstruct(x1, y1, x2, y2):
+    global obstruction_count
+    if x2 > x1 and y2 > y1:
+        odb.dbObstruction_create(block, m5, x1, y1, x2, y2)
+        obstruction_count += 1
+
+
+for inst in tiles.values():
+    box = inst.getBBox()
+    mirrored = inst.getOrient() == "MX"
+    straps = []
+    edge_pins = []
+    for mterm in inst.getMaster().getMTerms():
+        for mpin in mterm.getMPins():
+            for shape in mpin.getGeometry():
+                if shape.getTechLayer() != m5:
+                    continue
+                y1, y2 = shape.yMin(), shape.yMax()
+                if mirrored:
+                    y1, y2 = box.getDY() - y2, box.getDY() - y1
+                rect = odb.Rect(box.xMin() + shape.xMin(), box.yMin() + y1, box.xMin() + shape.xMax(), box.yMin() + y2)
+                if rect.dy() == box.getDY():
+                    straps.append((rect.xMin(), rect.xMax()))
+                else:
+                    edge_pins.append(rect)
+    depth = max(pin.dy() for pin in edge_pins) + m5_pitch
+    columns = [box.xMin()] + [x for strap in sorted(straps) for x in strap] + [box.xMax()]
+    for left, right in zip(columns[::2], columns[1::2]):
+        obstruct(left, box.yMin() + depth, right, box.yMax() - depth)
+        for y1, y2 in ((box.yMin(), box.yMin() + depth), (box.yMax() - depth, box.yMax())):
+            gaps = sorted((pin.xMin() - m5_pitch, pin.xMax() + m5_pitch) for pin in edge_pins
+                          if pin.yMin() < y2 and pin.yMax() > y1 and pin.xMax() > left and pin.xMin() < right)
+            start = left
+            for gap_left, gap_right in gaps:
+                obstruct(start, y1, min(gap_left, right), y2)
+                start = max(start, gap_right)
+            obstruct(start, y1, right, y2)
+print(f"M5 obstructions over the tiles: {obstruction_count}")
+
+# Rows and taps
+# Rows stop two rows short of a tile's long edges so that its pins keep open access from the channel.
+tcl(
+    "tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R"
+    f" -halo_width_x 1.08 -halo_width_y {um(2 * row_height)}"
+)
+
+tcl(f"write_db {os.environ['CLUSTER_OUTPUT']}")

@@ -1,0 +1,54 @@
+# Cluster power grid: M8 and M9 over the die, stacked down to the tiles' M5 pins and the top's rails
+source flow/common.tcl
+read_db $::env(CLUSTER_INPUT)
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Strap positions from the tiles
+# pdngen takes a stripe set's offset to the centre of its first stripe, from the core's lower edge.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set block [ord::get_db_block]
+set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set pipe0 [[$block findInst u_tile_p0_l0] getBBox]
+set pipe1 [[$block findInst u_tile_p1_l0] getBBox]
+set pipe_pitch [expr {([$pipe1 yMin] - [$pipe0 yMin]) / double($dbu)}]
+set tile_centre [expr {([$pipe0 yMin] + [$pipe0 yMax]) / 2.0 / $dbu - $core_bottom}]
+set channel_centre [expr {([$pipe0 yMax] + [$pipe1 yMin]) / 2.0 / $dbu - $core_bottom}]
+
+# Top grid
+# M5 stripes run only in the strips and channels, where they join the rails. Their 2.7 um pitch puts
+# a full pair in every row segment of the 5 um east strip and the 8 um gap between the halves.
+# M8 carries a 1.6 um pair over the centre of every tile, which feeds all of the tile's M5 straps, and
+# a 0.6 um pair over every channel and strip, which feeds only the top's rows there. Every via stack
+# from M5 to M8 leaves an M6 pad as tall as the M8 strap, so the horizontal M6 tracks under an M8 strap
+# are lost. The narrow pairs keep 6.9 of the channel's 8.1 um of M6 free, against 4.9 with 1.6 um straps.
+# Straps of 1 um and wider need 1 um of spacing on M8 and M9.
+define_pdn_grid -name top -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $pipe_pitch \
+  -offset [expr {$tile_centre - 1.3}]
+add_pdn_stripe -grid top -layer M8 -width 0.6 -spacing 0.5 -pitch $pipe_pitch \
+  -offset [expr {fmod($channel_centre - 0.55, $pipe_pitch)}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+
+# Vias above M6 need a wider cut pitch than pdngen's default, which breaks the kit's V6 and V8 spacing.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Tiles
+define_pdn_grid -name tiles -macro -cells viu_tile -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(CLUSTER_OUTPUT)

@@ -1,0 +1,45 @@
+# Cluster placement of the top's own cells, tiles fixed, clocks ideal
+source flow/common.tcl
+source flow/cluster/report.tcl
+set reports $::env(CLUSTER_REPORTS)
+read_db $::env(CLUSTER_INPUT)
+read_liberty -corner SS $::env(CLUSTER_TILE_LIB)
+kit_settings
+read_sdc $::env(CLUSTER_FUNC_SDC)
+
+# Scan enable left free
+# Buffering and repair pass over a net held by case analysis, and scan_en reaches every clock gate and
+# tile, so the flow times it as an ordinary input.
+unset_case_analysis [get_ports scan_en]
+
+# Port buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $::env(CLUSTER_DENSITY) -pad_left 1 -pad_right 1
+
+# Electrical and setup repair
+# Setup is repaired with scan enable held low again, as sign-off holds it in both modes.
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $::env(CLUSTER_OUTPUT)
+
+# Timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
+  > $reports/3_place_setup.rpt
+report_checks -path_delay max -format end -group_path_count 500 > $reports/3_place_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+check_setup -verbose > $reports/3_place_check_setup.rpt
+report_path_groups $reports/3_place_groups.rpt
+report_worst_slack -max
+report_tns -max
+report_design_area
