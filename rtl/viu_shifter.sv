@@ -1,8 +1,8 @@
-// Shifter of one tile: element shifts and the in-lane byte shuffle, done in EX2.
-// A, B, C, the mask and the shift count are registered at the end of EX1. Right shifts reverse
-// the lane, shift left and reverse back, so one six-stage left shifter serves every direction.
-// Each stage fills bits that would cross an element boundary, and a count of 64 or more gives
-// the fill alone. The element size, direction and per-element flag have one EX2 flop per 32-bit slice.
+// Shifter of one tile: element shifts and the in-lane byte shuffle, done in EX2 on the operands, mask and count
+// registered at the end of EX1. Each of six stages takes bit i from bit i - 2^k (left) or i + 2^k (right), or
+// the fill (zero, or the element's sign) where that bit lies outside the element. No element spans bits 63 and
+// 64, so no shift wire crosses the middle of the lane. The shuffle picks a byte within each 64-bit half and then
+// one of the halves, so only the other half's 64-bit candidates cross the middle.
 module viu_shifter #(
   localparam int SLICES = 4
 ) (
@@ -80,7 +80,7 @@ module viu_shifter #(
     assign ex2_mask_esize[s] = shuffle ? 4'b0001 : esize[s];
   end
 
-  // Count per byte, in lane order
+  // Count per byte
   logic [15:0] high_two;
   logic [15:0] any_bit;
   logic [5:0] amount [16];
@@ -105,67 +105,74 @@ module viu_shifter #(
 
     assign amount[j] = per_element[S] ? element_amount : count[5:0];
     assign beyond[j] = per_element[S] ? element_beyond : count[6];
+
+    // Arithmetic is decoded only for right shifts, so this fill is zero for every left shift
     assign sign_fill[j] = arithmetic & (esize[S][0] & ex2_a[8*j+7] | esize[S][1] & ex2_a[8*(j|1)+7] | esize[S][2] & ex2_a[8*(j|3)+7] | esize[S][3] & ex2_a[8*(j|7)+7]);
   end
 
-  // Reverse for right shifts
+  // Shift by 1, 2, 4, 8, 16 and 32
   logic [127:0] stage_data [7];
-  logic [5:0] stage_amount [16];
-  logic [15:0] stage_beyond;
-  logic [15:0] stage_fill;
 
-  for (genvar i = 0; i < 128; i++) begin : g_reverse_in
-    assign stage_data[0][i] = right[i/32] ? ex2_a[127-i] : ex2_a[i];
-  end
+  assign stage_data[0] = ex2_a;
 
-  for (genvar j = 0; j < 16; j++) begin : g_reverse_count
-    assign stage_amount[j] = right[j/4] ? amount[15-j] : amount[j];
-    assign stage_beyond[j] = right[j/4] ? beyond[15-j] : beyond[j];
-    assign stage_fill[j] = right[j/4] & sign_fill[15-j];
-  end
-
-  // Left shift by 1, 2, 4, 8, 16 and 32
   for (genvar level = 0; level < 6; level++) begin : g_stage
     localparam int SPAN = 1 << level;
 
     for (genvar i = 0; i < 128; i++) begin : g_bit
       localparam int J = i / 8;
       localparam int S = i / 32;
+      logic from_lower;
+      logic from_upper;
 
-      if (i >= SPAN) begin : g_source
-        logic same_element;
+      // Source bit, or the fill where it lies outside the element
+      if (i >= SPAN) begin : g_lower
+        logic lower_inside;
 
-        // Source bit lies in the same element
-        assign same_element = esize[S][0] & (i % 8 >= SPAN) | esize[S][1] & (i % 16 >= SPAN) | esize[S][2] & (i % 32 >= SPAN) | esize[S][3] & (i % 64 >= SPAN);
-        assign stage_data[level+1][i] = ~stage_amount[J][level] ? stage_data[level][i] : same_element ? stage_data[level][i-SPAN] : stage_fill[J];
-      end else begin : g_fill
-        assign stage_data[level+1][i] = stage_amount[J][level] ? stage_fill[J] : stage_data[level][i];
+        assign lower_inside = esize[S][0] & (i % 8 >= SPAN) | esize[S][1] & (i % 16 >= SPAN) | esize[S][2] & (i % 32 >= SPAN) | esize[S][3] & (i % 64 >= SPAN);
+        assign from_lower = lower_inside & stage_data[level][i-SPAN];
+      end else begin : g_lower_fill
+        assign from_lower = 1'b0;
       end
+
+      if (i + SPAN < 128) begin : g_upper
+        logic upper_inside;
+
+        assign upper_inside = esize[S][0] & (i % 8 + SPAN < 8) | esize[S][1] & (i % 16 + SPAN < 16) | esize[S][2] & (i % 32 + SPAN < 32) | esize[S][3] & (i % 64 + SPAN < 64);
+        assign from_upper = upper_inside ? stage_data[level][i+SPAN] : sign_fill[J];
+      end else begin : g_upper_fill
+        assign from_upper = sign_fill[J];
+      end
+
+      assign stage_data[level+1][i] = ~amount[J][level] ? stage_data[level][i] : right[S] ? from_upper : from_lower;
     end
   end
 
-  // Out-of-range counts and reverse back
+  // Counts of 64 or more
   logic [127:0] shifted;
-  logic [127:0] shifted_lane;
 
-  for (genvar i = 0; i < 128; i++) begin : g_reverse_out
-    assign shifted[i] = stage_beyond[i/8] ? stage_fill[i/8] : stage_data[6][i];
+  for (genvar i = 0; i < 128; i++) begin : g_beyond
+    assign shifted[i] = beyond[i/8] ? sign_fill[i/8] : stage_data[6][i];
   end
 
-  for (genvar i = 0; i < 128; i++) begin : g_lane_order
-    assign shifted_lane[i] = right[i/32] ? shifted[127-i] : shifted[i];
+  // Byte shuffle within each half
+  logic [7:0] candidate [2][16];
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    for (genvar j = 0; j < 16; j++) begin : g_candidate
+      logic [2:0] index;
+
+      assign index = ex2_b[8*j +: 3];
+      assign candidate[half][j] = ex2_a[64*half + 8*index +: 8];
+    end
   end
 
-  // Byte shuffle
+  // Byte shuffle between the halves
   logic [127:0] shuffled;
 
   for (genvar j = 0; j < 16; j++) begin : g_shuffle
-    logic [3:0] index;
-
-    assign index = ex2_b[8*j +: 4];
-    assign shuffled[8*j +: 8] = ex2_b[8*j+7] ? 8'h00 : ex2_a[8*index +: 8];
+    assign shuffled[8*j +: 8] = ex2_b[8*j+7] ? 8'h00 : ex2_b[8*j+3] ? candidate[1][j] : candidate[0][j];
   end
 
-  assign shift_result = shuffle ? shuffled : shifted_lane;
+  assign shift_result = shuffle ? shuffled : shifted;
 
 endmodule
