@@ -184,10 +184,10 @@ that found each.
        tracks: global route overflowed by 26,719, 99% east-west between
        x = 64 and 192 um.
      - high
-     - Open. Shifting in place without the reversal brings a trial global
-       route to 4,867 overflow; the rest lies at the middles of the 64-bit
-       elements, where the widest shift stage and the adder's longest prefix
-       wires cross.
+     - Partly fixed. The shifter shifts in place and splits the byte shuffle
+       by halves, which takes global route to 6,893 overflow before the clock
+       tree, in two bands either side of the middle (x = 72 to 112 and 152 to
+       192 um) whose cause is still open.
      - global route of the tile
    * - R20
      - The top's M6 reads 6 of 9 tracks used in every gcell over every tile

@@ -100,7 +100,11 @@ arithmetic to an existing ALU (Michael Slater's article on the Cyrix M2,
 section MMX Integrated Into FPU), we use one adder per tile, cut into elements
 by killing the carry at each element boundary, and take saturation, average,
 min, max and compares from its carries. Shifts and the byte shuffle take two EX
-cycles.
+cycles. The shifter shifts in place (each of its six stages takes the bit 2^k
+below or above) and the shuffle selects within each 64-bit half before it
+chooses the half, because the tile is only about 21 um tall and routes east-west
+on M2 and M4 alone, so no wire that the design can avoid may cross the lane's
+middle.
 
 Result stages and bypass
 ------------------------
@@ -126,8 +130,8 @@ depth, within 1 to 3, that comes nearest 26,000 cells per tile while the loop
 still closes. ``FWD_DEPTH`` is 3: the tile synthesizes to 22,936 cells at depth 2
 and 24,925 at depth 3, and the tile placed at depth 3 has the loop at -2.2 ps
 at the slow corner after setup repair (run record "Tile trial placement at
-FWD_DEPTH 3"). The plan's estimate of 26,000 cells per tile stays about 4% high
-even at the largest depth.
+FWD_DEPTH 3"). With the shifter that shifts in place the tile is 25,879 cells
+(run record "First pass of the tile to routing"), within 0.5% of the estimate.
 
 Broadcast and shift count
 -------------------------
@@ -509,13 +513,13 @@ FWD_DEPTH 3" and the top's trial placement record):
      - First synthesis
    * - tile, ``FWD_DEPTH`` 3
      - 26,000
-     - 24,925
+     - 25,879
    * - top, before repeaters
      - 11,500
      - 14,659
    * - cluster, twelve tiles and the top
      - 327,000
-     - 313,759
+     - 325,207
 
 The mask registers take most of the top (10,162 cells against 4,000), because
 six pipes read and write them with a bypass on every read.

@@ -70,3 +70,23 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - not routed
      - not read
      - cluster_groute1.rst
+   * - Tile through the clock tree and global route (lane reversal in the shifter)
+     - tile
+     - global route
+     - -398.3
+     - not read
+     - -46.5
+     - 26,719
+     - 130,715 (first pass, stopped)
+     - not read
+     - tile_route1.rst
+   * - Tile with the shifter in place, global route before the tree (copy)
+     - tile
+     - global route
+     - -9.1 (placed)
+     - -0.2 (placed)
+     - +4.8 (placed)
+     - 6,893
+     - not routed
+     - 3,307
+     - tile_route1.rst
