@@ -29,7 +29,10 @@ CLUSTER_CLOCK_PS := 1111
 CLUSTER_PLANNED_CELLS := 15000
 
 # Placement
-CLUSTER_DENSITY := 0.6
+# The top's cells gather in the pair channels beside the tiles' control pins. At a density of 0.6 the
+# west half's pair channels ran M2 and M4 at 96% and overflowed on both before the congestion passes;
+# at 0.35 the same netlist spreads along the channels and that overflow halves.
+CLUSTER_DENSITY := 0.35
 
 CLUSTER_ENV = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_REPORTS=$(CLUSTER_REPORTS) \
   CLUSTER_FUNC_SDC=$(CLUSTER_FUNC_SDC) CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) \
@@ -37,13 +40,14 @@ CLUSTER_ENV = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_REPORTS=$(CLUSTER_REPORTS) \
 
 CLUSTER_SETTINGS := CLUSTER_DENSITY CLUSTER_TILE_VIEWS
 
-.PHONY: cluster-synth cluster-floorplan cluster-pins cluster-pdn cluster-place cluster-groute cluster-pictures \
+.PHONY: cluster-synth cluster-floorplan cluster-pins cluster-pdn cluster-place cluster-cts cluster-groute cluster-pictures \
   cluster-clean
 cluster-synth: $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_1_floorplan.odb
 cluster-pins: $(CLUSTER_DIR)/2_2_pins.odb
 cluster-pdn: $(CLUSTER_DIR)/2_3_pdn.odb
 cluster-place: $(CLUSTER_DIR)/3_place.odb
+cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 cluster-groute: $(CLUSTER_DIR)/5_1_groute.odb
 
 synth: cluster-synth
@@ -107,6 +111,16 @@ $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_STAMPS)/place.sha
 	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/2_3_pdn.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
 	$(TIMED) $(CLUSTER_LOGS)/3_place.log $(OPENROAD_TCL) flow/cluster/place.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/3_place.log
+
+# 4 clock trunk and spines (written, not yet run on a placed top)
+$(CLUSTER_STAMPS)/cts.sha: $(CLUSTER_DIR)/3_place.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/clock.tcl $(CLUSTER_FUNC_SDC),)
+
+$(CLUSTER_DIR)/4_cts.odb: $(CLUSTER_STAMPS)/cts.sha
+	rm -f $(CLUSTER_LOGS)/4_cts.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/3_place.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
+	$(TIMED) $(CLUSTER_LOGS)/4_cts.log $(OPENROAD_TCL) flow/cluster/clock.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/4_cts.log
 
 # 5 global route, once
 $(CLUSTER_STAMPS)/groute.sha: $(CLUSTER_DIR)/3_place.odb FORCE

@@ -17,7 +17,7 @@ set root_net [$clock_port getNet]
 proc add_clock_buffer {name x y input} {
   set inst [odb::dbInst_create $::block $::clock_buffer $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus FIRM
+  $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $::block $name]
   $output setSigType CLOCK
@@ -51,6 +51,11 @@ if {abs($port_y - $channel_y(1)) > 5.0} {
 }
 
 # Sinks of the top, taken off the port's net before the trunk is built
+foreach inst [$block getInsts] {
+  if {[string match u_tile_p* [$inst getName]] && [[$inst findITerm clk] getNet] ne $root_net} {
+    error "[$inst getName]/clk is not on the clock port's net"
+  }
+}
 set top_sinks {}
 foreach iterm [$root_net getITerms] {
   if {[[$iterm getInst] getMaster] ne [[$block findInst u_tile_p0_l0] getMaster]} {
@@ -63,24 +68,24 @@ foreach iterm [$root_net getITerms] {
 
 # Root and trunk
 # The root stands in the west strip beside the port. The trunk runs east in the middle pair's channel
-# on M6, with a repeater in the gap between the halves, to a spine driver at the middle of each half.
+# to a driver at the middle of the west half, which feeds that half's spine and, through a repeater in
+# the gap between the halves, the east half's spine.
 set root [add_clock_buffer clock_root 2.0 $channel_y(1) $root_net]
-set spine(0) [add_clock_buffer clock_spine_l0 $half_x(0) $channel_y(1) $root]
-set trunk_east [add_clock_buffer clock_trunk_gap $gap_x $channel_y(1) $root]
-set spine(1) [add_clock_buffer clock_spine_l1 $half_x(1) $channel_y(1) $trunk_east]
+set trunk_west [add_clock_buffer clock_trunk_l0 $half_x(0) $channel_y(1) $root]
+set spine(0) [add_clock_buffer clock_spine_l0 $half_x(0) $channel_y(1) $trunk_west]
+set trunk_gap [add_clock_buffer clock_trunk_gap $gap_x $channel_y(1) $trunk_west]
+set spine(1) [add_clock_buffer clock_spine_l1 $half_x(1) $channel_y(1) $trunk_gap]
 
 # Spines and taps
-# Each spine runs north and south on M7 over the middle of its half and feeds one tap in every pair
+# Each spine runs north and south over the middle of its half and feeds one tap in every pair
 # channel. A tap drives the clock pins of the pair's two tiles in its half, which face it across the
 # channel, so the two tiles of the loop share their last buffer.
-set tap_nets {}
 foreach lane {0 1} {
   foreach pair {0 1 2} {
     set tap [add_clock_buffer clock_tap_p${pair}_l${lane} $half_x($lane) $channel_y($pair) $spine($lane)]
     foreach pipe [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
       [[$block findInst u_tile_p${pipe}_l${lane}] findITerm clk] connect $tap
     }
-    lappend tap_nets $tap
   }
 }
 
@@ -107,10 +112,11 @@ detailed_placement
 
 # Balance against the tiles
 # A tile's registers see the trunk, the tap and the tile's own insertion delay, the mean of the
-# clock_tree_path arcs in its timing model (about 250 ps at SS). Delay buffers go in at the top's root
-# until the mean latency of the top's registers is within 20 ps of the tiles'.
+# clock_tree_path arcs in its timing model (about 250 ps at SS). Delay buffers go in at the root of the
+# earlier branch until the halves are within 10 ps and the top's registers within 20 ps of the tiles.
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_FUNC_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set channel [open $::env(CLUSTER_TILE_LIB)]
@@ -122,35 +128,66 @@ if {[llength $paths] != 4} {
 }
 set tile_insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
 
-proc mean_latencies {} {
-  set tiles {}
-  foreach pin [get_pins u_tile_p*/clk] {
-    set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
-    lappend tiles [expr {[lindex [dict values $corners] 0] * 1e12 + $::tile_insertion}]
-  }
+# Mean latency in ps of the top's registers, and of the tiles' registers in one half or both
+proc top_latency {} {
   set top {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     lappend top [expr {[lindex [dict values $corners] 0] * 1e12}]
   }
-  return [list [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}] \
-    [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]]
+  return [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+}
+proc tile_latency {{lanes {0 1}}} {
+  set tiles {}
+  foreach lane $lanes {
+    foreach pin [get_pins u_tile_p*_l$lane/clk] {
+      set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
+      lappend tiles [expr {[lindex [dict values $corners] 0] * 1e12 + $::tile_insertion}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
 }
 
-for {set step 0} {$step < 20} {incr step} {
-  lassign [mean_latencies] tile_mean top_mean
-  puts [format "balance step %d: tiles %.1f ps, top %.1f ps" $step $tile_mean $top_mean]
-  if {abs($tile_mean - $top_mean) <= 20.0} {
-    break
-  }
-  if {$top_mean > $tile_mean} {
-    error [format "the top's registers are %.1f ps later than the tiles'" [expr {$top_mean - $tile_mean}]]
-  }
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$top_root getName] \
-    -location [list $top_root_x $channel_y(1)] -buffer_name clock_top_delay_$step
+# One delay buffer before a load pin
+proc add_delay {net load_pin location name} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $load_pin -location $location \
+    -buffer_name $name
   estimate_parasitics -placement
 }
-if {abs($tile_mean - $top_mean) > 20.0} {
-  error [format "the top's registers stay %.1f ps ahead of the tiles" [expr {$tile_mean - $top_mean}]]
+
+# The east spine comes a repeater and 260 um of trunk later, so the west spine waits for it.
+set load clock_spine_l0/A
+for {set step 0} {$step < 20} {incr step} {
+  set early [expr {[tile_latency 1] - [tile_latency 0]}]
+  puts [format "halves step %d: east %.1f ps after west" $step $early]
+  if {abs($early) <= 10.0} {
+    break
+  }
+  if {$early < 0} {
+    error [format "the west half's tiles are %.1f ps later than the east half's" [expr {-$early}]]
+  }
+  add_delay [$trunk_west getName] $load [list $half_x(0) $channel_y(1)] clock_west_delay_$step
+  set load clock_west_delay_$step/A
+}
+if {abs($early) > 10.0} {
+  error [format "the halves stay %.1f ps apart" $early]
+}
+
+# The top's registers then wait for the tiles.
+set load clock_top/A
+for {set step 0} {$step < 20} {incr step} {
+  set early [expr {[tile_latency] - [top_latency]}]
+  puts [format "top step %d: tiles %.1f ps after the top" $step $early]
+  if {abs($early) <= 20.0} {
+    break
+  }
+  if {$early < 0} {
+    error [format "the top's registers are %.1f ps later than the tiles'" [expr {-$early}]]
+  }
+  add_delay [$root getName] $load [list $top_root_x $channel_y(1)] clock_top_delay_$step
+  set load clock_top_delay_$step/A
+}
+if {abs($early) > 20.0} {
+  error [format "the top's registers stay %.1f ps ahead of the tiles" $early]
 }
 detailed_placement
 check_placement -verbose

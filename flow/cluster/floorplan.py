@@ -151,6 +151,7 @@ for inst in tiles.values():
     straps = []
     edge_pins = []
     for mterm in inst.getMaster().getMTerms():
+        supply = mterm.getSigType() in ("POWER", "GROUND")
         for mpin in mterm.getMPins():
             for shape in mpin.getGeometry():
                 if shape.getTechLayer() != m5:
@@ -159,12 +160,20 @@ for inst in tiles.values():
                 if mirrored:
                     y1, y2 = box.getDY() - y2, box.getDY() - y1
                 rect = odb.Rect(box.xMin() + shape.xMin(), box.yMin() + y1, box.xMin() + shape.xMax(), box.yMin() + y2)
-                if rect.dy() == box.getDY():
-                    straps.append((rect.xMin(), rect.xMax()))
+                if supply:
+                    straps.append([rect.xMin(), rect.xMax()])
                 else:
                     edge_pins.append(rect)
     depth = max(pin.dy() for pin in edge_pins) + m5_pitch
-    columns = [box.xMin()] + [x for strap in sorted(straps) for x in strap] + [box.xMax()]
+    if 2 * depth >= box.getDY():
+        fail(f"{inst.getName()} has signal pins on M5 away from its edges")
+    merged = []
+    for strap in sorted(straps):
+        if merged and strap[0] <= merged[-1][1]:
+            merged[-1][1] = max(merged[-1][1], strap[1])
+        else:
+            merged.append(strap)
+    columns = [box.xMin()] + [x for strap in merged for x in strap] + [box.xMax()]
     for left, right in zip(columns[::2], columns[1::2]):
         obstruct(left, box.yMin() + depth, right, box.yMax() - depth)
         for y1, y2 in ((box.yMin(), box.yMin() + depth), (box.yMax() - depth, box.yMax())):

@@ -3,7 +3,11 @@
 proc report_path_groups {file} {
   set channel [open $file w]
   puts $channel [format "%-14s %10s %12s %9s %9s" group "WNS (ps)" "TNS (ps)" endpoints failing]
-  foreach group [lsort [sta::path_group_names]] {
+  set groups [lsort [sta::group_path_names]]
+  foreach clock [all_clocks] {
+    lappend groups [get_name $clock]
+  }
+  foreach group $groups {
     set paths [find_timing_paths -path_delay max -path_group $group -group_path_count 1000000 \
       -endpoint_path_count 1]
     set worst inf
