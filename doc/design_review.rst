@@ -194,8 +194,11 @@ that found each.
        before any net is routed, so the control, mask and broadcast wires that
        run east on M6 overflow in the pair channels (63,933 on M6).
      - high
-     - Open. The tile's abstract has no obstruction above M5; the top's via
-       stacks from M8 to the tiles' M5 straps are the first suspect.
+     - Fixed. The router derated M6 above the tile abstract's whole-tile M5
+       rectangle; the top now blocks M5 over the tiles with its own
+       obstructions, and M6 over a tile went from 116 to 270 tracks through
+       its narrowest column. The top's global route still overflows in the
+       pair channels.
      - global route of the top
 
 Cases worked through without finding a fault: two collisions on pipes one

@@ -90,3 +90,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - not routed
      - 3,307
      - tile_route1.rst
+   * - Top with M5 obstructions, new grid, density 0.35 (interim depth-3 tile views)
+     - top
+     - global route (stopped)
+     - -193.0 (placed)
+     - -2.5 (placed)
+     - not read
+     - 37,805 (first route)
+     - not routed
+     - not read
+     - cluster_groute2.rst

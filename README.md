@@ -12,7 +12,7 @@ to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event coun
 
 **Status: not signed off.** The RTL, the bench and the tile's trial placement are done; neither level
 routes yet. The figures below come from the runs named beside them (records in `runs/`), made on the RTL
-and flow of commit 66bd885, except the tile's placement and clock-tree figures, which were made just
+and flow of commit 03508d4, except the tile's placement and clock-tree figures, which were made just
 before the shifter change of commit a5cd785 (that change's own trial is in the tile's routing record).
 
 ## Targets against measured results
@@ -20,7 +20,7 @@ before the shifter change of commit a5cd785 (that change's own trial is in the t
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Sign-off: SIGNOFF PASS at every level | tile: SIGNOFF FAIL, 23 items pending (no routed database); top: not run whole | tile_route1 |
-| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile placed: -10.4 ps; tile after the clock tree: -36.5 ps; top placed on the trial tile model with an ideal clock: -388 ps (RTL causes fixed since, not re-timed); top after global route: -984 ps | tile_trial, tile_route1, cluster_groute1 |
+| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile placed: -10.4 ps; tile after the clock tree: -36.5 ps; top placed with an ideal clock: -193 ps (tiles' scan outputs to the ports); top after its first global route: -984 ps | tile_trial, tile_route1, cluster_groute1, cluster_groute2 |
 | Hold at FF, 8 ps uncertainty | tile placed: +4.8 ps; tile after the clock tree and hold repair: -9.5 ps (two shift-count inputs) | tile_trial, tile_route1 |
 | Skew within 100 ps across tiles and top | tile's own tree: 76 ps at SS, 56 ps at FF; the top's tree is not built | tile_route1 |
 | AXI4-Lite clock 450 MHz, divided from the core clock | clock gate on `aclk_en`, generated clock in the SDC | |
@@ -32,7 +32,7 @@ before the shifter change of commit a5cd785 (that change's own trial is in the t
 | Channels between tiles at most 12 um | 8.10 um between tiles, 7.99 um between the halves | cluster_groute1 |
 | South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end | cluster_groute1 |
 | West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | cluster_groute1 |
-| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile global route overflows by 26,719 (M2 and M4), 6,893 with the in-place shifter; top global route overflows by 66,893 (M6 63,933) | tile_route1, cluster_groute1 |
+| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile global route overflows by 26,719 (M2 and M4), 6,893 with the in-place shifter; top global route overflows by 66,893 (M6 63,933) at first, 37,805 at the start of the second round, not converged | tile_route1, cluster_groute1 |
 | Static IR drop within 3% per rail (1% tile, 2% top) | not measured | |
 | SLVT at most 28% of cells per level | tile 4.5% after the clock tree; top 0% at synthesis | tile_route1 |
 | About 330,000 cells: tile 26,000, top 15,000 | tile 25,879 at `FWD_DEPTH` 3, top 14,659, cluster 325,207 at synthesis | tile_route1 |
@@ -96,8 +96,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   and M4. The shifter's lane reversal is the main cause (review table, R19); a shifter that shifts in
   place brings a trial global route from 22,307 to 4,867 overflow, and the rest lies at the middles of
   the 64-bit elements.
-- The top's M6 is mostly blocked over the tiles before routing (R20), and its global route overflows.
-- The top's clock trunk, the top's scan chains, routing of both levels, GDS, IR drop, DRC and LVS, the
+- The top's global route does not converge: after M6 over the tiles was freed (R20), 37,805 overflow remains
+  in the pair channels beside the tiles' control pins. The top's clock trunk script (`make cluster-cts`)
+  is written and not yet run to completion.
+- The top's scan chains, routing of both levels, GDS, IR drop, DRC and LVS, the
   whole sign-off run of the top, flat timing across the hierarchy, and the per-corner report of the
   stall and broadcast arrivals at the tiles' pins.
 - The hold misses of the tile's shift-count inputs after the tree, which leave a window of about 1 ps
