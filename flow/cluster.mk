@@ -112,7 +112,8 @@ $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_STAMPS)/place.sha
 	$(TIMED) $(CLUSTER_LOGS)/3_place.log $(OPENROAD_TCL) flow/cluster/place.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/3_place.log
 
-# 4 clock trunk and spines (written, not yet run on a placed top)
+# 4 clock trunk and spines
+# Its first run stopped at CTS-0056: clock_tree_synthesis finds one of the -clk_nets names in no net.
 $(CLUSTER_STAMPS)/cts.sha: $(CLUSTER_DIR)/3_place.odb FORCE
 	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/clock.tcl $(CLUSTER_FUNC_SDC),)
 

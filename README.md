@@ -98,7 +98,8 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the 64-bit elements.
 - The top's global route does not converge: after M6 over the tiles was freed (R20), 37,805 overflow remains
   in the pair channels beside the tiles' control pins. The top's clock trunk script (`make cluster-cts`)
-  is written and not yet run to completion.
+  is written; its first run stopped at CTS-0056, a name among its `-clk_nets` that the tree builder
+  does not find.
 - The top's scan chains, routing of both levels, GDS, IR drop, DRC and LVS, the
   whole sign-off run of the top, flat timing across the hierarchy, and the per-corner report of the
   stall and broadcast arrivals at the tiles' pins.
