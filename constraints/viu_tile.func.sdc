@@ -76,11 +76,13 @@ set_input_delay {*}$outside -min 0 [get_ports {bcast_own* bcast_pair*}]
 # Shift count in EX1, from lane 0's operand B mux to the other tiles' EX2 register
 # The count pins sit at the centre of the north edge, so the farthest consumer (the other lane of the pair's
 # other pipe) is 256 um east and under 30 um north: about 290 um, 175 ps. Launch takes the forwarded R1 at
-# 231 ps through the per-source reduction over bits 6 to 63 (110 um) to the pin, about 520 ps: 750 ps.
-# Capture keeps 153 ps for the select and the EX2 register's setup after the 33 ps of uncertainty.
+# 231 ps through the per-source reduction over bits 6 to 63 (110 um) to the pin, about 520 ps, and is given
+# 717 ps. Capture keeps 178 ps after the 33 ps of uncertainty for the select, the hold buffers that the
+# 8 ps of hold uncertainty and the register's late clock call for, and the EX2 register's setup. With 153 ps
+# no hold buffer fitted after the clock tree.
 set_output_delay {*}$outside -max 361 [get_ports shift_count_out*]
 set_output_delay {*}$outside -min 0 [get_ports shift_count_out*]
-set_input_delay {*}$outside -max 925 [get_ports {shift_count_own* shift_count_pair*}]
+set_input_delay {*}$outside -max 900 [get_ports {shift_count_own* shift_count_pair*}]
 set_input_delay {*}$outside -min 0 [get_ports {shift_count_own* shift_count_pair*}]
 
 # Hold, reset and gating mode, to every clock gate

@@ -85,7 +85,7 @@ input_ns = [0.0, 0.810]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Shift count from lane 0's B mux to the other tiles' EX2 register, 290 um between the pins: launch 750 ps, wire 175 ps, capture 153 ps
+# Shift count from lane 0's B mux to the other tiles' EX2 register, 290 um between the pins: launch 717 ps, wire 175 ps, capture 178 ps
 [[timing.port]]
 name = ["shift_count_out*"]
 modes = ["func"]
@@ -96,7 +96,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["shift_count_own*", "shift_count_pair*"]
 modes = ["func"]
-input_ns = [0.0, 0.925]
+input_ns = [0.0, 0.900]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

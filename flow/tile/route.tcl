@@ -8,7 +8,7 @@ kit_settings
 # don't clear, only at a growing cost per pass.
 set reports $::env(TILE_REPORTS)
 set_routing_layers -signal M2-M5 -clock M4-M5
-detailed_route -droute_end_iter 20 \
+detailed_route -droute_end_iter 8 \
   -output_drc $reports/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/9_route_antennas.txt
 
