@@ -9,7 +9,8 @@ then fixed in the specification. R1 to R11 come from that review. The
 refinements made afterwards (port encodings, the reset, freeze and result-pin
 rules, mask slicing, the AXI registers and counters) got the same treatment,
 and R12 to R15 come from it. R16 to R20 are faults that later runs showed, with the run
-that found each.
+that found each. R21 comes from a second review of the plan, which worked the
+bypass distances against the register file's write timing.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +201,25 @@ that found each.
        its narrowest column. The top's global route still overflows in the
        pair channels.
      - global route of the top
+   * - R21
+     - An add accepted in cycle 0 is on the result pins in cycle 3, up to 666 ps
+       into it, but operands are due 445 ps into the cycle, so the register file
+       cannot give it to an op presented in cycle 3. At ``FWD_DEPTH`` 2 that op
+       reaches EX1 in cycle 5, after the result has left R2, so distance 3 has
+       no source, and after a shift neither have 3 and 4. A scheduler that goes
+       from R2 straight to the register file gets the old value. The
+       specification only said that a result is readable in the cycle after its
+       write, and the bench had no register file model, so a model that passes
+       a result through in its own cycle was not ruled out.
+     - low
+     - The interface states that the register file returns a result only to
+       ops presented after the cycle in which it is on the pins, and lists the
+       distances with a source for each depth, in unfrozen cycles. At depth 3
+       that is every distance after an ALU producer and 2, 3 and 5 on after a
+       shifter producer. The cycle model refuses any other distance, as R14
+       already had it.
+     - bypass (distance trace, read through the bench's register file model),
+       model tests
 
 Cases worked through without finding a fault: two collisions on pipes one
 cycle apart (frozen cycles c+4 and c+6, each pair of results in age order), a

@@ -253,8 +253,12 @@ returns its results in the order in which it accepted the ops. Mask-form
 compares (``CMPK`` and ``CMPUK``) return no result, so ``res_valid`` stays low
 for them. ``rf_pP_res`` is undefined in a cycle where ``res_valid`` is low.
 
-The register file must make a result written in cycle w readable by an op
-presented in cycle w+1.
+The register file writes a result at the end of the cycle in which it is on
+the pins. It must return the result to every op presented after that cycle, and
+it returns the old value to an op presented in that cycle itself. A result
+reaches the pins up to 666 ps into the cycle, while operands are due 445 ps into
+it, so the register file cannot pass a result straight through to the operand
+pins.
 
 Bypass distances
 ----------------
@@ -263,7 +267,8 @@ The scheduler computes every select from fixed distances, and the cluster never
 compares tags. The distance of a consumer from its producer is the difference
 of their acceptance cycles, not counting frozen cycles. A consumer finds the result of a
 producer on its own pipe or on the pair's other pipe as follows. Ops in other
-pairs read it from the register file.
+pairs can only read it from the register file, at distance 4 or more after an
+ALU producer and 5 or more after a shifter producer.
 
 .. list-table::
    :header-rows: 1
@@ -288,10 +293,39 @@ pairs read it from the register file.
      - register file
      - register file
 
-Where the table gives no source, the scheduler must delay the consumer. With
-``FWD_DEPTH`` at its planned value of 2, a consumer three cycles after an ALU
-producer and three or four cycles after a shifter producer must wait. The
-broadcast element never comes from the bypass.
+The register file rows follow from the write rule above. An ALU result is on
+the pins in the producer's cycle 3, so a consumer at distance 3 that selects the
+register file reads the old value, and a shifter result on the pins in cycle 4
+does the same to a consumer at distance 4. Where the table gives no source, the
+scheduler must delay the consumer. The distances with a source are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 25
+
+   * - ``FWD_DEPTH``
+     - After an ALU producer
+     - After a shifter producer
+   * - 1
+     - 1, and 4 or more
+     - 5 or more
+   * - 2
+     - 1, 2, and 4 or more
+     - 2, and 5 or more
+   * - 3
+     - every distance
+     - 2, 3, and 5 or more
+
+The cluster is built with ``FWD_DEPTH`` at 3, so only a consumer at distance 1
+or 4 from a shifter producer must wait. The broadcast element never comes from
+the bypass.
+
+A freeze holds every op in flight, so the distances hold through any freeze.
+The only results written in a frozen cycle are shifter results due in it, four
+cycles after their producers, and the op held at the issue port through that
+cycle is at distance 4 from them. An op presented through a frozen cycle
+therefore never reads from the register file a result written in that cycle, so
+its operands stay the same as the stall rule asks.
 
 512-bit ops
 ===========
@@ -733,7 +767,8 @@ Errors and meetings on one resource
    * - Masked op accepted one cycle after the compare that writes its mask
      - Sees the old mask value
    * - Consumer at a distance with no source
-     - Reads whatever its select gives, so the result is wrong
+     - Reads whatever its select gives. A register file select returns the
+       value from before the producer (section Bypass distances)
    * - 512-bit op on one pipe of its pair
      - Section 512-bit ops
    * - Reserved opcode

@@ -117,8 +117,13 @@ shifter's output register, but is visible to the bypass only when
 broadcast element (operand B only) and R1 to R\ ``FWD_DEPTH`` of its own pipe
 and of the pair's other pipe in the same lane. The scheduler knows the fixed
 latencies and sends the selects, so the cluster never compares tags. The
-distances at which each stage is reachable are listed in the interface
-specification, section Bypass distances.
+register file writes a result at the end of the cycle in which it leaves, and
+its operands for that cycle are already driven, so it serves an ALU result from
+four cycles after the producer and a shifter result from five. Stage Rk serves
+distance k after an ALU producer, and R2 and R3 serve distances 2 and 3 after a
+shifter producer. A shifter result is on the pins at distance 4, so that
+distance has no source at any depth. The distances with a source, for every
+depth, are listed in the interface specification, section Bypass distances.
 
 The critical loop runs from R1 of one tile, across the pair's channel, through
 the other tile's operand mux, ALU and merge, and back into R1. It lets
@@ -748,6 +753,12 @@ holds it while ``iss_stall`` is high. Steps are written without freezes. The
 expect file has one 272-bit word (68 hex digits) per line, and for each pipe
 its results in the order they must appear.
 
+A line with bit 814 set gives, in each operand whose select is the register
+file, a register number in bits 4:0 and the half in bit 5 (1 for bits 511:256)
+instead of data. The bench then drives the operand from its model of the
+register file, which takes every result from the pins under tag bits 4:0 at the
+end of its cycle, so an op presented in that cycle reads the old value.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 14 40
@@ -759,7 +770,10 @@ its results in the order they must appear.
      - 815
      - end marker (the bench stops reading)
    * - issue
-     - 814:813
+     - 814
+     - operands name registers
+   * - issue
+     - 813
      - zero
    * - issue
      - 812:768
@@ -804,7 +818,14 @@ Bench runs
        counts forwarded from the own or pair R1 at 256 and 512 bits
    * - bypass
      - Chains through own and pair R1 to R\ ``FWD_DEPTH``, and 512-bit
-       consumers of 256-bit producers
+       consumers of 256-bit producers. Then the distance trace, with operands
+       from the bench's register file model: every distance from 1 to 6 that
+       has a source, after ALU and shifter producers on every pair, 256- and
+       512-bit producers and consumers on either pipe, the result read as A,
+       B or C, reads across a frozen cycle, and register file reads at
+       distances 3 (ALU) and 4 (shifter), which must return the old value.
+       The bench reports each of these as an illegal schedule, which no other
+       trace presents
    * - mask
      - Mask-form compares at every size and predicate, consumers two cycles
        later, a 512-bit byte compare, and a double write

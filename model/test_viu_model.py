@@ -467,6 +467,96 @@ def test_mask_read_bypass_and_double_write():
     assert schedule.regs[11] == vm.ones(256)
 
 
+COVERED = {
+    # depth: (ALU distances, shifter distances) from 1 to 6 that have a source
+    1: ({1, 4, 5, 6}, {5, 6}),
+    2: ({1, 2, 4, 5, 6}, {2, 5, 6}),
+    3: ({1, 2, 3, 4, 5, 6}, {2, 3, 5, 6}),
+}
+
+
+@pytest.mark.parametrize("depth", (1, 2, 3))
+def test_covered_distances(depth):
+    for shifter, expected in zip((False, True), COVERED[depth]):
+        found = {d for d in range(1, 7) if vs.covered(shifter, d, depth) is not None}
+        assert found == expected
+        assert all(vs.covered(shifter, d, depth) == 0 for d in expected if d >= 4)
+
+
+def test_register_file_has_no_write_through():
+    schedule = fresh(3)
+    old = schedule.regs[5]
+    schedule.issue([Op("ADD", 0, 0, dst=5, a=0, b=0), Op("SLLI", 0, 2, dst=6, a=0, imm=1)])
+    new_alu = schedule.regs[5]
+    old_shift = schedule.file_value(6)
+    seen = []
+    for _ in range(5):
+        seen.append((schedule.file_value(5) == new_alu, schedule.file_value(6) == schedule.regs[6]))
+        schedule.issue()
+    assert old != new_alu and old_shift != schedule.regs[6]
+    # steps 1 to 5 after the producers: the ALU result is readable from step 4, the shifter's from step 5
+    assert seen == [(False, False), (False, False), (False, False), (True, False), (True, True)]
+
+
+@pytest.mark.parametrize("depth", (1, 2, 3))
+def test_uncovered_distance_is_refused(depth):
+    for shifter, name in ((False, "ADD"), (True, "SLLI")):
+        for distance in range(1, 7):
+            if distance in COVERED[depth][shifter]:
+                continue
+            for consumer_pipe in (0, 1, 2):
+                schedule = fresh(depth)
+                schedule.issue([Op(name, 0, 0, dst=5, a=0, b=0, imm=1)])
+                for _ in range(distance - 1):
+                    schedule.issue()
+                with pytest.raises(ScheduleError, match="cannot read zmm5"):
+                    schedule.issue([Op("XOR", 0, consumer_pipe, dst=7, a=5, b=0)])
+
+
+def test_stale_read_returns_the_old_value():
+    schedule = fresh(3)
+    old = schedule.file_value(5)
+    schedule.issue([Op("SLLI", 0, 0, dst=5, a=0, imm=1)])
+    for _ in range(3):
+        schedule.issue()
+    schedule.stale_file_reads = True
+    schedule.issue([Op("OR", 0, 1, dst=7, a=5, b=5)])
+    assert schedule.regs[7] == old & vm.ones(256)
+    assert schedule.stale_reads == [(4, 1, "a", 5, 4, "shifter"), (4, 1, "b", 5, 4, "shifter")]
+
+
+def test_port_model_reads_the_register_file_by_number():
+    schedule = fresh(3)
+    schedule.issue([Op("OR", 3, 0, True, dst=5, a=5, b=5)])
+    schedule.file_operands = True
+    for _ in range(3):
+        schedule.issue()
+    schedule.issue([Op("ADD", 0, 2, dst=6, a=5, b=5), Op("SUB", 1, 4, True, dst=7, a=5, b=5)])
+    words = schedule.issue_words()
+    driven = vs.decode_issue(words[4 * vs.PIPES + 5])
+    assert driven["file"] == 1 and driven["opa"] == 1 << 5 | 5
+    assert vs.PortModel(3).run(words)["results"] == schedule.expect_words()
+
+    # the same reads one step after the OR, before its result reaches the register file
+    early = words[:vs.PIPES] + words[4 * vs.PIPES:]
+    with pytest.raises(ScheduleError, match="which no result wrote"):
+        vs.PortModel(3).run(early)
+
+
+def test_no_load_once_only_results_write_the_register_file():
+    schedule = fresh(3)
+    schedule.file_operands = True
+    with pytest.raises(ScheduleError):
+        schedule.load(4, 1)
+
+
+@pytest.mark.parametrize("depth", (1, 2))
+def test_distance_trace_at_other_depths(depth):
+    schedule, _, issue, expect = gen_cases.build("distance", depth)
+    assert len(schedule.freeze_due) == 1
+    assert len(schedule.stale_reads) == 6
+
+
 def test_port_model_flags_an_empty_stage():
     schedule = fresh()
     schedule.issue([Op("SLLI", 0, 0, dst=5, a=0)])
@@ -515,7 +605,8 @@ def test_trace_files(name):
     assert len(issue) % vs.PIPES == 0
     assert all(w >> vs.END_BIT for w in issue[-vs.PIPES:])
     assert not any(w >> vs.END_BIT for w in issue[:-vs.PIPES])
-    assert all(w >> 813 & 3 == 0 for w in issue)
+    assert all(w >> 813 & 1 == 0 for w in issue)
+    assert any(w >> 814 & 1 for w in issue) == (name == "distance")
     assert expect[-1] >> 268 == 0xF
     assert not any(w >> 268 == 0xF for w in expect[:-1])
     assert all(w >> 264 & 0xF == 0 for w in expect)
@@ -651,6 +742,25 @@ def test_bypass_coverage():
             assert (pipe, "a", vs.SEL_ZERO) in seen
     assert any(fields["valid"] and fields["sel_b"] == vs.SEL_BCAST and fields["sel_a"] >> 2 in (1, 2)
                for group in steps_of(load_trace("bypass")[0]) for fields in group)
+
+
+def test_distance_coverage():
+    depth = vs.read_fwd_depth()
+    issue, expect, info = load_trace("distance")
+    seen = set()
+    for group in steps_of(issue):
+        for pipe, fields in enumerate(group):
+            if fields["valid"]:
+                for operand in "abc":
+                    seen.add((pipe, operand, fields[f"sel_{operand}"]))
+    for pipe in range(vs.PIPES):
+        for operand in "abc":
+            assert (pipe, operand, vs.SEL_RF) in seen
+            for stage in range(depth):
+                assert (pipe, operand, vs.SEL_OWN | stage) in seen
+                assert (pipe, operand, vs.SEL_PAIR | stage) in seen
+    assert stated(info, "expected freeze cycles") == 1
+    assert info.count("producer, distance") == 6
 
 
 def test_mask_coverage():

@@ -34,6 +34,25 @@ def read_fwd_depth(path=PACKAGE):
     return depth
 
 
+def covered(shifter, distance, fwd_depth):
+    """Source of a producer's result for a consumer accepted distance unfrozen cycles later.
+
+    0 is the register file, 1 to 3 a result stage and None no source. The register file returns a
+    result only to ops presented after the cycle in which it is on the result pins.
+    """
+    if shifter:
+        if distance >= 5:
+            return 0
+        if distance in (2, 3) and distance <= fwd_depth:
+            return distance
+        return None
+    if distance >= 4:
+        return 0
+    if 1 <= distance <= fwd_depth:
+        return distance
+    return None
+
+
 def sel_name(sel):
     if sel >> 2 == 0b01:
         return f"own R{(sel & 3) + 1}"
@@ -46,6 +65,7 @@ def sel_name(sel):
 
 ISSUE_FIELDS = (
     # name, lsb, width
+    ("file", 814, 1),
     ("valid", 812, 1),
     ("opcode", 806, 6),
     ("esize", 804, 2),
@@ -163,6 +183,10 @@ class Schedule:
         self.rng = random.Random(seed)
         self.fwd_depth = read_fwd_depth() if fwd_depth is None else fwd_depth
         self.regs = [self.rng.getrandbits(512) for _ in range(REGISTERS)]
+        self.file = [[(-100, value)] for value in self.regs]
+        self.file_operands = False
+        self.stale_file_reads = False
+        self.stale_reads = []
         self.writers = [None] * REGISTERS
         self.last_write = [-100] * REGISTERS
         self.kregs = [0] * 8
@@ -185,18 +209,12 @@ class Schedule:
 
     def stage(self, writer):
         """Result stage that a consumer accepted now reads, 0 for the register file, None if unreachable."""
-        distance = self.step - writer.step
-        if writer.shifter:
-            if distance >= 5:
-                return 0
-            if distance in (2, 3) and distance <= self.fwd_depth:
-                return distance
-            return None
-        if distance >= 4:
-            return 0
-        if distance <= self.fwd_depth:
-            return distance
-        return None
+        return covered(writer.shifter, self.step - writer.step, self.fwd_depth)
+
+    def file_value(self, reg):
+        """What the register file returns for reg to an op presented now."""
+        visible = [entry for entry in self.file[reg] if entry[0] <= self.step]
+        return max(visible, key=lambda entry: entry[0])[1]
 
     def select(self, reg, pipe, half):
         """Select code and value for bits 256*half+255 : 256*half of reg on pipe, or None."""
@@ -244,7 +262,10 @@ class Schedule:
         """Write a register from outside the cluster (a load), visible to ops from this step on."""
         if self.in_flight(reg):
             raise ScheduleError(f"step {self.step}: load of zmm{reg} while a result is in flight")
+        if self.file_operands:
+            raise ScheduleError(f"step {self.step}: load of zmm{reg}, but only results write the register file now")
         self.regs[reg] = value & vm.ones(512)
+        self.file[reg].append((self.step, self.regs[reg]))
 
     def junk(self):
         return self.rng.getrandbits(256)
@@ -255,14 +276,35 @@ class Schedule:
         halves = []
         for half, pipe in enumerate(op.pipes):
             found = self.select(reg, pipe, half)
+            if self.stale_file_reads and self.in_flight(reg) and not (half == 1 and found == (SEL_ZERO, 0)):
+                found = self._stale(reg, operand, pipe, half)
             if found is None:
                 raise ScheduleError(f"step {self.step}: {op.name} on pipe {pipe} cannot read zmm{reg} ({operand})")
             sel, value = found
             self.selects[(pipe, operand, sel)] += 1
-            halves.append((sel, value if sel == SEL_RF else self.junk(), value))
+            if sel != SEL_RF:
+                driven = self.junk()
+            elif self.file_operands:
+                driven = half << 5 | reg
+            else:
+                driven = value
+            halves.append((sel, driven, value))
         return halves
 
+    def _stale(self, reg, operand, pipe, half):
+        """Register file read before the result reaches it, which returns the value from before the producer."""
+        writer = self.writers[reg]
+        if self.step in self.freeze_due:
+            raise ScheduleError(f"step {self.step}: register file read at a distance with no source in a step "
+                                "presented through a frozen cycle")
+        self.stale_reads.append((self.step, pipe, operand, reg, self.step - writer.step,
+                                 "shifter" if writer.shifter else "ALU"))
+        return SEL_RF, self.file_value(reg) >> (256 * half) & vm.ones(256)
+
     def _unused(self, op):
+        # With operands read from the register file by number, an unused operand reads nothing at all.
+        if self.file_operands:
+            return [(SEL_ZERO, self.junk(), 0) for _ in op.pipes]
         return [(SEL_RF, self.junk(), 0) for _ in op.pipes]
 
     def issue(self, ops=()):
@@ -343,6 +385,7 @@ class Schedule:
             self.counter = (self.counter + 1) % 8
             for half, pipe in enumerate(op.pipes):
                 words[pipe] = {
+                    "file": int(self.file_operands),
                     "valid": 1, "opcode": op.opcode, "esize": op.esize, "wide": int(op.wide),
                     "kreg": op.kreg, "zero": int(op.zero), "imm": op.imm & 0xFF,
                     "sel_a": a_halves[half][0], "sel_b": b_halves[half][0], "sel_c": c_halves[half][0],
@@ -365,6 +408,7 @@ class Schedule:
             for half, pipe in enumerate(op.pipes):
                 self.results.append((due, step, pipe, tag, result >> (256 * half) & vm.ones(256)))
             self.regs[op.dst] = result
+            self.file[op.dst].append((due + 1, result))
             self.writers[op.dst] = Writer(step, op.shifter, op.pipe, op.wide)
             self.last_write[op.dst] = step
 
@@ -420,7 +464,9 @@ class PortModel:
     """Runs encoded issue words the way the cluster's ports see them and returns what the result pins carry.
 
     It only uses what the pins carry (selects, driven operands, kreg) and the pipeline timing, so it checks
-    that the scheduler side drove every operand and select consistently.
+    that the scheduler side drove every operand and select consistently. Lines with the file bit set name
+    a register instead of driving data, and its register file returns a result, by tag bits 4:0, only to
+    steps after the one in which the result is on the pins.
     """
 
     def __init__(self, fwd_depth):
@@ -435,6 +481,8 @@ class PortModel:
             steps.append(group)
 
         history = [dict() for _ in range(PIPES)]
+        file = [None] * 32
+        file_writes = []
         kregs = [0] * 8
         kwrites = {}
         results = []
@@ -443,6 +491,15 @@ class PortModel:
         previous = [None] * PIPES
 
         for step, group in enumerate(steps):
+            # register file writes of results on the pins before this step
+            for visible, reg, half, value in sorted(w for w in file_writes if w[0] <= step):
+                if half is None:
+                    file[reg] = value
+                else:
+                    old = file[reg] or 0
+                    file[reg] = old & ~(vm.ones(256) << (256 * half)) | value << (256 * half)
+            file_writes = [w for w in file_writes if w[0] > step]
+
             # mask writes of compares accepted two steps earlier stand in R1 during this op's DS
             writers = sorted(kwrites.pop(step - 2, []))
             seen = set()
@@ -456,8 +513,12 @@ class PortModel:
             for pipe, fields in enumerate(group):
                 if not fields["valid"]:
                     continue
-                operands[pipe] = {name: self._mux(fields[f"sel_{name}"], fields[f"op{name}"], pipe, step, history, name)
-                                  for name in "abc"}
+                operands[pipe] = {}
+                for name in "abc":
+                    driven = fields[f"op{name}"]
+                    if fields["file"] and fields[f"sel_{name}"] == SEL_RF:
+                        driven = self._read_file(file, driven, step, pipe, name)
+                    operands[pipe][name] = self._mux(fields[f"sel_{name}"], driven, pipe, step, history, name)
 
             current = [None] * PIPES
             compares = {}
@@ -503,6 +564,8 @@ class PortModel:
                 value = vm.execute(name, esize, 256, a, b, c, fields["imm"], kmask, bool(fields["zero"]))
                 history[pipe][step] = (shifter, value)
                 results.append((step + (4 if shifter else 3), step, pipe, fields["tag"], value))
+                half = pipe % 2 if fields["wide"] else None
+                file_writes.append((step + (5 if shifter else 4), fields["tag"] & 31, half, value))
 
             # compare mask assembly
             for pipe, (fields, bits, per_tile) in compares.items():
@@ -524,6 +587,16 @@ class PortModel:
             "freeze_cycles": len(freeze_due),
             "mask_errors": mask_errors,
         }
+
+    @staticmethod
+    def _read_file(file, driven, step, pipe, name):
+        reg = driven & 31
+        half = driven >> 5
+        if half > 1:
+            raise ScheduleError(f"step {step} pipe {pipe}: operand {name} names no register ({driven:#x})")
+        if file[reg] is None:
+            raise ScheduleError(f"step {step} pipe {pipe}: operand {name} reads zmm{reg}, which no result wrote")
+        return file[reg] >> (256 * half) & vm.ones(256)
 
     def _mux(self, sel, driven, pipe, step, history, name):
         if sel == SEL_RF:

@@ -9,11 +9,13 @@ module viu_cluster_tb;
   localparam int SLOTS = 8;
   localparam int EVENTS = 8;
   localparam int GAP = 4;
+  localparam int REGISTERS = 32;
 
   // Opcodes and fields the scoreboard needs
   localparam logic [5:0] OP_CMPK = 6'h0D;
   localparam logic [5:0] OP_CMPUK = 6'h0E;
   localparam int FIELD_END = 815;
+  localparam int FIELD_FILE = 814;
   localparam int FIELD_VALID = 812;
   localparam int FIELD_WIDE = 803;
 
@@ -244,6 +246,7 @@ module viu_cluster_tb;
     logic [11:0] alu_step;
     logic shift;
     logic shift_written;
+    logic shift_wide;
     logic [7:0] shift_tag;
     logic [11:0] shift_step;
   } due_t;
@@ -283,6 +286,16 @@ module viu_cluster_tb;
   bit read_handshake_in_reset = 1'b0;
   logic [11:0] read_address = '0;
   bit write_handshake_in_reset = 1'b0;
+
+  // Register file model
+  // A result is written at the end of the cycle in which it is on the pins, under tag bits 4:0, so an op
+  // presented in that cycle still reads the old value. Only lines with the file bit name registers.
+  logic [511:0] file_model [REGISTERS];
+  bit file_written [REGISTERS];
+  int file_pending [REGISTERS];
+  bit [PIPES-1:0] stale_read;
+  string stale_text [PIPES];
+  int stale_reads = 0;
 
   int errors = 0;
   int quiet_cycles = 0;
@@ -396,6 +409,11 @@ module viu_cluster_tb;
       for (int p = 0; p < PIPES; p++) expect_next[p] = 0;
     end
     plan_gaps();
+    for (int r = 0; r < REGISTERS; r++) begin
+      file_written[r] = 1'b0;
+      file_pending[r] = 0;
+    end
+    stale_reads = 0;
     step = 0;
     gap_left = 0;
     playing = 1'b1;
@@ -505,12 +523,53 @@ module viu_cluster_tb;
   task automatic drive_inputs();
     aclk_en = cycle[0];
     for (int p = 0; p < PIPES; p++) begin
+      stale_read[p] = 1'b0;
       if (presenting_step()) begin
         issue_word[p] = issue_mem[step * PIPES + p];
+        if (issue_word[p][FIELD_FILE] && issue_word[p][FIELD_VALID]) read_file(p);
       end else begin
         issue_word[p] = idle_word();
       end
     end
+  endtask
+
+  // Operands whose select is the register file, read by the number in bits 4:0 and the half in bit 5
+  task automatic read_file(int pipe);
+    logic [255:0] named;
+    logic [4:0] register;
+    bit upper;
+
+    stale_text[pipe] = "";
+    for (int operand = 0; operand < 3; operand++) begin
+      if (issue_word[pipe][790 - 4 * operand -: 4] == 4'b0000) begin
+        named = issue_word[pipe][767 - 256 * operand -: 256];
+        register = named[4:0];
+        upper = named[5];
+        if (named[255:6] != '0) fail($sformatf("step %0d pipe %0d: operand %0d names no register", step, pipe, operand));
+        if (!file_written[register]) begin
+          fail($sformatf("step %0d pipe %0d: operand %0d reads zmm%0d, which no result has written",
+                         step, pipe, operand, register));
+        end
+        if (file_pending[register] > 0) begin
+          stale_read[pipe] = 1'b1;
+          stale_text[pipe] = {stale_text[pipe], $sformatf(" zmm%0d", register)};
+        end
+        issue_word[pipe][767 - 256 * operand -: 256] = file_model[register][256 * upper +: 256];
+      end
+    end
+  endtask
+
+  task automatic write_file(int pipe, bit wide);
+    logic [4:0] register;
+
+    register = result_tag[pipe][4:0];
+    if (wide) begin
+      file_model[register][256 * (pipe % 2) +: 256] = result[pipe];
+    end else begin
+      file_model[register] = {256'd0, result[pipe]};
+    end
+    file_written[register] = 1'b1;
+    if (file_pending[register] > 0) file_pending[register]--;
   endtask
 
   // Result against the expected queue of its pipe
@@ -598,6 +657,7 @@ module viu_cluster_tb;
       if (cycle >= 1 && result_valid[p] === 1'b1) begin
         if (expect_valid[p]) check_tag(p, entry);
         check_result(p);
+        if (expect_valid[p]) write_file(p, (entry.shift && !entry.shift_written) ? entry.shift_wide : entry.alu_wide);
       end
     end
     events[EVENT_RESULT] = $countones(expect_valid);
@@ -628,6 +688,12 @@ module viu_cluster_tb;
         word = issue_mem[step * PIPES + p];
         if (word[FIELD_VALID] && !core_rst_model) begin
           record_issue(p, word);
+          if (word[811:806] != OP_CMPK && word[811:806] != OP_CMPUK) file_pending[word[775:771]]++;
+          if (stale_read[p]) begin
+            stale_reads++;
+            $display("cycle %0d: illegal schedule, presented on purpose: step %0d pipe %0d reads%s %s",
+                     cycle, step, p, stale_text[p], "from the register file before its result is written");
+          end
           events[EVENT_ISSUE]++;
           if (word[811]) events[EVENT_SHIFT]++;
           else events[EVENT_ALU]++;
@@ -647,6 +713,7 @@ module viu_cluster_tb;
       for (int p = 0; p < PIPES; p++) begin
         for (int s = 0; s < SLOTS; s++) due[p][s] = '0;
       end
+      for (int r = 0; r < REGISTERS; r++) file_pending[r] = 0;
       last_frozen = 1'b0;
     end else if (frozen) begin
       for (int p = 0; p < PIPES; p++) begin
@@ -725,6 +792,7 @@ module viu_cluster_tb;
       if (due[pipe][slot].shift) fail($sformatf("pipe %0d: scoreboard slot taken", pipe));
       due[pipe][slot].shift = 1'b1;
       due[pipe][slot].shift_written = 1'b0;
+      due[pipe][slot].shift_wide = word[FIELD_WIDE];
       due[pipe][slot].shift_tag = word[778:771];
       due[pipe][slot].shift_step = 12'(step);
     end
@@ -1038,6 +1106,21 @@ module viu_cluster_tb;
     $display("FIGURE workload_end_ns %0.3f", (real'(trace_last_accept) + 1.5) * period_ns);
   endtask
 
+  // The distance trace names its operands, which the register file model then drives
+  task automatic run_bypass();
+    power_on_reset();
+    start_trace("bypass");
+    finish_trace();
+    read_counters();
+
+    clear_core();
+    start_trace("distance");
+    finish_trace();
+    $display("distance: %0d ops read the register file before their source's result was written", stale_reads);
+    if (stale_reads == 0) fail("distance: no register file read before the write, so the old value was never checked");
+    read_counters();
+  endtask
+
   task automatic run_latency();
     power_on_reset();
 
@@ -1346,7 +1429,8 @@ module viu_cluster_tb;
 
     case (test_name)
       "workload": run_workload();
-      "alu_all", "shift_all", "bypass", "mask", "random": run_trace_only(trace_name);
+      "alu_all", "shift_all", "mask", "random", "distance": run_trace_only(trace_name);
+      "bypass": run_bypass();
       "collide": run_collide();
       "latency": run_latency();
       "reset_core": run_reset_core();
