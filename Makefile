@@ -46,3 +46,4 @@ clean: tile-clean
 # Own checks and the test command
 include flow/checks.mk
 include flow/ci.mk
+include flow/signoff.mk
