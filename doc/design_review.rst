@@ -10,7 +10,8 @@ refinements made afterwards (port encodings, the reset, freeze and result-pin
 rules, mask slicing, the AXI registers and counters) got the same treatment,
 and R12 to R15 come from it. R16 to R20 are faults that later runs showed, with the run
 that found each. R21 comes from a second review of the plan, which worked the
-bypass distances against the register file's write timing.
+bypass distances against the register file's write timing. R22 was found by
+the tile's routing.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +189,7 @@ bypass distances against the register file's write timing.
      - Partly fixed. The shifter shifts in place and splits the byte shuffle
        by halves, which takes global route to 6,893 overflow before the clock
        tree, in two bands either side of the middle (x = 72 to 112 and 152 to
-       192 um) whose cause is still open.
+       192 um). R22 takes the rest.
      - global route of the tile
    * - R20
      - The top's M6 reads 6 of 9 tracks used in every gcell over every tile
@@ -220,6 +221,20 @@ bypass distances against the register file's write timing.
        already had it.
      - bypass (distance trace, read through the bench's register file model),
        model tests
+   * - R22
+     - With the shifter in place, 849 nets still cross x = 92 um in the tile.
+       Both broadcast elements (own and lower pipe, 64 bits each) spread over
+       the lane although an op uses one, and the full Kogge-Stone adder sends
+       one long prefix wire per bit at each level across the middle of every
+       64-bit element.
+     - high
+     - The element is chosen with ``ctl_upper`` in DS beside the broadcast
+       pins, and only one is registered and spread. The adder uses a prefix
+       tree inside each byte, a Kogge-Stone tree over the byte tops and
+       carry-select sums per byte, at the same depth. Global route before
+       the clock tree went from 6,893 to 1,270 overflow.
+     - global route of the tile; bench; SAT proof of the new adder against
+       the old one
 
 Cases worked through without finding a fault: two collisions on pipes one
 cycle apart (frozen cycles c+4 and c+6, each pair of results in age order), a

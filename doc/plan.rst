@@ -100,10 +100,16 @@ arithmetic to an existing ALU (Michael Slater's article on the Cyrix M2,
 section MMX Integrated Into FPU), we use one adder per tile, cut into elements
 by killing the carry at each element boundary, and take saturation, average,
 min, max and compares from its carries. Shifts and the byte shuffle take two EX
-cycles. The shifter shifts in place (each of its six stages takes the bit 2^k
-below or above) and the shuffle selects within each 64-bit half before it
-chooses the half, because the tile is only about 21 um tall and routes east-west
-on M2 and M4 alone, so no wire that the design can avoid may cross the lane's
+cycles.
+
+The tile is only about 21 um tall and routes east-west on M2 and M4 alone, so
+no wire that the design can avoid may run along the lane. The adder forms its
+carries with a prefix tree inside each byte and a Kogge-Stone tree over the
+byte tops only, and each byte picks between its two precomputed sums with the
+carry into it. That gives one long prefix wire per byte at each level instead
+of one per bit, at the same depth. The shifter shifts in place (each of its six
+stages takes the bit 2^k below or above), and the shuffle selects within each
+64-bit half before it chooses the half, so no shift wire crosses the lane's
 middle.
 
 Result stages and bypass
@@ -135,8 +141,10 @@ depth, within 1 to 3, that comes nearest 26,000 cells per tile while the loop
 still closes. ``FWD_DEPTH`` is 3: the tile synthesizes to 22,936 cells at depth 2
 and 24,925 at depth 3, and the tile placed at depth 3 has the loop at -2.2 ps
 at the slow corner after setup repair (run record "Tile trial placement at
-FWD_DEPTH 3"). With the shifter that shifts in place the tile is 25,879 cells
-(run record "First pass of the tile to routing"), within 0.5% of the estimate.
+FWD_DEPTH 3"). With the shifter that shifts in place, one broadcast element and
+the sparse adder, which the tile's routing called for, the tile is 24,835 cells
+(run record "Tile east-west wiring, second round"), 4.5% under the estimate. The
+depth stays at 3, the largest allowed, so the count is reported as it is.
 
 Broadcast and shift count
 -------------------------
@@ -145,12 +153,14 @@ The broadcast element stands for the memory operand of x86 embedded broadcast,
 which the register file delivers on operand B. It is taken from OP0 in DS and
 never from the bypass. The lane-0 tile of each pipe sends bits 63:0 of its OP0
 B to its lane-1 tile, and the lower pipe of a pair also sends it to both tiles
-of the upper pipe for a 512-bit op. Each tile registers both elements it
-receives (its own pipe's and the lower pipe's) at the end of DS and picks one in
-EX1, in the operand B select, because the choice depends on ``ctl_upper``, which
-crosses the die in DS and arrives too late to steer 64 bits before the DS
-register. The chosen element is replicated as 64 bits, or as the 32 bits in
-31:0 when esize is not 3, across the lane.
+of the upper pipe for a 512-bit op. Each tile picks its own pipe's element or
+the lower pipe's with ``ctl_upper`` in DS and registers only that one at the
+end of DS, so a single 64-bit element spreads over the lane in EX1. The muxes
+sit beside the broadcast pins. ``ctl_upper`` reaches the tile 740 ps after the
+clock and the elements 810 ps after it, and the DS register captures at
+1,078 ps, so the select has about 340 ps to spread over the 64 muxes and the
+element about 270 ps for one mux level. The chosen element is replicated as 64
+bits, or as the 32 bits in 31:0 when esize is not 3, across the lane.
 
 A shift by register count can depend on a result still in R1, so the count is
 taken in EX1 after lane 0's operand B mux. Lane 0 reduces bits 63:0 to 7 bits
@@ -158,7 +168,9 @@ taken in EX1 after lane 0's operand B mux. Lane 0 reduces bits 63:0 to 7 bits
 op, to both tiles of the upper pipe. To keep the 58-input reduction off the
 end of the B mux, each candidate source is reduced on its own (OP1's already in
 DS) and the 7-bit counts are then selected with operand B's select, which gives
-the same count. The receiving tiles register the count for
+the same count. The pair's stages come in on ``fwd_in`` last, so their bits
+63:6 are ORed in four groups kept as separate nets, which holds synthesis to a
+shallow tree on that path. The receiving tiles register the count for
 EX2, where the shift is done. Immediate counts are reduced the same way.
 
 Opcodes
@@ -506,8 +518,9 @@ Units
      - 3,500
 
 That is about 26,000 cells per tile and 15,000 in the top, 327,000 in all. Trial
-synthesis replaces these estimates (run record "Tile trial placement at
-FWD_DEPTH 3" and the top's trial placement record):
+synthesis replaces these estimates (run records "Tile trial placement at
+FWD_DEPTH 3", "Tile east-west wiring, second round" and the top's trial
+placement record):
 
 .. list-table::
    :header-rows: 1
@@ -518,13 +531,13 @@ FWD_DEPTH 3" and the top's trial placement record):
      - First synthesis
    * - tile, ``FWD_DEPTH`` 3
      - 26,000
-     - 25,879
+     - 24,835
    * - top, before repeaters
      - 11,500
      - 14,659
    * - cluster, twelve tiles and the top
      - 327,000
-     - 325,207
+     - 312,679
 
 The mask registers take most of the top (10,162 cells against 4,000), because
 six pipes read and write them with a bypass on every read.
@@ -658,8 +671,8 @@ Scan
 ====
 
 Every register is scanned. A tile has five chains of at most 400 flops, 2,000 in
-all, and holds 1,902 flops at ``FWD_DEPTH`` 3 (OP0 and OP1 at 384 each, the EX2
-registers, R1 to R3, the two broadcast registers, the slice copies of the
+all, and holds 1,856 flops at ``FWD_DEPTH`` 3 (OP0 and OP1 at 384 each, the EX2
+registers, R1 to R3, the broadcast register, the slice copies of the
 control registers and control). The top has six chains, at most 2,400 flops.
 Each chain has its own ``scan_in`` and ``scan_out`` port. The flow stitches the
 chains by placement after the scan flops are swapped in.

@@ -1,5 +1,6 @@
 // Partitioned ALU of one tile, 8- to 64-bit elements in one cycle.
-// One Kogge-Stone adder per 64-bit half serves every arithmetic op and compare. Its propagate is
+// One adder per 64-bit half serves every arithmetic op and compare: a prefix tree inside each byte,
+// a Kogge-Stone tree over the byte tops, and per-byte carry select of the sums. Its propagate is
 // cleared at each element's first bit, where the carry-in is injected instead, so no carry crosses
 // an element. Saturation, average, min and max and the compares all select from that one adder's
 // carries and sums, and the result is an AND-OR over the op classes with one-hot selects from DS.
@@ -27,7 +28,7 @@ module viu_alu #(
   input  logic predicate_equal,
   input  logic predicate_greater,
   input  logic bitwise,
-  input  logic [7:0] logic_table,
+  input  logic [SLICES-1:0][7:0] logic_table,
 
   output logic [127:0] result,
   output logic [15:0] predicate
@@ -89,57 +90,98 @@ module viu_alu #(
   assign p = operand_a ^ b_effective;
 
   // Carry-in and kill at element starts
-  logic [127:0] g_level [7];
-  logic [127:0] p_level [6];
+  logic [127:0] g_local [4];
+  logic [127:0] p_local [4];
 
   for (genvar i = 0; i < 128; i++) begin : g_prefix_in
     if (i % 8 == 0) begin : g_byte_start
-      assign g_level[0][i] = g[i] | byte_first[i/8] & p[i] & carry_in[i/32];
-      assign p_level[0][i] = p[i] & ~byte_first[i/8];
+      assign g_local[0][i] = g[i] | byte_first[i/8] & p[i] & carry_in[i/32];
+      assign p_local[0][i] = p[i] & ~byte_first[i/8];
     end else begin : g_inside
-      assign g_level[0][i] = g[i];
-      assign p_level[0][i] = p[i];
+      assign g_local[0][i] = g[i];
+      assign p_local[0][i] = p[i];
     end
   end
 
-  // Prefix tree, each 64-bit half on its own
-  for (genvar level = 0; level < 6; level++) begin : g_prefix
+  // Prefix inside each byte
+  for (genvar level = 0; level < 3; level++) begin : g_local_prefix
     localparam int SPAN = 1 << level;
 
     for (genvar i = 0; i < 128; i++) begin : g_bit
-      if (i % 64 >= SPAN) begin : g_combine
-        assign g_level[level+1][i] = g_level[level][i] | p_level[level][i] & g_level[level][i-SPAN];
-        if (level < 5) begin : g_propagate
-          assign p_level[level+1][i] = p_level[level][i] & p_level[level][i-SPAN];
+      if (i % 8 >= SPAN) begin : g_combine
+        assign g_local[level+1][i] = g_local[level][i] | p_local[level][i] & g_local[level][i-SPAN];
+        assign p_local[level+1][i] = p_local[level][i] & p_local[level][i-SPAN];
+      end else begin : g_pass
+        assign g_local[level+1][i] = g_local[level][i];
+        assign p_local[level+1][i] = p_local[level][i];
+      end
+    end
+  end
+
+  // Prefix over the bytes, each 64-bit half on its own
+  // Only the byte tops enter this tree, which keeps its long wires to one per byte.
+  logic [15:0] g_byte [4];
+  logic [15:0] p_byte [3];
+
+  for (genvar j = 0; j < 16; j++) begin : g_byte_in
+    assign g_byte[0][j] = g_local[3][8*j+7];
+    assign p_byte[0][j] = p_local[3][8*j+7];
+  end
+
+  for (genvar level = 0; level < 3; level++) begin : g_byte_prefix
+    localparam int SPAN = 1 << level;
+
+    for (genvar j = 0; j < 16; j++) begin : g_node
+      if (j % 8 >= SPAN) begin : g_combine
+        assign g_byte[level+1][j] = g_byte[level][j] | p_byte[level][j] & g_byte[level][j-SPAN];
+        if (level < 2) begin : g_propagate
+          assign p_byte[level+1][j] = p_byte[level][j] & p_byte[level][j-SPAN];
         end
       end else begin : g_pass
-        assign g_level[level+1][i] = g_level[level][i];
-        if (level < 5) begin : g_propagate
-          assign p_level[level+1][i] = p_level[level][i];
+        assign g_byte[level+1][j] = g_byte[level][j];
+        if (level < 2) begin : g_propagate
+          assign p_byte[level+1][j] = p_byte[level][j];
         end
       end
     end
   end
 
-  // Carries and sum
-  logic [127:0] carry;
-  logic [127:0] sum;
+  // Carry into each byte
+  // A byte that starts an element has its carry-in folded into bit 0 above, so its local prefix
+  // ignores this value and the half's first byte can take zero.
+  logic [15:0] byte_carry;
 
-  for (genvar i = 0; i < 128; i++) begin : g_sum
-    if (i % 64 == 0) begin : g_half_start
-      assign carry[i] = carry_in[i/32];
-    end else if (i % 8 == 0) begin : g_byte_start
-      assign carry[i] = byte_first[i/8] ? carry_in[i/32] : g_level[6][i-1];
+  for (genvar j = 0; j < 16; j++) begin : g_byte_carry
+    if (j % 8 == 0) begin : g_half_start
+      assign byte_carry[j] = 1'b0;
     end else begin : g_inside
-      assign carry[i] = g_level[6][i-1];
+      assign byte_carry[j] = g_byte[3][j-1];
     end
   end
 
-  assign sum = p ^ carry;
+  // Sum, selected per byte
+  // Every bit forms its sum for both values of the byte's carry-in, so the byte carry only steers muxes.
+  logic [127:0] sum;
+
+  for (genvar i = 0; i < 128; i++) begin : g_sum
+    localparam int J = i / 8;
+
+    if (i % 8 == 0) begin : g_byte_start
+      assign sum[i] = p[i] ^ (byte_first[J] ? carry_in[i/32] : byte_carry[J]);
+    end else begin : g_inside
+      logic sum_if_carry;
+      logic sum_if_no_carry;
+
+      assign sum_if_carry = p[i] ^ (g_local[3][i-1] | p_local[3][i-1]);
+      assign sum_if_no_carry = p[i] ^ g_local[3][i-1];
+      assign sum[i] = byte_carry[J] ? sum_if_carry : sum_if_no_carry;
+    end
+  end
 
   // Byte flags, as if the byte ended its element
-  // Each flag is a mux on the byte's carry-out between two values that are ready before the carries,
-  // so only one gate follows the prefix tree. Signed less is p ^ carry-out at the top bit.
+  // Less is a mux on the byte's carry-out between two values that are ready before the carries. The
+  // saturation override needs the carry into the top bit as well, so it is formed for both values of the
+  // byte's carry-in and selected by it. Signed less is p ^ carry-out at the top bit.
   logic [15:0] carry_out_byte;
   logic [15:0] less_byte;
   logic [15:0] override_byte;
@@ -149,17 +191,22 @@ module viu_alu #(
     localparam int TOP = 8*j + 7;
     logic less_if_carry;
     logic less_if_no_carry;
+    logic top_carry_if_carry;
+    logic out_carry_if_carry;
     logic override_if_carry;
     logic override_if_no_carry;
 
     assign less_if_carry = less_signed & ~p[TOP];
     assign less_if_no_carry = less_signed & p[TOP] | less_unsigned;
-    assign override_if_carry = saturate_signed & ~g_level[6][TOP-1] | add_saturate_unsigned;
-    assign override_if_no_carry = saturate_signed & g_level[6][TOP-1] | subtract_saturate_unsigned;
 
-    assign carry_out_byte[j] = g_level[6][TOP];
+    assign top_carry_if_carry = g_local[3][TOP-1] | p_local[3][TOP-1];
+    assign out_carry_if_carry = g_local[3][TOP] | p_local[3][TOP];
+    assign override_if_carry = out_carry_if_carry ? saturate_signed & ~top_carry_if_carry | add_saturate_unsigned : saturate_signed & top_carry_if_carry | subtract_saturate_unsigned;
+    assign override_if_no_carry = g_local[3][TOP] ? saturate_signed & ~g_local[3][TOP-1] | add_saturate_unsigned : saturate_signed & g_local[3][TOP-1] | subtract_saturate_unsigned;
+
+    assign carry_out_byte[j] = g_byte[3][j];
     assign less_byte[j] = carry_out_byte[j] ? less_if_carry : less_if_no_carry;
-    assign override_byte[j] = carry_out_byte[j] ? override_if_carry : override_if_no_carry;
+    assign override_byte[j] = byte_carry[j] ? override_if_carry : override_if_no_carry;
     assign equal_byte[j] = &p[8*j +: 8];
   end
 
@@ -213,7 +260,7 @@ module viu_alu #(
     assign override_bit = saturate_signed ? saturated_bit : add_saturate_unsigned;
     assign arithmetic_bit = override[J] ? override_bit : sum[i];
     assign min_max_bit = less[J] ? (minimum ? operand_a[i] : operand_b[i]) : (maximum ? operand_a[i] : operand_b[i]);
-    assign bitwise_bit = logic_table[{operand_c[i], operand_a[i], operand_b[i]}];
+    assign bitwise_bit = logic_table[i/32][{operand_c[i], operand_a[i], operand_b[i]}];
 
     assign result[i] = arithmetic & arithmetic_bit | average & average_bit | min_max & min_max_bit | compare_vector & element_predicate[J] | bitwise & bitwise_bit;
   end

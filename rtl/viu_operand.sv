@@ -1,6 +1,6 @@
 // Operand registers and the operand, bypass and broadcast muxes of one tile.
 // Operands are taken into OP0 at the end of IS and move to OP1 in DS, together with the broadcast
-// elements of the own and the lower pipe. In EX1 each operand is an AND-OR of one-hot selects, with
+// element of the own or the lower pipe. In EX1 each operand is an AND-OR of one-hot selects, with
 // one copy of the selects per 32-bit slice, so no select at all gives zero. The R1 stages of this pipe
 // and of the pair's other pipe enter at the last level, which keeps FWD_DEPTH out of the forwarding loop.
 module viu_operand
@@ -18,20 +18,19 @@ module viu_operand
   input  logic [127:0] opb,
   input  logic [127:0] opc,
 
-  // Broadcast elements in DS
+  // Broadcast element in DS
   output logic [63:0] bcast_out,
   input  logic [63:0] bcast_own,
   input  logic [63:0] bcast_pair,
+  input  logic bcast_from_pair,
 
   // Selects in EX1, one copy per slice
   input  logic [SLICES-1:0] select_a_file,
   input  logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_own,
   input  logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_pair,
   input  logic [SLICES-1:0] select_b_file,
-  input  logic [SLICES-1:0] select_b_bcast_own_low,
-  input  logic [SLICES-1:0] select_b_bcast_own_high,
-  input  logic [SLICES-1:0] select_b_bcast_pair_low,
-  input  logic [SLICES-1:0] select_b_bcast_pair_high,
+  input  logic [SLICES-1:0] select_b_bcast_low,
+  input  logic [SLICES-1:0] select_b_bcast_high,
   input  logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_own,
   input  logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_pair,
   input  logic [SLICES-1:0] select_c_file,
@@ -52,6 +51,10 @@ module viu_operand
   // Shift count of a 64-bit value, 64 for any count of 64 or more
   function automatic logic [6:0] count_of(input logic [63:0] value);
     return (|value[63:6]) ? 7'd64 : {1'b0, value[5:0]};
+  endfunction
+
+  function automatic logic [6:0] count_of_flags(input logic [3:0] high, input logic [5:0] low);
+    return (|high) ? 7'd64 : {1'b0, low};
   endfunction
 
   // OP0
@@ -75,15 +78,16 @@ module viu_operand
 
   assign bcast_out = op0_b[63:0];
 
-  // OP1 and broadcast elements
+  // OP1 and broadcast element
   // B is reduced to its shift count a cycle early, so the count mux in EX1 starts from a register.
+  // The own or the lower pipe's element is chosen here, beside the broadcast pins, so that only one
+  // element spreads over the lane in EX1. ctl_upper arrives at 740 ps, ahead of the elements at 810 ps.
   logic decode_clk;
   logic [127:0] op1_a;
   logic [127:0] op1_b;
   logic [127:0] op1_c;
   logic [6:0] op1_count;
-  logic [63:0] own_element;
-  logic [63:0] pair_element;
+  logic [63:0] element;
 
   viu_clock_gate u_gate_decode (
     .clk(clk),
@@ -97,8 +101,7 @@ module viu_operand
     op1_b <= op0_b;
     op1_c <= op0_c;
     op1_count <= count_of(op0_b[63:0]);
-    own_element <= bcast_own;
-    pair_element <= bcast_pair;
+    element <= bcast_from_pair ? bcast_pair : bcast_own;
   end
 
   // Operand muxes per slice
@@ -123,9 +126,9 @@ module viu_operand
 
     // A 32-bit element fills every word, a 64-bit one alternates its halves
     if (s % 2 == 0) begin : g_low_word
-      assign broadcast_word = ({32{select_b_bcast_own_low[s]}} & own_element[31:0]) | ({32{select_b_bcast_pair_low[s]}} & pair_element[31:0]);
+      assign broadcast_word = {32{select_b_bcast_low[s]}} & element[31:0];
     end else begin : g_high_word
-      assign broadcast_word = ({32{select_b_bcast_own_low[s]}} & own_element[31:0]) | ({32{select_b_bcast_own_high[s]}} & own_element[63:32]) | ({32{select_b_bcast_pair_low[s]}} & pair_element[31:0]) | ({32{select_b_bcast_pair_high[s]}} & pair_element[63:32]);
+      assign broadcast_word = ({32{select_b_bcast_low[s]}} & element[31:0]) | ({32{select_b_bcast_high[s]}} & element[63:32]);
     end
 
     // Kept as nets so that synthesis cannot move the R1 inputs away from the last level.
@@ -149,20 +152,36 @@ module viu_operand
   // The selects are one-hot, which makes this equal to reducing the muxed B. The copy of slice 1
   // is used because that slice lies next to the pin.
   localparam int COUNT_SLICE = 1;
+
+  // High bits of the pair's stages, ORed in 16-bit groups
+  // The group ORs are kept as nets so that synthesis builds a shallow tree from the fwd_in pins, which
+  // arrive late, instead of a chain, which missed the count pin's budget.
+  logic [FWD_DEPTH-1:0][3:0] pair_high;
+
+  for (genvar k = 0; k < FWD_DEPTH; k++) begin : g_pair_count
+    (* keep *) logic [3:0] group_high;
+
+    assign group_high[0] = |pair_results[k*128+6 +: 10];
+    assign group_high[1] = |pair_results[k*128+16 +: 16];
+    assign group_high[2] = |pair_results[k*128+32 +: 16];
+    assign group_high[3] = |pair_results[k*128+48 +: 16];
+    assign pair_high[k] = group_high;
+  end
+
   logic [6:0] later_count;
 
   always_comb begin
     later_count = '0;
     for (int k = 1; k < FWD_DEPTH; k++) begin
-      later_count = later_count | ({7{select_b_own[COUNT_SLICE][k]}} & count_of(own_results[k*128 +: 64])) | ({7{select_b_pair[COUNT_SLICE][k]}} & count_of(pair_results[k*128 +: 64]));
+      later_count = later_count | ({7{select_b_own[COUNT_SLICE][k]}} & count_of(own_results[k*128 +: 64])) | ({7{select_b_pair[COUNT_SLICE][k]}} & count_of_flags(pair_high[k], pair_results[k*128 +: 6]));
     end
   end
 
   // A 32-bit element stands in both halves of B[63:0].
   (* keep *) logic [6:0] far_count;
 
-  assign far_count = ({7{select_b_file[COUNT_SLICE]}} & op1_count) | ({7{select_b_bcast_own_low[COUNT_SLICE]}} & count_of({2{own_element[31:0]}})) | ({7{select_b_bcast_own_high[COUNT_SLICE]}} & count_of(own_element)) | ({7{select_b_bcast_pair_low[COUNT_SLICE]}} & count_of({2{pair_element[31:0]}})) | ({7{select_b_bcast_pair_high[COUNT_SLICE]}} & count_of(pair_element)) | later_count;
+  assign far_count = ({7{select_b_file[COUNT_SLICE]}} & op1_count) | ({7{select_b_bcast_low[COUNT_SLICE]}} & count_of({2{element[31:0]}})) | ({7{select_b_bcast_high[COUNT_SLICE]}} & count_of(element)) | later_count;
 
-  assign shift_count_out = far_count | ({7{select_b_own[COUNT_SLICE][0]}} & count_of(own_results[63:0])) | ({7{select_b_pair[COUNT_SLICE][0]}} & count_of(pair_results[63:0]));
+  assign shift_count_out = far_count | ({7{select_b_own[COUNT_SLICE][0]}} & count_of(own_results[63:0])) | ({7{select_b_pair[COUNT_SLICE][0]}} & count_of_flags(pair_high[0], pair_results[5:0]));
 
 endmodule

@@ -51,10 +51,8 @@ module viu_tile
   logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_own;
   logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_pair;
   logic [SLICES-1:0] select_b_file;
-  logic [SLICES-1:0] select_b_bcast_own_low;
-  logic [SLICES-1:0] select_b_bcast_own_high;
-  logic [SLICES-1:0] select_b_bcast_pair_low;
-  logic [SLICES-1:0] select_b_bcast_pair_high;
+  logic [SLICES-1:0] select_b_bcast_low;
+  logic [SLICES-1:0] select_b_bcast_high;
   logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_own;
   logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_pair;
   logic [SLICES-1:0] select_c_file;
@@ -77,7 +75,7 @@ module viu_tile
   logic alu_predicate_equal;
   logic alu_predicate_greater;
   logic alu_bitwise;
-  logic [7:0] alu_table;
+  logic [SLICES-1:0][7:0] alu_table;
   logic shift_right;
   logic shift_arithmetic;
   logic shift_per_element;
@@ -111,10 +109,8 @@ module viu_tile
     .select_a_own(select_a_own),
     .select_a_pair(select_a_pair),
     .select_b_file(select_b_file),
-    .select_b_bcast_own_low(select_b_bcast_own_low),
-    .select_b_bcast_own_high(select_b_bcast_own_high),
-    .select_b_bcast_pair_low(select_b_bcast_pair_low),
-    .select_b_bcast_pair_high(select_b_bcast_pair_high),
+    .select_b_bcast_low(select_b_bcast_low),
+    .select_b_bcast_high(select_b_bcast_high),
     .select_b_own(select_b_own),
     .select_b_pair(select_b_pair),
     .select_c_file(select_c_file),
@@ -166,14 +162,13 @@ module viu_tile
     .bcast_out(bcast_out),
     .bcast_own(bcast_own),
     .bcast_pair(bcast_pair),
+    .bcast_from_pair(ctl_upper),
     .select_a_file(select_a_file),
     .select_a_own(select_a_own),
     .select_a_pair(select_a_pair),
     .select_b_file(select_b_file),
-    .select_b_bcast_own_low(select_b_bcast_own_low),
-    .select_b_bcast_own_high(select_b_bcast_own_high),
-    .select_b_bcast_pair_low(select_b_bcast_pair_low),
-    .select_b_bcast_pair_high(select_b_bcast_pair_high),
+    .select_b_bcast_low(select_b_bcast_low),
+    .select_b_bcast_high(select_b_bcast_high),
     .select_b_own(select_b_own),
     .select_b_pair(select_b_pair),
     .select_c_file(select_c_file),

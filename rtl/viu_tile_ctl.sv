@@ -1,8 +1,9 @@
 // Tile control: control word decode, valid pipeline, clock-gate enables and result select.
 // The control word from the top is decoded in DS and registered as one-hot selects, so EX1 and EX2
 // start from flops. Valid bits follow each op through EX1, EX2 and the result stages, and set the
-// enable of every register group. The operand and result selects, the element size and the adder's
-// inversion and carry-in are registered once per 32-bit slice, so none of them crosses the whole tile.
+// enable of every register group. The operand and result selects, the element size, the adder's
+// inversion and carry-in and the logic table are registered once per 32-bit slice, so none of them
+// crosses the whole tile.
 module viu_tile_ctl
   import viu_pkg::*;
 #(
@@ -36,17 +37,15 @@ module viu_tile_ctl
   output logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_own,
   output logic [SLICES-1:0][FWD_DEPTH-1:0] select_a_pair,
   output logic [SLICES-1:0] select_b_file,
-  output logic [SLICES-1:0] select_b_bcast_own_low,
-  output logic [SLICES-1:0] select_b_bcast_own_high,
-  output logic [SLICES-1:0] select_b_bcast_pair_low,
-  output logic [SLICES-1:0] select_b_bcast_pair_high,
+  output logic [SLICES-1:0] select_b_bcast_low,
+  output logic [SLICES-1:0] select_b_bcast_high,
   output logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_own,
   output logic [SLICES-1:0][FWD_DEPTH-1:0] select_b_pair,
   output logic [SLICES-1:0] select_c_file,
   output logic [SLICES-1:0][FWD_DEPTH-1:0] select_c_own,
   output logic [SLICES-1:0][FWD_DEPTH-1:0] select_c_pair,
 
-  // ALU controls in EX1, the first three one copy per slice
+  // ALU controls in EX1, the first three and the logic table one copy per slice
   output logic [SLICES-1:0][3:0] esize_onehot,
   output logic [SLICES-1:0] alu_subtract,
   output logic [SLICES-1:0] alu_carry_in,
@@ -64,7 +63,7 @@ module viu_tile_ctl
   output logic alu_predicate_equal,
   output logic alu_predicate_greater,
   output logic alu_bitwise,
-  output logic [7:0] alu_table,
+  output logic [SLICES-1:0][7:0] alu_table,
 
   // Shifter controls in EX1
   output logic shift_right,
@@ -187,8 +186,7 @@ module viu_tile_ctl
   end
 
   // Broadcast word per slice
-  // The own/pair choice and the element width are folded into the one-hot selects here, because
-  // ctl_upper and ctl_esize arrive late in DS and would otherwise steer 64 flops of the element.
+  // The element width is folded into the one-hot selects, so ctl_esize does not steer the element's flops.
   // An even slice always takes bits 31:0 of the element, an odd slice bits 63:32 of a 64-bit element.
   logic b_broadcast;
   logic b_broadcast_wide;
@@ -301,7 +299,7 @@ module viu_tile_ctl
     .gclk(decode_clk)
   );
 
-  // Selects and adder controls, one copy per slice
+  // Selects, adder controls and logic table, one copy per slice
   // Each copy drives only the 32 bits of its own slice, and the keep attribute stops synthesis from
   // merging the copies back into one flop.
   logic subtract_next;
@@ -314,6 +312,7 @@ module viu_tile_ctl
       esize_onehot[s] <= 4'b0001 << ctl_esize;
       alu_subtract[s] <= subtract_next;
       alu_carry_in[s] <= subtract_next | is_avg;
+      alu_table[s] <= table_next;
       select_a_file[s] <= ctl_sel_a == SEL_RF;
       select_a_own[s] <= a_own_next;
       select_a_pair[s] <= a_pair_next;
@@ -328,19 +327,15 @@ module viu_tile_ctl
     if (s % 2 == 0) begin : g_low_word
       (* keep *)
       always_ff @(posedge decode_clk) begin
-        select_b_bcast_own_low[s] <= b_broadcast & ~ctl_upper;
-        select_b_bcast_pair_low[s] <= b_broadcast & ctl_upper;
+        select_b_bcast_low[s] <= b_broadcast;
       end
 
-      assign select_b_bcast_own_high[s] = 1'b0;
-      assign select_b_bcast_pair_high[s] = 1'b0;
+      assign select_b_bcast_high[s] = 1'b0;
     end else begin : g_high_word
       (* keep *)
       always_ff @(posedge decode_clk) begin
-        select_b_bcast_own_low[s] <= b_broadcast & ~ctl_upper & ~b_broadcast_wide;
-        select_b_bcast_own_high[s] <= b_broadcast & ~ctl_upper & b_broadcast_wide;
-        select_b_bcast_pair_low[s] <= b_broadcast & ctl_upper & ~b_broadcast_wide;
-        select_b_bcast_pair_high[s] <= b_broadcast & ctl_upper & b_broadcast_wide;
+        select_b_bcast_low[s] <= b_broadcast & ~b_broadcast_wide;
+        select_b_bcast_high[s] <= b_broadcast & b_broadcast_wide;
       end
     end
   end
@@ -360,7 +355,6 @@ module viu_tile_ctl
     alu_predicate_equal <= predicate_equal_next;
     alu_predicate_greater <= predicate_greater_next;
     alu_bitwise <= is_and | is_andn | is_or | is_xor | is_ternlog;
-    alu_table <= table_next;
 
     shift_right <= ctl_opcode[1] | ctl_opcode[0];
     shift_arithmetic <= ctl_opcode[1];

@@ -37,6 +37,11 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 8 -max_utilization 70
 set_case_analysis 0 [get_ports scan_en]
 
+# Setup again after hold
+# A hold buffer can land ahead of a fanout whose other branches are setup-critical: one on ctl_opcode[2]
+# cost the carry-in registers 46 ps. This pass resizes and splits around such buffers.
+repair_timing -setup -setup_margin 0 -max_utilization 70
+
 # Legalisation
 detailed_placement
 optimize_mirroring
