@@ -62,6 +62,18 @@ set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 610 [get_ports scan_out_*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out_*]
 
+# Tile scan ports
+# A tile's scan_out is the QN of the last flop of one of its chains, up to 520 um from the west edge.
+# Its only reader is the scan unload, which samples it while scan_en is high, at the 10 ns shift
+# clock, and the shift mode times that path against its 4 ns budget. This mode holds scan_en low,
+# where no reader exists, so its setup check is false here and only here. Its hold check stays.
+set_false_path -setup -to [get_ports scan_out_tile*]
+
+# Each scan_in_tile bit drives, through buffers only, one tile's scan_in pin, which feeds the SI pin
+# of that chain's first flop, and SI is selected only while scan_en is high. The shift mode times
+# these paths. The placement and route stages stop if the fanout ever reaches anything else.
+set_false_path -setup -from [get_ports scan_in_tile*]
+
 # Path groups
 # Ports take the paths that start or end at them. The tiles' own groups then hold the loop and the
 # control, mask, hold and broadcast wires, and the clocks' default groups keep the top's own paths.

@@ -727,7 +727,7 @@ Modes and test ports
      - 60
      - ``core_clk``
      - west
-     - 610 ps
+     - shift only
    * - ``scan_in_top``
      - in
      - 6
@@ -747,6 +747,12 @@ Each tile has ``TILE_SCAN_CHAINS`` (5) chains and the top has
 ``scan_en`` is high, which turns on every clock gate, including the one that
 makes ``axi_clk``, so every register shifts on ``core_clk``. In mode ``func``
 ``scan_en`` must be low.
+
+The budgets above hold in mode ``func``. In mode ``shift`` every scan port has
+4 ns at the 10 ns shift clock. ``scan_out_tile`` is timed in mode ``shift``
+only, because its one reader is the scan unload, which samples it while
+``scan_en`` is high. A tile's last scan flop can stand 520 um from the west
+edge, which the 610 ps budget of the other west-edge outputs would not allow.
 
 MODE[0] turns fine-grain clock gating on. It changes only power. The results,
 ``iss_stall`` and every register read are the same whether it is on or off.

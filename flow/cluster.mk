@@ -1,4 +1,4 @@
-# viu_cluster, the top level: synthesis to global route
+# viu_cluster, the top level: synthesis to GDS
 
 CLUSTER := viu_cluster
 CLUSTER_DIR := build/viu_cluster
@@ -14,6 +14,8 @@ CLUSTER_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 CLUSTER_TILE_VIEWS ?= build/viu_tile/views
 CLUSTER_TILE_LEF := $(CLUSTER_TILE_VIEWS)/viu_tile.lef
 CLUSTER_TILE_LIB := $(CLUSTER_TILE_VIEWS)/viu_tile_SS.lib
+CLUSTER_TILE_FAST_LIB := $(CLUSTER_TILE_VIEWS)/viu_tile_FF.lib
+CLUSTER_TILE_GDS ?= build/viu_tile/6_final.gds
 
 # Synthesis
 # The tile is a black box here and comes in at the floorplan as its abstract.
@@ -34,21 +36,35 @@ CLUSTER_PLANNED_CELLS := 15000
 # at 0.35 the same netlist spreads along the channels and that overflow halves.
 CLUSTER_DENSITY := 0.35
 
+# Scan chains of the top's own flops
+CLUSTER_SCAN_CHAINS := $(shell sed -n 's/.*TOP_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/viu_pkg.sv)
+CLUSTER_SCAN_MAX := 400
+
+# Detailed route
+# The passes are capped by run time. On 4 threads the first pass took 32 minutes and left 20,854
+# violations, most of them M5 spacing and V4 cut spacing at the tiles' pins, and the second pass
+# cleared about 3,000 an 8 minutes, which would take it to 40 minutes alone.
+CLUSTER_ROUTE_PASSES := 1
+
 CLUSTER_ENV = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_REPORTS=$(CLUSTER_REPORTS) \
   CLUSTER_FUNC_SDC=$(CLUSTER_FUNC_SDC) CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) \
-  CLUSTER_TILE_LIB=$(CLUSTER_TILE_LIB) CLUSTER_DENSITY=$(CLUSTER_DENSITY)
+  CLUSTER_TILE_LIB=$(CLUSTER_TILE_LIB) CLUSTER_TILE_FAST_LIB=$(CLUSTER_TILE_FAST_LIB) \
+  CLUSTER_DENSITY=$(CLUSTER_DENSITY) CLUSTER_SCAN_CHAINS=$(CLUSTER_SCAN_CHAINS) CLUSTER_SCAN_MAX=$(CLUSTER_SCAN_MAX)
 
 CLUSTER_SETTINGS := CLUSTER_DENSITY CLUSTER_TILE_VIEWS
 
-.PHONY: cluster-synth cluster-floorplan cluster-pins cluster-pdn cluster-place cluster-cts cluster-groute cluster-pictures \
-  cluster-clean
+.PHONY: cluster-synth cluster-floorplan cluster-pins cluster-pdn cluster-scan cluster-place cluster-cts cluster-groute \
+  cluster-route cluster-final cluster-signoff cluster-pictures cluster-clean
 cluster-synth: $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_1_floorplan.odb
 cluster-pins: $(CLUSTER_DIR)/2_2_pins.odb
 cluster-pdn: $(CLUSTER_DIR)/2_3_pdn.odb
+cluster-scan: $(CLUSTER_DIR)/3_1_scan.odb
 cluster-place: $(CLUSTER_DIR)/3_place.odb
 cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 cluster-groute: $(CLUSTER_DIR)/5_1_groute.odb
+cluster-route: $(CLUSTER_DIR)/6_final.odb
+cluster-final: $(CLUSTER_DIR)/6_final.gds
 
 synth: cluster-synth
 place: cluster-place
@@ -102,43 +118,107 @@ $(CLUSTER_DIR)/2_3_pdn.odb: $(CLUSTER_STAMPS)/pdn.sha
 	$(CLUSTER_ENV) CLUSTER_INPUT=$@ CLUSTER_OUTPUT=$(CLUSTER_REPORTS)/power_sources.toml \
 	$(OPENROAD_PY) flow/cluster/power_sources.py
 
-# 3 placement of the top's cells, tiles fixed, clocks ideal, timed at the slow corner
-$(CLUSTER_STAMPS)/place.sha: $(CLUSTER_DIR)/2_3_pdn.odb FORCE
+# 3 placement: scan flops, global placement, chain stitching, repair and legalisation
+$(CLUSTER_STAMPS)/scan.sha: $(CLUSTER_DIR)/2_3_pdn.odb FORCE
+	$(call content_stamp,$< flow/cluster/scan_swap.py,)
+
+$(CLUSTER_DIR)/3_1_scan.odb: $(CLUSTER_STAMPS)/scan.sha
+	rm -f $(CLUSTER_LOGS)/3_1_scan.log
+	CLUSTER_INPUT=$(CLUSTER_DIR)/2_3_pdn.odb CLUSTER_OUTPUT=$@ \
+	$(TIMED) $(CLUSTER_LOGS)/3_1_scan.log $(OPENROAD_PY) flow/cluster/scan_swap.py \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/3_1_scan.log
+
+$(CLUSTER_STAMPS)/global_place.sha: $(CLUSTER_DIR)/3_1_scan.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/global_place.tcl $(CLUSTER_FUNC_SDC),$(CLUSTER_SETTINGS))
+
+$(CLUSTER_DIR)/3_2_global_place.odb: $(CLUSTER_STAMPS)/global_place.sha
+	rm -f $(CLUSTER_LOGS)/3_2_global_place.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/3_1_scan.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
+	$(TIMED) $(CLUSTER_LOGS)/3_2_global_place.log $(OPENROAD_TCL) flow/cluster/global_place.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/3_2_global_place.log
+
+$(CLUSTER_STAMPS)/stitch.sha: $(CLUSTER_DIR)/3_2_global_place.odb FORCE
+	$(call content_stamp,$< flow/cluster/scan_stitch.py,CLUSTER_SCAN_CHAINS CLUSTER_SCAN_MAX)
+
+$(CLUSTER_DIR)/3_3_stitch.odb: $(CLUSTER_STAMPS)/stitch.sha
+	rm -f $(CLUSTER_LOGS)/3_3_stitch.log $(CLUSTER_REPORTS)/3_3_chains.txt
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/3_2_global_place.odb CLUSTER_OUTPUT=$@ \
+	$(TIMED) $(CLUSTER_LOGS)/3_3_stitch.log $(OPENROAD_PY) flow/cluster/scan_stitch.py \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/3_3_stitch.log $(CLUSTER_REPORTS)/3_3_chains.txt
+
+$(CLUSTER_STAMPS)/place.sha: $(CLUSTER_DIR)/3_3_stitch.odb FORCE
 	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/place.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),$(CLUSTER_SETTINGS))
 
 $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_STAMPS)/place.sha
 	rm -f $(CLUSTER_LOGS)/3_place.log
-	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/2_3_pdn.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/3_3_stitch.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
 	$(TIMED) $(CLUSTER_LOGS)/3_place.log $(OPENROAD_TCL) flow/cluster/place.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/3_place.log
 
-# 4 clock trunk and spines
-# Its first run stopped at CTS-0056: clock_tree_synthesis finds one of the -clk_nets names in no net.
+# 4 clock trunk, spines and the top's tree with setup repair at SS, then hold repair at FF alone
 $(CLUSTER_STAMPS)/cts.sha: $(CLUSTER_DIR)/3_place.odb FORCE
-	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/clock.tcl $(CLUSTER_FUNC_SDC),)
+	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/clock.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),)
 
-$(CLUSTER_DIR)/4_cts.odb: $(CLUSTER_STAMPS)/cts.sha
-	rm -f $(CLUSTER_LOGS)/4_cts.log
+$(CLUSTER_DIR)/4_1_cts.odb: $(CLUSTER_STAMPS)/cts.sha
+	rm -f $(CLUSTER_LOGS)/4_1_cts.log
 	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/3_place.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
-	$(TIMED) $(CLUSTER_LOGS)/4_cts.log $(OPENROAD_TCL) flow/cluster/clock.tcl \
-	  2>&1 | tee -a $(CLUSTER_LOGS)/4_cts.log
+	$(TIMED) $(CLUSTER_LOGS)/4_1_cts.log $(OPENROAD_TCL) flow/cluster/clock.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/4_1_cts.log
 
-# 5 global route, once
-$(CLUSTER_STAMPS)/groute.sha: $(CLUSTER_DIR)/3_place.odb FORCE
-	$(call content_stamp,$< flow/cluster/groute.tcl flow/cluster/report.tcl flow/cluster/layer_use.py,)
+$(CLUSTER_STAMPS)/hold.sha: $(CLUSTER_DIR)/4_1_cts.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_FAST_LIB) flow/common.tcl flow/cluster/hold.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),)
+
+$(CLUSTER_DIR)/4_cts.odb: $(CLUSTER_STAMPS)/hold.sha
+	rm -f $(CLUSTER_LOGS)/4_2_hold.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/4_1_cts.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=FF \
+	$(TIMED) $(CLUSTER_LOGS)/4_2_hold.log $(OPENROAD_TCL) flow/cluster/hold.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/4_2_hold.log
+
+# 5 global route
+$(CLUSTER_STAMPS)/groute.sha: $(CLUSTER_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/groute.tcl flow/cluster/report.tcl flow/cluster/layer_use.py $(CLUSTER_FUNC_SDC),)
 
 $(CLUSTER_DIR)/5_1_groute.odb: $(CLUSTER_STAMPS)/groute.sha
 	rm -f $(CLUSTER_LOGS)/5_1_groute.log
-	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/3_place.odb CLUSTER_OUTPUT=$@ \
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/4_cts.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
 	$(TIMED) $(CLUSTER_LOGS)/5_1_groute.log $(OPENROAD_TCL) flow/cluster/groute.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/5_1_groute.log
 	$(CLUSTER_ENV) CLUSTER_INPUT=$@ $(OPENROAD_PY) flow/cluster/layer_use.py \
 	  | tee $(CLUSTER_REPORTS)/5_1_layer_use.txt
 
-# Layout and congestion pictures
-cluster-pictures: $(CLUSTER_DIR)/5_1_groute.odb
-	CLUSTER_INPUT=$< CLUSTER_REPORTS=$(CLUSTER_REPORTS) QT_QPA_PLATFORM=offscreen \
-	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -gui -no_settings flow/cluster/picture.tcl
+# 6 detailed route and fill into the final database, its DEF and SPEF
+$(CLUSTER_STAMPS)/route.sha: $(CLUSTER_DIR)/5_1_groute.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/route.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ROUTE_PASSES)
+
+$(CLUSTER_DIR)/6_final.odb: $(CLUSTER_STAMPS)/route.sha
+	rm -f $(CLUSTER_LOGS)/6_route.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/5_1_groute.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
+	CLUSTER_ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES) \
+	$(TIMED) $(CLUSTER_LOGS)/6_route.log $(OPENROAD_TCL) flow/cluster/route.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/6_route.log
+
+# GDS, streamed by KLayout from the final DEF and merged with the tile's own GDS
+$(CLUSTER_STAMPS)/gds.sha: $(CLUSTER_DIR)/6_final.odb FORCE
+	$(call content_stamp,$(CLUSTER_DIR)/6_final.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_GDS) flow/cluster/gds.py,)
+
+$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_STAMPS)/gds.sha
+	rm -f $(CLUSTER_LOGS)/6_gds.log
+	CLUSTER_DEF=$(CLUSTER_DIR)/6_final.def CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) \
+	CLUSTER_TILE_GDS=$(CLUSTER_TILE_GDS) CLUSTER_OUTPUT=$@ \
+	$(TIMED) $(CLUSTER_LOGS)/6_gds.log $(KLAYOUT_PYTHON) flow/cluster/gds.py 2>&1 | tee -a $(CLUSTER_LOGS)/6_gds.log
+
+# Sign-off of the routed top
+cluster-signoff: $(CLUSTER_DIR)/1_synth.v $(CLUSTER_DIR)/6_final.odb $(CLUSTER_DIR)/6_final.gds
+	signoff validate signoff/$(CLUSTER).toml
+	signoff run signoff/$(CLUSTER).toml -j $(THREADS) --out $(CLUSTER_DIR)/signoff
+
+# Layout and congestion pictures of the global and the detailed route
+cluster-pictures: $(CLUSTER_DIR)/5_1_groute.odb $(CLUSTER_DIR)/6_final.odb
+	for database in $^; do \
+	  CLUSTER_INPUT=$$database CLUSTER_REPORTS=$(CLUSTER_REPORTS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -gui -no_settings flow/cluster/picture.tcl; \
+	done
 
 cluster-clean:
-	rm -rf $(CLUSTER_DIR)/*.v $(CLUSTER_DIR)/*.odb $(CLUSTER_LOGS) $(CLUSTER_REPORTS) $(CLUSTER_STAMPS)
+	rm -rf $(CLUSTER_DIR)/*.v $(CLUSTER_DIR)/*.odb $(CLUSTER_DIR)/*.def $(CLUSTER_DIR)/*.spef $(CLUSTER_DIR)/*.gds \
+	  $(CLUSTER_LOGS) $(CLUSTER_REPORTS) $(CLUSTER_STAMPS) $(CLUSTER_DIR)/signoff

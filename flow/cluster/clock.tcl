@@ -1,5 +1,6 @@
 # Cluster clock: own trunk and spines to the tiles, a built tree for the top's registers
 source flow/common.tcl
+source flow/cluster/report.tcl
 source /opt/signoff/sdc.tcl
 set reports $::env(CLUSTER_REPORTS)
 read_db $::env(CLUSTER_INPUT)
@@ -13,13 +14,14 @@ set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set clock_port [$block findBTerm clk]
 set root_net [$clock_port getNet]
 
-# One clock buffer at x, y um, fed from a net, driving a new net of its own name
+# One clock buffer at x, y um, fed from a net, driving a new net named after it
+# The net takes a suffix, because a net and an instance of one name clash in the written netlist.
 proc add_clock_buffer {name x y input} {
   set inst [odb::dbInst_create $::block $::clock_buffer $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
@@ -104,7 +106,10 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
-set built_nets [lmap net [concat [list $top_root] $gated_nets] {$net getName}]
+# The names go over as one plain string. As a Tcl list, a name with escaped brackets
+# (u_csr.g_counter\[0\].u_counter.clk) is wrapped in braces, which the tree builder takes as part of the
+# name, and it stops at CTS-0056.
+set built_nets [join [lmap net [concat [list $top_root] $gated_nets] {$net getName}]]
 clock_tree_synthesis -clk_nets $built_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -132,67 +137,103 @@ set tile_insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
 proc top_latency {} {
   set top {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    lappend top [expr {[lindex [dict values $corners] 0] * 1e12}]
+    lappend top [expr {[dict get $corners SS] * 1e12}]
   }
   return [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
 }
 proc tile_latency {{lanes {0 1}}} {
+  sta::worst_slack_cmd max
   set tiles {}
   foreach lane $lanes {
     foreach pin [get_pins u_tile_p*_l$lane/clk] {
       set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
-      lappend tiles [expr {[lindex [dict values $corners] 0] * 1e12 + $::tile_insertion}]
+      lappend tiles [expr {[dict get $corners SS] * 1e12 + $::tile_insertion}]
     }
   }
   return [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
 }
 
-# One delay buffer before a load pin
-proc add_delay {net load_pin location name} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $load_pin -location $location \
-    -buffer_name $name
+# Delay buffers right before a load pin
+# Each new buffer goes in front of the same load, so the earlier ones stay upstream of it. insert_buffer
+# may append a number to the name that it is given, so no later step looks a buffer up by its name.
+# A step inserts as many buffers as the last step's delay per buffer says are missing, at least one.
+proc add_delay {load_pin location name count} {
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $load_pin] -location $location \
+      -buffer_name ${name}_$index
+  }
   estimate_parasitics -placement
 }
 
+proc buffer_count {early per_buffer} {
+  if {$per_buffer <= 0} {
+    return 1
+  }
+  return [expr {max(1, int($early / $per_buffer))}]
+}
+
 # The east spine comes a repeater and 260 um of trunk later, so the west spine waits for it.
-set load clock_spine_l0/A
+set per_buffer 0
 for {set step 0} {$step < 20} {incr step} {
   set early [expr {[tile_latency 1] - [tile_latency 0]}]
   puts [format "halves step %d: east %.1f ps after west" $step $early]
+  if {$step > 0} {
+    set per_buffer [expr {abs($last - $early) / $count}]
+  }
   if {abs($early) <= 10.0} {
     break
   }
   if {$early < 0} {
     error [format "the west half's tiles are %.1f ps later than the east half's" [expr {-$early}]]
   }
-  add_delay [$trunk_west getName] $load [list $half_x(0) $channel_y(1)] clock_west_delay_$step
-  set load clock_west_delay_$step/A
+  set count [buffer_count $early $per_buffer]
+  set last $early
+  add_delay clock_spine_l0/A [list $half_x(0) $channel_y(1)] clock_west_delay_$step $count
 }
 if {abs($early) > 10.0} {
   error [format "the halves stay %.1f ps apart" $early]
 }
 
-# The top's registers then wait for the tiles.
-set load clock_top/A
+# The earlier of the top's registers and the tiles then waits for the other.
+set per_buffer 0
 for {set step 0} {$step < 20} {incr step} {
   set early [expr {[tile_latency] - [top_latency]}]
   puts [format "top step %d: tiles %.1f ps after the top" $step $early]
+  if {$step > 0} {
+    set per_buffer [expr {abs($last - $early) / $count}]
+  }
   if {abs($early) <= 20.0} {
     break
   }
-  if {$early < 0} {
-    error [format "the top's registers are %.1f ps later than the tiles'" [expr {-$early}]]
+  set count [buffer_count [expr {abs($early)}] $per_buffer]
+  set last $early
+  if {$early > 0} {
+    add_delay clock_top/A [list $top_root_x $channel_y(1)] clock_top_delay_$step $count
+  } else {
+    add_delay clock_trunk_l0/A [list $half_x(0) $channel_y(1)] clock_trunk_delay_$step $count
   }
-  add_delay [$root getName] $load [list $top_root_x $channel_y(1)] clock_top_delay_$step
-  set load clock_top_delay_$step/A
 }
 if {abs($early) > 20.0} {
-  error [format "the top's registers stay %.1f ps ahead of the tiles" $early]
+  error [format "the top's registers and the tiles stay %.1f ps apart" $early]
 }
 detailed_placement
-check_placement -verbose
 
+# Setup repair on the built tree
+# Hold is repaired in a session of its own at the fast corner. With both corners loaded, axi_clk got the
+# slow corner's latency up to its clock gate at the fast corner too, and hold repair chased misses of
+# up to 340 ps on the paths into the AXI registers until it ran out of buffers (RSZ-0060 at 6,015).
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
 write_db $::env(CLUSTER_OUTPUT)
 
-report_clock_skew -setup -include_internal_latency -digits 1 > $reports/4_clock_skew.rpt
-report_clock_latency -include_internal_latency -digits 1 > $reports/4_clock_latency.rpt
+# Clock and timing reports at the slow corner
+estimate_parasitics -placement
+report_clock_skew -setup -include_internal_latency -digits 1 > $reports/4_cts_skew_SS.rpt
+report_clock_latency -include_internal_latency -digits 1 > $reports/4_cts_latency_SS.rpt
+report_clock_arrivals $reports/4_cts_arrivals_SS.rpt [dict create SS $::env(CLUSTER_TILE_LIB)]
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/4_cts_setup.rpt
+report_path_groups $reports/4_cts_groups.rpt
+report_worst_slack -max
+report_tns -max

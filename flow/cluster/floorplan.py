@@ -1,4 +1,5 @@
 # Cluster floorplan: die from the tile's size, tiles stacked by pipe, rows, taps and tracks
+import math
 import os
 import re
 import sys
@@ -73,14 +74,40 @@ if sorted(tiles) != [(pipe, lane) for pipe in range(6) for lane in range(2)]:
 master = tiles[0, 0].getMaster()
 tile_width = master.getWidth()
 tile_height = master.getHeight()
+master_terms = master.getMTerms()
 if tile_height % row_height:
     fail(f"tile height {um(tile_height)} um is not a whole number of rows")
+
+# Tiles on the M5 track grid
+# The tile's pins are on its own M5 tracks, which match the top's only if the tile's origin is a whole
+# number of M5 pitches from the die's. At 23.976 um every tile pin stood half a pitch off the top's
+# tracks, and the detailed router stopped on the forwarding pins across a pair channel (DRT-0255).
+# The tiles' x is therefore a multiple of both the M5 pitch and the site width.
+m5_pitch = db.getTech().findLayer("M5").getPitch()
+tile_step = math.lcm(m5_pitch, site_width)
+west_strip = round(24.0 * dbu / tile_step) * tile_step
+
+# Gap between the halves
+# The top's M5 stripes in the channels stand on the columns of the tile's own M5 straps, which are the
+# only columns of the tile's north edge free of forwarding pins. One set of stripes serves both halves
+# only if the east tiles sit a whole number of strap pitches from the west ones, so the gap is the
+# narrowest one of at least 6 um that keeps that phase and the track grid.
+ground = [shape for mterm in master_terms if mterm.getSigType() == "GROUND" for mpin in mterm.getMPins()
+          for shape in mpin.getGeometry() if shape.getTechLayer().getName() == "M5"]
+strap_width = max(shape.getDX() for shape in ground)
+strap_x = sorted({shape.xMin() for shape in ground if shape.getDX() == strap_width})
+strap_pitch = strap_x[1] - strap_x[0]
+if len(strap_x) < 3 or any(b - a != strap_pitch for a, b in zip(strap_x, strap_x[1:])):
+    fail("the tile's M5 ground straps are not on one pitch")
+half_gap = sites(6.0)
+while (tile_width + half_gap) % strap_pitch or (tile_width + half_gap) % tile_step:
+    half_gap += site_width
+    if half_gap > 12.0 * dbu:
+        fail(f"no gap up to 12 um puts the halves on the tile's {um(strap_pitch)} um strap pitch")
 
 # Strips and channels
 # Every vertical size is whole rows and every horizontal one whole sites, so that both tile
 # orientations land on the row grid and the strips keep full rows.
-west_strip = sites(24.0)
-half_gap = sites(8.0)
 south_strip = rows(10.0)
 north_strip = rows(6.0)
 channel = rows(8.0)
@@ -99,7 +126,7 @@ while 3 * die_height() < needed_width:
         fail(f"a {um(tile_width)} um tile needs channels over 12 um to keep the die at 3:1")
 height = die_height()
 width = 3 * height
-lane_x = [west_strip, west_strip + -(-(tile_width + half_gap) // site_width) * site_width]
+lane_x = [west_strip, west_strip + tile_width + half_gap]
 east_strip = width - lane_x[1] - tile_width
 
 # The core stops one row short of the south and north edges, so that no rail lies on the die's edge.
@@ -124,6 +151,14 @@ for (pipe, lane), inst in sorted(tiles.items()):
         fail(f"{inst.getName()} landed at {um(box.xMin())}, {um(box.yMin())}")
     print(f"{inst.getName():14} {um(x):9.3f} {um(y):9.3f}  {inst.getOrient()}")
 
+m5_grid = block.findTrackGrid(db.getTech().findLayer("M5"))
+m5_tracks = set(m5_grid.getGridX())
+off_track = [f"{inst.getName()}/{iterm.getMTerm().getName()}" for inst in tiles.values() for iterm in inst.getITerms()
+             if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")
+             and (iterm.getBBox().xMin() + iterm.getBBox().xMax()) // 2 not in m5_tracks]
+if off_track:
+    fail(f"{len(off_track)} tile pins off the top's M5 tracks, the first {off_track[0]}")
+
 print(f"die {um(width):.3f} x {um(height):.3f} um, aspect {width / height:.3f}")
 print(f"tile {um(tile_width):.3f} x {um(tile_height):.3f} um")
 print(f"west strip {um(lane_x[0]):.3f}, gap between halves {um(lane_x[1] - lane_x[0] - tile_width):.3f},"
@@ -134,7 +169,6 @@ print(f"south strip {um(south_strip):.3f}, channels {um(channel):.3f}, north str
 # The obstructions leave open every M5 pin of the tile, with one M5 pitch beside each signal pin and
 # below its end for the access via.
 m5 = db.getTech().findLayer("M5")
-m5_pitch = m5.getPitch()
 obstruction_count = 0
 
 

@@ -1,17 +1,25 @@
-# Cluster global route, once, with congestion and the top's use of M6 and M7
+# Cluster global route with congestion and the top's use of M6 and M7
 source flow/common.tcl
 source flow/cluster/report.tcl
 set reports $::env(CLUSTER_REPORTS)
 read_db $::env(CLUSTER_INPUT)
 read_liberty -corner SS $::env(CLUSTER_TILE_LIB)
 kit_settings
+set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_FUNC_SDC)
-unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 
 # Layers
+# M2 to M5 keep the stock quarter in reserve for the pins and jogs of the cells in the strips and
+# channels. M6 and M7 carry only the top's long wires: over a tile nothing below them needs an access
+# via, and the register-file buses of the pipes above already take 20 of the 29 M7 tracks in every bit
+# column over the lowest tiles. A quarter in reserve there left 6.75 of 9 M7 tracks a gcell, so the
+# broadcast and control wires could not climb out of the pair channels onto the free M6 over the tiles.
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.1
 
+# The route is kept where it overflows, so that the detailed router and sign-off count what is left.
 global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
 write_db $::env(CLUSTER_OUTPUT)
 

@@ -19,9 +19,50 @@ set pipe_pitch [expr {([$pipe1 yMin] - [$pipe0 yMin]) / double($dbu)}]
 set tile_centre [expr {([$pipe0 yMin] + [$pipe0 yMax]) / 2.0 / $dbu - $core_bottom}]
 set channel_centre [expr {([$pipe0 yMax] + [$pipe1 yMin]) / 2.0 / $dbu - $core_bottom}]
 
+# M5 columns of the tile's own straps
+# The channel stripes stand on the tile's strap columns, ground first as in the tile. Every other
+# column of the tile's north edge holds forwarding pins at the M5 pitch, and a stripe there, with its
+# via stacks down to every rail, leaves those nets no M4 for the jog that each pair of them needs in
+# the channel (DRT-0255). The floorplan puts both halves on the same strap phase.
+set tile_master [[$block findInst u_tile_p0_l0] getMaster]
+set shapes {}
+foreach mterm [$tile_master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M5"} {
+        lappend shapes [list [$box xMin] [$box xMax] [$mterm getSigType]]
+      }
+    }
+  }
+}
+set widest [tcl::mathfunc::max {*}[lmap shape $shapes {expr {[lindex $shape 1] - [lindex $shape 0]}}]]
+set straps [lsort -unique -integer -index 0 [lmap shape $shapes {
+  if {[lindex $shape 1] - [lindex $shape 0] != $widest} continue
+  set shape
+}]]
+lassign [lindex $straps 0] ground_left ground_right first_type
+lassign [lindex $straps 1] power_left
+lassign [lindex $straps 2] next_left
+if {$first_type ne "GROUND"} {
+  error "the tile's first M5 strap is not ground"
+}
+set strap_width [expr {($ground_right - $ground_left) / double($dbu)}]
+set strap_spacing [expr {($power_left - $ground_right) / double($dbu)}]
+set strap_pitch [expr {($next_left - $ground_left) / double($dbu)}]
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+foreach lane {0 1} {
+  set tile_left [expr {[[[$block findInst u_tile_p0_l$lane] getBBox] xMin] / double($dbu)}]
+  set phase($lane) [expr {fmod($tile_left - $core_left + $ground_left / double($dbu) + $strap_width / 2.0, $strap_pitch)}]
+}
+if {abs($phase(0) - $phase(1)) > 0.001} {
+  error "the halves' strap columns are out of phase ($phase(0) and $phase(1) um)"
+}
+
 # Top grid
-# M5 stripes run only in the strips and channels, where they join the rails. Their 2.7 um pitch puts
-# a full pair in every row segment of the 5 um east strip and the 8 um gap between the halves.
+# M5 stripes run only in the strips and channels, where they join the rails.
 # M8 carries a 1.6 um pair over the centre of every tile, which feeds all of the tile's M5 straps, and
 # a 0.6 um pair over every channel and strip, which feeds only the top's rows there. Every via stack
 # from M5 to M8 leaves an M6 pad as tall as the M8 strap, so the horizontal M6 tracks under an M8 strap
@@ -30,7 +71,8 @@ set channel_centre [expr {([$pipe0 yMax] + [$pipe1 yMin]) / 2.0 / $dbu - $core_b
 define_pdn_grid -name top -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $phase(0) -starts_with GROUND
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $pipe_pitch \
   -offset [expr {$tile_centre - 1.3}]
 add_pdn_stripe -grid top -layer M8 -width 0.6 -spacing 0.5 -pitch $pipe_pitch \

@@ -1,4 +1,4 @@
-# Cluster placement of the top's own cells, tiles fixed, clocks ideal
+# Cluster placement: repair and legalisation of the top's cells after the chains are stitched
 source flow/common.tcl
 source flow/cluster/report.tcl
 set reports $::env(CLUSTER_REPORTS)
@@ -6,17 +6,7 @@ read_db $::env(CLUSTER_INPUT)
 read_liberty -corner SS $::env(CLUSTER_TILE_LIB)
 kit_settings
 read_sdc $::env(CLUSTER_FUNC_SDC)
-
-# Scan enable left free
-# Buffering and repair pass over a net held by case analysis, and scan_en reaches every clock gate and
-# tile, so the flow times it as an ordinary input.
 unset_case_analysis [get_ports scan_en]
-
-# Port buffers
-buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-
-# Global placement
-global_placement -timing_driven -routability_driven -density $::env(CLUSTER_DENSITY) -pad_left 1 -pad_right 1
 
 # Electrical and setup repair
 # Setup is repaired with scan enable held low again, as sign-off holds it in both modes.
@@ -40,6 +30,7 @@ report_checks -path_delay max -format end -group_path_count 500 > $reports/3_pla
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
 check_setup -verbose > $reports/3_place_check_setup.rpt
 report_path_groups $reports/3_place_groups.rpt
+check_scan_inputs $reports/3_place_scan_inputs.txt $::env(CLUSTER_TILE_LIB)
 report_worst_slack -max
 report_tns -max
 report_design_area

@@ -33,3 +33,126 @@ proc report_path_groups {file} {
   }
   close $channel
 }
+
+# Clock arrival at the top's registers and at the tiles' registers, by corner
+# A tile's registers are taken at its clock pin plus the mean of the min and max clock_tree_path arcs
+# of that corner's timing model, and the file gives the spread of those arcs as well.
+proc tile_insertion {lib} {
+  set channel [open $lib]
+  set arc {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+  set found [regexp -all -inline $arc [read $channel]]
+  close $channel
+  set values {}
+  foreach {match side value} $found {
+    dict lappend values $side $value
+  }
+  return [list [tcl::mathfunc::min {*}[dict get $values min]] [tcl::mathfunc::max {*}[dict get $values max]]]
+}
+
+proc report_clock_arrivals {file libs} {
+  set channel [open $file w]
+  puts $channel [format "%-7s %-24s %9s %9s %9s" corner group "min (ps)" "mean (ps)" "max (ps)"]
+  set all_top [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  dict for {corner lib} $libs {
+    lassign [tile_insertion $lib] inside_min inside_max
+    set inside [expr {($inside_min + $inside_max) / 2.0}]
+    set top {}
+    dict for {pin corners} $all_top {
+      lappend top [expr {[dict get $corners $corner] * 1e12}]
+    }
+    set pins {}
+    set tiles {}
+    foreach pin [get_pins u_tile_p*_l*/clk] {
+      set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner] * 1e12}]
+      lappend pins $arrival
+      lappend tiles [expr {$arrival + $inside}]
+      puts $channel [format "%-7s %-24s %9.1f" $corner [get_full_name $pin] $arrival]
+    }
+    foreach {label values} [list "top registers" $top "tile clock pins" $pins "tile registers (mean)" $tiles] {
+      puts $channel [format "%-7s %-24s %9.1f %9.1f %9.1f" $corner $label [tcl::mathfunc::min {*}$values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+    }
+    set everything [concat $top $tiles]
+    puts $channel [format "%-7s %-24s %9.1f" $corner "skew, top and tile means" \
+      [expr {[tcl::mathfunc::max {*}$everything] - [tcl::mathfunc::min {*}$everything]}]]
+    puts $channel [format "%-7s %-24s %9.1f %9.1f" $corner "inside a tile (model)" $inside_min $inside_max]
+  }
+  close $channel
+  puts [read [open $file]]
+}
+
+# Loads of a net through buffers, as instance/pin names
+proc buffered_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUFx* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $loads
+}
+
+# Fanout of the tiles' scan inputs
+# The functional mode takes the setup check off the paths from scan_in_tile, because each bit drives
+# only a tile's scan_in pin, which feeds the SI pin of its chain's first flop, and SI is selected only
+# while scan_en is high. The proof is rebuilt here on the database: every bit must reach, through
+# buffers alone, exactly the one tile pin of its number, every tile's scan_en pin must hang from the
+# scan_en port, and the tile's model must have no arc from scan_in other than its setup and hold
+# checks. Anything else stops the stage.
+proc check_scan_inputs {file tile_lib} {
+  set block [ord::get_db_block]
+  set chains [expr {[llength [lsearch -all -regexp [lmap bterm [$block getBTerms] {$bterm getName}] \
+    {^scan_in_tile\[}]] / 12}]
+  set channel [open $tile_lib]
+  set model [read $channel]
+  close $channel
+  # The first quantifier is lazy, so that the whole expression is (a rule of Tcl's regexp).
+  set pin_groups [regexp -all -inline {pin\("scan_in\[\d+?\]"\) \{.*?\n    \}} $model]
+  set arcs [regexp -all -inline {timing_type : (\w+);} [join $pin_groups]]
+  set kinds [lsort -unique [lmap {match kind} $arcs {set kind}]]
+  set problems {}
+  if {[llength $pin_groups] != $chains || $kinds ne {hold_rising setup_rising}} {
+    lappend problems "tile model: $chains scan_in pins with setup and hold checks expected, found\
+      [llength $pin_groups] pins with [join $kinds {, }]"
+  }
+
+  set enabled [buffered_loads [[$block findBTerm scan_en] getNet]]
+  foreach inst [$block getInsts] {
+    if {[string match u_tile_p* [$inst getName]] && "[$inst getName]/scan_en" ni $enabled} {
+      lappend problems "[$inst getName]/scan_en is not driven from the scan_en port"
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in_tile\[(\d+)\]$} [$bterm getName] -> bit]} {
+      continue
+    }
+    set pipe [expr {$bit / $chains / 2}]
+    set lane [expr {$bit / $chains % 2}]
+    set expected "u_tile_p${pipe}_l${lane}/scan_in\[[expr {$bit % $chains}]\]"
+    set loads [buffered_loads [$bterm getNet]]
+    if {$loads ne [list $expected]} {
+      lappend problems "[$bterm getName]: reaches [join $loads { }], expected $expected alone"
+    }
+  }
+
+  set channel [open $file w]
+  foreach problem $problems {
+    puts $channel $problem
+  }
+  puts $channel "scan_in_tile fanout: [llength $problems] problems"
+  close $channel
+  if {[llength $problems]} {
+    error "scan_in_tile reaches more than its tile's scan_in pin ([lindex $problems 0]), so the functional\
+      false path on it does not hold"
+  }
+}
