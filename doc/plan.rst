@@ -568,7 +568,7 @@ at their bit columns and everything else on its north edge.
    * - West strip (the top's logic, west pins)
      - 24 um wide, full height
    * - Channel between the halves
-     - 8 um
+     - 6 to 8 um (6.048 um for the current tile)
    * - East margin
      - 4 um
    * - South strip (pin escape and repeaters)
@@ -579,6 +579,15 @@ at their bit columns and everything else on its north edge.
      - 8 um each, at most 12
    * - Tile
      - W x H, derived below
+
+The tiles' x positions are whole multiples of both the M5 track pitch and the
+site width, so that every tile pin stands on one of the top's M5 tracks. The
+channel between the halves is the narrowest one of at least 6 um that also puts
+the east tiles a whole number of the tile's M5 strap pitches from the west ones,
+so that one set of the top's channel stripes lands on the straps of both halves.
+With the strips, channels and rounding of the current tile the die is
+543.510 x 181.170 um, 3.000:1 (run record "Top level: scan, clock tree, global
+and detailed route").
 
 Tile and die size
 -----------------

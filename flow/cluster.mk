@@ -41,9 +41,9 @@ CLUSTER_SCAN_CHAINS := $(shell sed -n 's/.*TOP_SCAN_CHAINS = \([0-9]*\);.*/\1/p'
 CLUSTER_SCAN_MAX := 400
 
 # Detailed route
-# The passes are capped by run time. On 4 threads the first pass took 32 minutes and left 20,854
-# violations, most of them M5 spacing and V4 cut spacing at the tiles' pins, and the second pass
-# cleared about 3,000 an 8 minutes, which would take it to 40 minutes alone.
+# The passes are capped by run time. The router counts its passes from 0 to this value, so 1 gives two.
+# On 4 threads they took 32 and 38 minutes and left 20,854 and then 9,311 violations, most of them M5
+# spacing and V4 cut spacing.
 CLUSTER_ROUTE_PASSES := 1
 
 CLUSTER_ENV = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_REPORTS=$(CLUSTER_REPORTS) \

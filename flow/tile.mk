@@ -219,3 +219,10 @@ tile-signoff: $(TILE_DIR)/1_synth.v $(TILE_DIR)/6_final.odb $(TILE_DIR)/6_final.
 tile-clean:
 	rm -rf $(TILE_DIR)/*.v $(TILE_DIR)/*.odb $(TILE_DIR)/*.def $(TILE_DIR)/*.spef $(TILE_DIR)/*.gds \
 	  $(TILE_DIR)/views $(TILE_DIR)/logs $(TILE_DIR)/reports $(TILE_DIR)/stamps $(TILE_DIR)/early $(TILE_DIR)/signoff
+
+# Layout and congestion pictures of the global and the detailed route
+tile-pictures: $(TILE_DIR)/8_groute.odb $(TILE_DIR)/6_final.odb
+	for database in $^; do \
+	  TILE_INPUT=$$database TILE_REPORTS=$(TILE_REPORTS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -gui -no_settings flow/tile/picture.tcl; \
+	done

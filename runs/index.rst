@@ -100,3 +100,43 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - not routed
      - not read
      - cluster_groute2.rst
+   * - Tile with the in-place shifter, first attempt to its GDS (stopped in detailed route)
+     - tile
+     - detailed route, first pass
+     - -41.6 (tree)
+     - -0.28 (tree)
+     - +1.5 (tree)
+     - 12,364
+     - 110,479 (first pass)
+     - 3,526
+     - tile_route2.rst
+   * - Tile wiring change: one broadcast element, sparse adder (copy, before the tree)
+     - tile
+     - global route
+     - -5.1 (placed)
+     - not read
+     - +4.8 (placed)
+     - 1,270
+     - not routed
+     - 2,701 (synthesis)
+     - tile_wiring.rst
+   * - Tile second pass, after the wiring change
+     - tile
+     - detailed route, third pass
+     - -2.6 (tree); -392.9 (global route)
+     - -0.02 (tree)
+     - +0.5 (tree)
+     - 3,498
+     - 50,462 (third pass)
+     - 3,318
+     - tile_route2.rst
+   * - Top on interim views of the new tile: scan, trunk, hold, routes
+     - top
+     - detailed route, first pass
+     - -223.8 (global route)
+     - -248.6 (global route)
+     - +4.8 (after hold repair)
+     - 0
+     - 20,854 (first pass)
+     - not read
+     - cluster_route1.rst

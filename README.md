@@ -8,37 +8,37 @@ gangs its two pipes for one 512-bit op. The cluster is twelve copies of one hard
 (`viu_tile`) under a top level (`viu_cluster`) that holds the issue registers, the mask registers k1
 to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event counters.
 
-![Placed top level: twelve tiles (outlined), the top's registers (brown) and repeaters (grey)](runs/pictures/cluster_place.png)
+![Routed top level: the register-file buses on M7 over the twelve tiles, the M8 and M9 grid, and the west strip with the top's logic](runs/pictures/cluster_route1_layout.png)
 
-**Status: not signed off.** The RTL, the bench and the tile's trial placement are done; neither level
-routes yet. The figures below come from the runs named beside them (records in `runs/`), made on the RTL
-and flow of commit 03508d4, except the tile's placement and clock-tree figures, which were made just
-before the shifter change of commit a5cd785 (that change's own trial is in the tile's routing record).
+**Status: not signed off.** Both levels now run from synthesis to a routed database, but neither
+routes clean, and neither has been through a whole sign-off run from its GDS. The figures below come from
+the runs named beside them (records in `runs/`), made on the RTL and flow of commit 7ae4d1d; the top's
+figures rest on interim views of the tile with estimated parasitics.
 
 ## Targets against measured results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Sign-off: SIGNOFF PASS at every level | tile: SIGNOFF FAIL, 23 items pending (no routed database); top: not run whole | tile_route1 |
-| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile placed: -10.4 ps; tile after the clock tree: -36.5 ps; top placed with an ideal clock: -193 ps (tiles' scan outputs to the ports); top after its first global route: -984 ps | tile_trial, tile_route1, cluster_groute1, cluster_groute2 |
-| Hold at FF, 8 ps uncertainty | tile placed: +4.8 ps; tile after the clock tree and hold repair: -9.5 ps (two shift-count inputs) | tile_trial, tile_route1 |
-| Skew within 100 ps across tiles and top | tile's own tree: 76 ps at SS, 56 ps at FF; the top's tree is not built | tile_route1 |
+| Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF FAIL in its last whole run (before the wiring change, with no routed database); top: SIGNOFF FAIL in a whole run started before its route ended (lock, design, bench, coverage, mutants, size and goals pass); every miss in `signoff/pending` | tile_route1, cluster_route1 |
+| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile placed: -5.1 ps; after the tree: -2.6 ps; on global-route parasitics: -392.9 ps (detours); top routed on interim tile views: -275.4 ps (from the tiles, on the models' global-route detours) | tile_route2, cluster_route1 |
+| Hold at FF, 8 ps uncertainty | tile after the tree and repair: +0.5 ps; top after its FF hold repair: +4.9 ps | tile_route2, cluster_route1 |
+| Skew within 100 ps across tiles and top | tile's own tree: 93 ps at SS; top and tiles together: 270.1 ps at SS routed, 150.9 ps at FF after the tree (missed) | tile_route2, cluster_route1 |
 | AXI4-Lite clock 450 MHz, divided from the core clock | clock gate on `aclk_en`, generated clock in the SDC | |
-| Port budgets: register file 445 ps, issue and stall 610 ps, AXI 890 ps | in the SDC, from the mean clock arrival; not closed at the top | cluster_groute1 |
+| Port budgets: register file 445 ps, issue and stall 610 ps, AXI 890 ps | in the SDC, from the mean clock arrival; top routed: rf_in +125.6 ps, rf_out -25.1 ps, issue -196.1 ps, stall +43.8 ps, AXI out -87.9 ps, AXI in -9.3 ps | cluster_route1 |
 | Modes: functional, 100 MHz scan shift, clock gating, synchronous reset | both modes constrained; 8 clock gates per tile and 68 in the top; synchronous resets | |
-| Full scan, chains of at most 400 flops in each tile | tile: 5 chains of at most 381 flops, shifted end to end in simulation; the top's 1,798 flops are not yet scan flops | tile_trial |
-| Outline three times as wide as tall | 519.210 x 173.070 um, 3.000:1 | cluster_groute1 |
-| Tile utilization 52% | floorplan sized for 52% of the synthesized area; 61% after placement repair | tile_trial |
-| Channels between tiles at most 12 um | 8.10 um between tiles, 7.99 um between the halves | cluster_groute1 |
+| Full scan, chains of at most 400 flops | tile: 5 chains of 368 and 372; top: 6 chains of 300 and 298; all 66 shifted end to end in simulation | cluster_route1 |
+| Outline three times as wide as tall | 543.510 x 181.170 um, 3.000:1 | cluster_route1 |
+| Tile utilization 52% | floorplan sized for 52% of the synthesized area; 65% after the tree and hold repair | tile_route2 |
+| Channels between tiles at most 12 um | 8.10 um between tiles, 6.05 um between the halves | cluster_route1 |
 | South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end | cluster_groute1 |
 | West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | cluster_groute1 |
-| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile global route overflows by 26,719 (M2 and M4), 6,893 with the in-place shifter; top global route overflows by 66,893 (M6 63,933) at first, 37,805 at the start of the second round, not converged | tile_route1, cluster_groute1 |
+| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: global route 3,498 overflow after the tree, detailed route 50,462 violations after its third pass; top: global route 0 overflow, detailed route 9,311 violations after two passes | tile_route2, cluster_route1 |
 | Static IR drop within 3% per rail (1% tile, 2% top) | not measured | |
-| SLVT at most 28% of cells per level | tile 4.5% after the clock tree; top 0% at synthesis | tile_route1 |
-| About 330,000 cells: tile 26,000, top 15,000 | tile 25,879 at `FWD_DEPTH` 3, top 14,659, cluster 325,207 at synthesis | tile_route1 |
+| SLVT at most 28% of cells per level | tile 2.9% after the tree; top 0% at synthesis | tile_route2 |
+| About 330,000 cells: tile 26,000, top 15,000 | tile 24,835 (4.5% under, at the largest `FWD_DEPTH` of 3), top 14,659, cluster 312,679 at synthesis | tile_wiring |
 | Six 256-bit ops per cycle (goal 5.99) | 6.00 in the workload run, no freeze | bench |
 | Latency at most 3 cycles (add, logic, compare, min/max) and 4 (the rest) | 3 and 4 cycles, checked on every result by the bench | bench |
-| Stall and broadcast arrival at each tile's pins, per corner, with slack | not yet reported | |
+| Stall and broadcast arrival at each tile's pins, per corner, with slack | script written (`make signoff`), not yet run on routed databases | |
 
 ## Building and testing
 
@@ -58,10 +58,17 @@ the placed tile and on the top's synthesized netlist, and runs the floorplan and
 tile and the cluster's pinned floorplan (and sees it fail on a tile with a misplaced pin). In CI the top's
 early run has no views of a routed tile, so it does not judge the paths into the tiles; it says so.
 
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff run` on each level whole,
+then the project's own checks (flat timing across the hierarchy in OpenSTA for both modes at SS and FF,
+clock skew over every register of both levels, the stall and broadcast arrival at every tile's pins with
+slack, the SLVT share of each level, the scan-shift and four-state simulations and the floorplan check),
+and ends in a summary that names every miss. It takes hours and runs outside CI.
+
 The flow is in `flow/` under make: `make tile-place`, `tile-cts`, `tile-route`, `tile-final` (GDS),
-`tile-views`, `tile-signoff`; `make cluster-place`, `cluster-groute`; `make scan-shift` and `make xcheck`
-for the project's own scan-shift and four-state checks. Each stage saves a database under `build/` and is
-redone only when the content of its inputs changes. `build/` is never committed.
+`tile-views`, `tile-signoff`; `make cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`,
+`cluster-final` (GDS), `cluster-signoff`; `make scan-shift` and `make xcheck` for the project's own
+scan-shift and four-state checks. Each stage saves a database under `build/` and is redone only when the
+content of its inputs changes. `build/` is never committed.
 
 | Folder | Contents |
 |---|---|
@@ -70,19 +77,20 @@ redone only when the content of its inputs changes. `build/` is never committed.
 | `tests/` | generated vectors (`cases/`), the four-state bench (`xcheck/`), deliberate faults for the project's own checks (`faults/`) |
 | `tb/` | self-checking testbench of `viu_cluster` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing, GDS and view scripts |
+| `flow/` | synthesis, floorplan, pins, power grid, scan, placement, clock tree, routing, GDS and view scripts, and `make signoff` |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift) and layout pictures |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, flat timing, skew, stall and broadcast arrivals, SLVT share, the summary) and layout pictures |
 | `doc/` | specification (`plan.rst`), interface specification (`interface.rst`), design review table |
 | `runs/` | the table of runs, run records and pictures |
 
 ## What is closed and what is open
 
-Closed: the specification, interface specification and review table; the reference model and its
-vectors; the RTL at full size with `FWD_DEPTH` 3; the bench (twelve runs, all passing), with coverage and
-mutants passing their bars; the tile's trial placement within the trial bar (-10.4 ps against -55 ps,
--9.1 ps with the in-place shifter); the top's floorplan, pins and one global route on the designed
-floorplan; the project's own scan-shift and four-state checks.
+Closed: the specification, interface specification and review table (R1 to R22); the reference model and
+its vectors; the RTL at full size with `FWD_DEPTH` 3; the bench (twelve runs, all passing, now with a
+register file model that has no same-cycle write-through and a trace of every legal bypass distance), with
+coverage (243 of 243 lines, 79 of 79 branches) and mutants passing their bars; the floorplans, pins and
+scan chains of both levels; the project's own scan-shift, four-state, floorplan, flat-timing, skew,
+stall and broadcast, and SLVT scripts, each seen to fail on a bad input.
 
 Known weaknesses of the bench: two mutants survive in CI's draw, both in fine-grain clock-gate enables
 (`viu_issue.sv` line 150 stuck at 1, and `gate_en` inverted in a tile's enable decode). Each only changes
@@ -92,17 +100,17 @@ checked only at zero, since no run reaches 2^32 events.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- The tile does not route: about 907 east-west nets cross its middle against about 880 tracks on M2
-  and M4. The shifter's lane reversal is the main cause (review table, R19); a shifter that shifts in
-  place brings a trial global route from 22,307 to 4,867 overflow, and the rest lies at the middles of
-  the 64-bit elements.
-- The top's global route does not converge: after M6 over the tiles was freed (R20), 37,805 overflow remains
-  in the pair channels beside the tiles' control pins. The top's clock trunk script (`make cluster-cts`)
-  is written; its first run stopped at CTS-0056, a name among its `-clk_nets` that the tree builder
-  does not find.
-- The top's scan chains, routing of both levels, GDS, IR drop, DRC and LVS, the
-  whole sign-off run of the top, flat timing across the hierarchy, and the per-corner report of the
-  stall and broadcast arrivals at the tiles' pins.
-- The hold misses of the tile's shift-count inputs after the tree, which leave a window of about 1 ps
-  between their setup and hold budgets.
-- RTL freeze is not declared.
+- The tile does not route clean. One broadcast element instead of two and a sparse adder took its global
+  route from 6,893 to 1,270 overflow before the tree (review table, R22), but the hold buffers raise it to
+  3,498, in one band at x = 64 to 96 um, and the detailed router left 50,462 violations after its
+  third pass. The next cut is the shift-count reduction of the forwarded stages, which still spreads over
+  bits 6 to 63 of the lower element.
+- The top's skew (270.1 ps at SS against 100 ps): the gated branches of its tree are built one by one and
+  not balanced against each other.
+- The top's detailed route (9,311 violations after two passes, most of them M5 spacing and V4 cut
+  spacing where the forwarding pins face each other across the pair channels) and its timing on routed
+  views of the tile (routed WNS -275.4 ps on interim views that carry the tile's global-route detours).
+- GDS of both levels, the tile's routed views, IR drop, DRC and LVS, the whole sign-off runs of both levels
+  from GDS, flat timing and skew on extracted parasitics, the per-corner stall and broadcast report, and
+  `runs/signoff.csv` (`signoff run --record`).
+- RTL freeze is not declared: the tile's RTL changed for routing in this round and may change again.
