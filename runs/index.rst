@@ -122,21 +122,21 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - tile_wiring.rst
    * - Tile second pass, after the wiring change
      - tile
-     - detailed route, third pass
-     - -2.6 (tree); -392.9 (global route)
+     - GDS (detailed route, four passes)
+     - -2.6 (tree); -392.9 (global route); -533.2 (routed, shorted)
      - -0.02 (tree)
-     - +0.5 (tree)
+     - +0.5 (tree); -40.2 (routed)
      - 3,498
-     - 50,462 (third pass)
+     - 45,925
      - 3,318
      - tile_route2.rst
    * - Top on interim views of the new tile: scan, trunk, hold, routes
      - top
-     - detailed route, first pass
-     - -223.8 (global route)
-     - -248.6 (global route)
-     - +4.8 (after hold repair)
+     - detailed route, two passes
+     - -275.4 (routed)
+     - -262.4 (routed)
+     - +4.9 (after hold repair)
      - 0
-     - 20,854 (first pass)
-     - not read
+     - 9,311
+     - 3,222 (the top's own cells)
      - cluster_route1.rst

@@ -76,8 +76,8 @@ The first attempt of this pass, on the tile before the wiring change, overflowed
      - 50,462
      - 30 min
    * - 3
-     - 47,973 at 60% of the pass
-     - 56 min at that point
+     - 45,925
+     - 88 min
 
 The violations after pass 2, by layer (the router's own table):
 
@@ -92,8 +92,25 @@ The violations after pass 2, by layer (the router's own table):
 
 Shorts and end-of-line keep-outs on M2 and M4, the two east-west layers, are most of them, where the
 global route overflowed. The router does not converge at this demand: each pass clears only a few
-thousand. The fourth pass had not ended when the work of this round had to be handed in, so there is no
-final database, GDS, routed timing or views of the new tile yet, and no whole sign-off run on it.
+thousand, and the last pass took 88 minutes for 4,537.
+
+The final database, DEF, SPEF and GDS were written from that route. On the extracted parasitics of the
+shorted and detoured wiring, setup at SS is -533.2 ps (the broadcast element to the compare mask) and
+hold at FF -40.2 ps, and the tree has 218 ps of setup skew between its gated branches. These figures say
+little about the design until the wiring is clean. SLVT stays at 2.9%.
+
+.. code-block:: text
+
+   forwarding in                -240.9  fwd_in[321] -> u_merge.cmp_mask[2]$_DFF_P_/D
+   control word in               -99.2  ctl_sel_a[2] -> u_ctl.select_a_pair[1]$_DFF_P_/D
+   shift count out              -210.1  u_merge.g_stage[1].value[45]$_DFF_P_/QN -> shift_count_out[2]
+   register to register         -533.2  u_operand.element[23]$_DFF_P_/QN -> u_merge.cmp_mask[2]$_DFF_P_/D
+
+.. image:: pictures/tile_route2_layout.png
+
+The routed tile (253.2 x 20.79 um): M4 (yellow-green) fills the middle, with M5 straps and pins in red.
+
+The routed views for the top and a whole sign-off run on this database were not made in this round.
 
 .. image:: pictures/tile_route2_groute_m4.png
 

@@ -10,8 +10,8 @@ to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event coun
 
 ![Routed top level: the register-file buses on M7 over the twelve tiles, the M8 and M9 grid, and the west strip with the top's logic](runs/pictures/cluster_route1_layout.png)
 
-**Status: not signed off.** Both levels now run from synthesis to a routed database, but neither
-routes clean, and neither has been through a whole sign-off run from its GDS. The figures below come from
+**Status: not signed off.** Both levels now run from synthesis to a routed database and the tile to its
+GDS, but neither routes clean, and neither has been through a whole sign-off run from its GDS. The figures below come from
 the runs named beside them (records in `runs/`), made on the RTL and flow of commit 7ae4d1d; the top's
 figures rest on interim views of the tile with estimated parasitics.
 
@@ -20,8 +20,8 @@ figures rest on interim views of the tile with estimated parasitics.
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF FAIL in its last whole run (before the wiring change, with no routed database); top: SIGNOFF FAIL in a whole run started before its route ended (lock, design, bench, coverage, mutants, size and goals pass); every miss in `signoff/pending` | tile_route1, cluster_route1 |
-| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile placed: -5.1 ps; after the tree: -2.6 ps; on global-route parasitics: -392.9 ps (detours); top routed on interim tile views: -275.4 ps (from the tiles, on the models' global-route detours) | tile_route2, cluster_route1 |
-| Hold at FF, 8 ps uncertainty | tile after the tree and repair: +0.5 ps; top after its FF hold repair: +4.9 ps | tile_route2, cluster_route1 |
+| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile placed: -5.1 ps; after the tree: -2.6 ps; routed with 45,925 violations: -533.2 ps; top routed on interim tile views: -275.4 ps (from the tiles, on the models' global-route detours) | tile_route2, cluster_route1 |
+| Hold at FF, 8 ps uncertainty | tile after the tree and repair: +0.5 ps, routed with its violations: -40.2 ps; top after its FF hold repair: +4.9 ps | tile_route2, cluster_route1 |
 | Skew within 100 ps across tiles and top | tile's own tree: 93 ps at SS; top and tiles together: 270.1 ps at SS routed, 150.9 ps at FF after the tree (missed) | tile_route2, cluster_route1 |
 | AXI4-Lite clock 450 MHz, divided from the core clock | clock gate on `aclk_en`, generated clock in the SDC | |
 | Port budgets: register file 445 ps, issue and stall 610 ps, AXI 890 ps | in the SDC, from the mean clock arrival; top routed: rf_in +125.6 ps, rf_out -25.1 ps, issue -196.1 ps, stall +43.8 ps, AXI out -87.9 ps, AXI in -9.3 ps | cluster_route1 |
@@ -32,7 +32,7 @@ figures rest on interim views of the tile with estimated parasitics.
 | Channels between tiles at most 12 um | 8.10 um between tiles, 6.05 um between the halves | cluster_route1 |
 | South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end | cluster_groute1 |
 | West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | cluster_groute1 |
-| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: global route 3,498 overflow after the tree, detailed route 50,462 violations after its third pass; top: global route 0 overflow, detailed route 9,311 violations after two passes | tile_route2, cluster_route1 |
+| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: global route 3,498 overflow after the tree, detailed route 45,925 violations after four passes, GDS written; top: global route 0 overflow, detailed route 9,311 violations after two passes | tile_route2, cluster_route1 |
 | Static IR drop within 3% per rail (1% tile, 2% top) | not measured | |
 | SLVT at most 28% of cells per level | tile 2.9% after the tree; top 0% at synthesis | tile_route2 |
 | About 330,000 cells: tile 26,000, top 15,000 | tile 24,835 (4.5% under, at the largest `FWD_DEPTH` of 3), top 14,659, cluster 312,679 at synthesis | tile_wiring |
@@ -102,15 +102,15 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 
 - The tile does not route clean. One broadcast element instead of two and a sparse adder took its global
   route from 6,893 to 1,270 overflow before the tree (review table, R22), but the hold buffers raise it to
-  3,498, in one band at x = 64 to 96 um, and the detailed router left 50,462 violations after its
-  third pass. The next cut is the shift-count reduction of the forwarded stages, which still spreads over
+  3,498, in one band at x = 64 to 96 um, and the detailed router left 45,925 violations after four
+  passes. The next cut is the shift-count reduction of the forwarded stages, which still spreads over
   bits 6 to 63 of the lower element.
 - The top's skew (270.1 ps at SS against 100 ps): the gated branches of its tree are built one by one and
   not balanced against each other.
 - The top's detailed route (9,311 violations after two passes, most of them M5 spacing and V4 cut
   spacing where the forwarding pins face each other across the pair channels) and its timing on routed
   views of the tile (routed WNS -275.4 ps on interim views that carry the tile's global-route detours).
-- GDS of both levels, the tile's routed views, IR drop, DRC and LVS, the whole sign-off runs of both levels
+- The top's GDS (merged with the tile's), the tile's routed views, IR drop, DRC and LVS, the whole sign-off runs of both levels
   from GDS, flat timing and skew on extracted parasitics, the per-corner stall and broadcast report, and
   `runs/signoff.csv` (`signoff run --record`).
 - RTL freeze is not declared: the tile's RTL changed for routing in this round and may change again.
