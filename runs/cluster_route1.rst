@@ -184,3 +184,8 @@ has no antenna rules. The tile's routed GDS and views did not exist either, so t
 or LVS yet, and its IR drop was not analysed. The tiles' chains are 368 and 372 flops in the new tile,
 and the scan-shift simulation of all 66 chains passed on the tree database.
 
+A partial run on the routed top then passed placement (4 of 4) and grid (7 of 7). Routing failed with the
+router's violations (3 of 35 items passed; V4 cut spacing 915, M2 end-of-line keep-out 807), and macros
+failed on one item: the top was laid out with the copy of the tile's abstract without its M5 blanket,
+so its M5 obstructions differ from the tile's own LEF.
+

@@ -110,7 +110,11 @@ little about the design until the wiring is clean. SLVT stays at 2.9%.
 
 The routed tile (253.2 x 20.79 um): M4 (yellow-green) fills the middle, with M5 straps and pins in red.
 
-The routed views for the top and a whole sign-off run on this database were not made in this round.
+A partial sign-off run on this database passed placement and grid, once their pending rows from the
+first pass were removed, and its slack check read the same -533.2 ps setup at SS (459 of 3,720
+endpoints) and -40.2 ps hold at FF (191 endpoints, scan SI paths between operand registers) as the flow.
+Its routing, DRC and LVS checks had not ended at hand-in. The routed views for the top and a whole
+sign-off run on this database were not made in this round.
 
 .. image:: pictures/tile_route2_groute_m4.png
 
