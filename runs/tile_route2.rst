@@ -113,8 +113,10 @@ The routed tile (253.2 x 20.79 um): M4 (yellow-green) fills the middle, with M5 
 A partial sign-off run on this database passed placement and grid, once their pending rows from the
 first pass were removed, and its slack check read the same -533.2 ps setup at SS (459 of 3,720
 endpoints) and -40.2 ps hold at FF (191 endpoints, scan SI paths between operand registers) as the flow.
-Its routing, DRC and LVS checks had not ended at hand-in. The routed views for the top and a whole
-sign-off run on this database were not made in this round.
+On the GDS its DRC check found M4 spacing and bend faults (M4.S.2 1,298, M4.AUX.3 806, M4.S.1 596),
+V4 spacing 204 and a few on M5 and V3, and LVS traced 380 shorts, VDD to VSS among them, all from the
+router's shorts. The routed views for the top and a whole sign-off run on this database were not made in
+this round.
 
 .. image:: pictures/tile_route2_groute_m4.png
 

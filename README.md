@@ -32,7 +32,7 @@ figures rest on interim views of the tile with estimated parasitics.
 | Channels between tiles at most 12 um | 8.10 um between tiles, 6.05 um between the halves | cluster_route1 |
 | South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end | cluster_groute1 |
 | West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | cluster_groute1 |
-| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: global route 3,498 overflow after the tree, detailed route 45,925 violations after four passes, GDS written; top: global route 0 overflow, detailed route 9,311 violations after two passes | tile_route2, cluster_route1 |
+| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: global route 3,498 overflow after the tree, detailed route 45,925 violations after four passes, GDS written (sign-off's DRC finds M4 and V4 spacing faults, LVS 380 shorts); top: global route 0 overflow, detailed route 9,311 violations after two passes | tile_route2, cluster_route1 |
 | Static IR drop within 3% per rail (1% tile, 2% top) | not measured | |
 | SLVT at most 28% of cells per level | tile 2.9% after the tree; top 0% at synthesis | tile_route2 |
 | About 330,000 cells: tile 26,000, top 15,000 | tile 24,835 (4.5% under, at the largest `FWD_DEPTH` of 3), top 14,659, cluster 312,679 at synthesis | tile_wiring |
