@@ -12,7 +12,7 @@ to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event coun
 
 **Status: not signed off.** Both levels now run from synthesis to a routed database and the tile to its
 GDS, but neither routes clean, and neither has been through a whole sign-off run from its GDS. The figures below come from
-the runs named beside them (records in `runs/`), made on the RTL and flow of commit 7ae4d1d; the top's
+the runs named beside them (records in `runs/`), made on the RTL and flow of commit 7ae4d1d (later commits change only comments, documents, pictures and the pending list); the top's
 figures rest on interim views of the tile with estimated parasitics.
 
 ## Targets against measured results
