@@ -75,15 +75,31 @@ set_input_delay {*}$outside -min 0 [get_ports {bcast_own* bcast_pair*}]
 
 # Shift count in EX1, from lane 0's operand B mux to the other tiles' EX2 register
 # The count pins sit at the centre of the north edge, so the farthest consumer (the other lane of the pair's
-# other pipe) is 256 um east and under 30 um north: about 290 um, 175 ps. Launch takes the forwarded R1 at
-# 231 ps through the per-source reduction over bits 6 to 63 (110 um) to the pin, about 520 ps, and is given
-# 717 ps. Capture keeps 178 ps after the 33 ps of uncertainty for the select, the hold buffers that the
-# 8 ps of hold uncertainty and the register's late clock call for, and the EX2 register's setup. With 153 ps
-# no hold buffer fitted after the clock tree.
+# other pipe) is 256 um east and under 30 um north: about 290 um, 175 ps. Launch is given 717 ps, which its
+# late sources use almost whole: the pair's R1 flag, at 449 ps and about 240 ps from the pin through the count
+# mux, and the broadcast element, reduced over 64 bits from its register. Capture keeps 178 ps after the 33 ps
+# of uncertainty for the select, the hold buffers that the 8 ps of hold uncertainty and the register's late
+# clock call for, and the EX2 register's setup. With 153 ps no hold buffer fitted after the clock tree.
 set_output_delay {*}$outside -max 361 [get_ports shift_count_out*]
 set_output_delay {*}$outside -min 0 [get_ports shift_count_out*]
 set_input_delay {*}$outside -max 900 [get_ports {shift_count_own* shift_count_pair*}]
 set_input_delay {*}$outside -min 0 [get_ports {shift_count_own* shift_count_pair*}]
+
+# Count flags of the result stages, to the pair's other pipe in the same lane
+# The flag crosses the channel in 42 ps, as fwd does, and passes the other tile's count mux to shift_count_out,
+# whose 361 ps leave 675 ps for both tiles. R2's and R3's flags are registered and launch in about 190 ps
+# (clock to Q and the pin buffer, as fwd_out). Their way through the count mux is one level longer than R1's,
+# about 280 ps. Half of the 205 ps left goes to each side: launch 292 ps, capture 383 ps.
+set_output_delay {*}$outside -max 786 [get_ports fwd_high_out*]
+set_output_delay {*}$outside -min 0 [get_ports fwd_high_out*]
+set_input_delay {*}$outside -max 334 [get_ports fwd_high_in*]
+set_input_delay {*}$outside -min 0 [get_ports fwd_high_in*]
+
+# R1's flag sets the tighter budget. It takes clock to Q, the 58-input OR over 110 um (225 ps from the fwd_in
+# pins at trial placement) and the pin buffer, about 380 ps, and the other tile needs about 240 ps. Half of the
+# 55 ps left goes to each side: launch 407 ps, capture 268 ps.
+set_output_delay {*}$outside -max 671 [get_ports {fwd_high_out[0]}]
+set_input_delay {*}$outside -max 449 [get_ports {fwd_high_in[0]}]
 
 # Hold, reset and gating mode, to every clock gate
 # The cluster needs about 430 ps (clock to Q, up to 500 um, a tree to twelve tiles). The tile needs about

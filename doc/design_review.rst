@@ -10,8 +10,8 @@ refinements made afterwards (port encodings, the reset, freeze and result-pin
 rules, mask slicing, the AXI registers and counters) got the same treatment,
 and R12 to R15 come from it. R16 to R20 are faults that later runs showed, with the run
 that found each. R21 comes from a second review of the plan, which worked the
-bypass distances against the register file's write timing. R22 was found by
-the tile's routing.
+bypass distances against the register file's write timing. R22 and R23 were
+found by the tile's routing.
 
 .. list-table::
    :header-rows: 1
@@ -235,6 +235,22 @@ the tile's routing.
        the clock tree went from 6,893 to 1,270 overflow.
      - global route of the tile; bench; SAT proof of the new adder against
        the old one
+   * - R23
+     - After R22, global route after the clock tree still overflows by 3,498,
+       2,891 of it in one band on M2 and M4 at x = 64 to 96 um, over bits 32
+       to 48 of the lower 64-bit element. Five 58-input ORs for the shift
+       count meet there: bits 63:6 of the own R2 and R3 and of the pair's
+       three forwarded stages, with inputs from x = 12 to 127 um and outputs
+       running to the count pins at the centre of the north edge.
+     - high
+     - Each result stage carries a flag for its bits 63:6, taken from the R1
+       flops for R1 and registered with the stage for R2 and R3. A tile sends
+       its flags to the pair's other pipe on ``fwd_high_out``, and a stage's
+       count is its flag and bits 5:0, which is the same count. The five ORs
+       give way to one on the merged shifter result, which ends at R2's flag
+       register and not at the count pins.
+     - shift_all, bypass and the other bench runs; global route of the tile
+       (tile_route3)
 
 Cases worked through without finding a fault: two collisions on pipes one
 cycle apart (frozen cycles c+4 and c+6, each pair of results in age order), a

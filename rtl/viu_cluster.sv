@@ -402,6 +402,7 @@ module viu_cluster
   logic [PIPES-1:0][63:0] bcast;
   logic [PIPES-1:0][6:0] shift_count;
   logic [PIPES-1:0][LANES-1:0][FWD_DEPTH*TILE_WIDTH-1:0] fwd;
+  logic [PIPES-1:0][LANES-1:0][FWD_DEPTH-1:0] fwd_high;
 
   /* verilator lint_off PINCONNECTEMPTY */
   viu_tile u_tile_p0_l0 (
@@ -434,6 +435,8 @@ module viu_cluster
     .shift_count_pair(shift_count[0]),
     .fwd_out(fwd[0][0]),
     .fwd_in(fwd[1][0]),
+    .fwd_high_out(fwd_high[0][0]),
+    .fwd_high_in(fwd_high[1][0]),
     .cmp_mask(cmp_mask[0][0])
   );
 
@@ -467,6 +470,8 @@ module viu_cluster
     .shift_count_pair(shift_count[0]),
     .fwd_out(fwd[0][1]),
     .fwd_in(fwd[1][1]),
+    .fwd_high_out(fwd_high[0][1]),
+    .fwd_high_in(fwd_high[1][1]),
     .cmp_mask(cmp_mask[0][1])
   );
 
@@ -500,6 +505,8 @@ module viu_cluster
     .shift_count_pair(shift_count[0]),
     .fwd_out(fwd[1][0]),
     .fwd_in(fwd[0][0]),
+    .fwd_high_out(fwd_high[1][0]),
+    .fwd_high_in(fwd_high[0][0]),
     .cmp_mask(cmp_mask[1][0])
   );
 
@@ -533,6 +540,8 @@ module viu_cluster
     .shift_count_pair(shift_count[0]),
     .fwd_out(fwd[1][1]),
     .fwd_in(fwd[0][1]),
+    .fwd_high_out(fwd_high[1][1]),
+    .fwd_high_in(fwd_high[0][1]),
     .cmp_mask(cmp_mask[1][1])
   );
 
@@ -566,6 +575,8 @@ module viu_cluster
     .shift_count_pair(shift_count[2]),
     .fwd_out(fwd[2][0]),
     .fwd_in(fwd[3][0]),
+    .fwd_high_out(fwd_high[2][0]),
+    .fwd_high_in(fwd_high[3][0]),
     .cmp_mask(cmp_mask[2][0])
   );
 
@@ -599,6 +610,8 @@ module viu_cluster
     .shift_count_pair(shift_count[2]),
     .fwd_out(fwd[2][1]),
     .fwd_in(fwd[3][1]),
+    .fwd_high_out(fwd_high[2][1]),
+    .fwd_high_in(fwd_high[3][1]),
     .cmp_mask(cmp_mask[2][1])
   );
 
@@ -632,6 +645,8 @@ module viu_cluster
     .shift_count_pair(shift_count[2]),
     .fwd_out(fwd[3][0]),
     .fwd_in(fwd[2][0]),
+    .fwd_high_out(fwd_high[3][0]),
+    .fwd_high_in(fwd_high[2][0]),
     .cmp_mask(cmp_mask[3][0])
   );
 
@@ -665,6 +680,8 @@ module viu_cluster
     .shift_count_pair(shift_count[2]),
     .fwd_out(fwd[3][1]),
     .fwd_in(fwd[2][1]),
+    .fwd_high_out(fwd_high[3][1]),
+    .fwd_high_in(fwd_high[2][1]),
     .cmp_mask(cmp_mask[3][1])
   );
 
@@ -698,6 +715,8 @@ module viu_cluster
     .shift_count_pair(shift_count[4]),
     .fwd_out(fwd[4][0]),
     .fwd_in(fwd[5][0]),
+    .fwd_high_out(fwd_high[4][0]),
+    .fwd_high_in(fwd_high[5][0]),
     .cmp_mask(cmp_mask[4][0])
   );
 
@@ -731,6 +750,8 @@ module viu_cluster
     .shift_count_pair(shift_count[4]),
     .fwd_out(fwd[4][1]),
     .fwd_in(fwd[5][1]),
+    .fwd_high_out(fwd_high[4][1]),
+    .fwd_high_in(fwd_high[5][1]),
     .cmp_mask(cmp_mask[4][1])
   );
 
@@ -764,6 +785,8 @@ module viu_cluster
     .shift_count_pair(shift_count[4]),
     .fwd_out(fwd[5][0]),
     .fwd_in(fwd[4][0]),
+    .fwd_high_out(fwd_high[5][0]),
+    .fwd_high_in(fwd_high[4][0]),
     .cmp_mask(cmp_mask[5][0])
   );
 
@@ -797,6 +820,8 @@ module viu_cluster
     .shift_count_pair(shift_count[4]),
     .fwd_out(fwd[5][1]),
     .fwd_in(fwd[4][1]),
+    .fwd_high_out(fwd_high[5][1]),
+    .fwd_high_in(fwd_high[4][1]),
     .cmp_mask(cmp_mask[5][1])
   );
   /* verilator lint_on PINCONNECTEMPTY */

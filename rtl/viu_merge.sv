@@ -1,7 +1,9 @@
 // Mask merge, result stages and result pins of one tile.
 // ALU results are merged with C under the mask in EX1 and enter R1, shifter results are merged in
-// EX2 and enter R2, and otherwise each stage takes the one before it. The result pins show R2 while
-// it holds a shifter result not yet written, else R1, with one copy of that select per 32-bit slice.
+// EX2 and enter R2, and otherwise each stage takes the one before it. Each stage carries a flag, set
+// when any of its bits 63:6 is, so a shift count read from it is the flag and bits 5:0. The result
+// pins show R2 while it holds a shifter result not yet written, else R1, with one copy of that select
+// per 32-bit slice.
 module viu_merge
   import viu_pkg::*;
 #(
@@ -31,6 +33,7 @@ module viu_merge
   input  logic [SLICES-1:0] result_from_r2,
 
   output logic [FWD_DEPTH*128-1:0] fwd_out,
+  output logic [FWD_DEPTH-1:0] fwd_high_out,
   output logic [127:0] res,
   output logic [15:0] cmp_mask
 );
@@ -70,12 +73,25 @@ module viu_merge
   // Result stages
   logic [RESULT_STAGES*128-1:0] stage;
   logic [127:0] stage_next [RESULT_STAGES];
+  logic [RESULT_STAGES-1:0] stage_high;
+  logic [RESULT_STAGES-1:1] stage_high_next;
 
   assign stage_next[0] = alu_merged;
   assign stage_next[1] = ex2_from_shifter ? shift_merged : stage[127:0];
 
   for (genvar k = 2; k < RESULT_STAGES; k++) begin : g_later
     assign stage_next[k] = stage[(k-1)*128 +: 128];
+  end
+
+  // Count flags
+  // R1 is loaded straight from the ALU merge, the tightest path of the tile, so its flag is taken
+  // from the R1 flops instead of being registered. Every later flag is loaded with its stage.
+  assign stage_high[0] = |stage[63:6];
+
+  assign stage_high_next[1] = ex2_from_shifter ? |shift_merged[63:6] : stage_high[0];
+
+  for (genvar k = 2; k < RESULT_STAGES; k++) begin : g_later_high
+    assign stage_high_next[k] = stage_high[k-1];
   end
 
   for (genvar k = 0; k < RESULT_STAGES; k++) begin : g_stage
@@ -95,6 +111,16 @@ module viu_merge
 
     assign stage[k*128 +: 128] = value;
 
+    if (k > 0) begin : g_high
+      logic high;
+
+      always_ff @(posedge stage_clk) begin
+        high <= stage_high_next[k];
+      end
+
+      assign stage_high[k] = high;
+    end
+
     // Compare mask, in step with R1
     if (k == 0) begin : g_compare
       always_ff @(posedge stage_clk) begin
@@ -104,6 +130,7 @@ module viu_merge
   end
 
   assign fwd_out = stage[FWD_DEPTH*128-1:0];
+  assign fwd_high_out = stage_high[FWD_DEPTH-1:0];
 
   // Result pins
   for (genvar s = 0; s < SLICES; s++) begin : g_result_pins

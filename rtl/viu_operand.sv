@@ -41,6 +41,10 @@ module viu_operand
   input  logic [FWD_DEPTH*128-1:0] own_results,
   input  logic [FWD_DEPTH*128-1:0] pair_results,
 
+  // Count flags of the result stages (any of bits 63:6 set)
+  input  logic [FWD_DEPTH-1:0] own_high,
+  input  logic [FWD_DEPTH-1:0] pair_high,
+
   // EX1 operands
   output logic [127:0] operand_a,
   output logic [127:0] operand_b,
@@ -53,8 +57,8 @@ module viu_operand
     return (|value[63:6]) ? 7'd64 : {1'b0, value[5:0]};
   endfunction
 
-  function automatic logic [6:0] count_of_flags(input logic [3:0] high, input logic [5:0] low);
-    return (|high) ? 7'd64 : {1'b0, low};
+  function automatic logic [6:0] count_of_flag(input logic high, input logic [5:0] low);
+    return high ? 7'd64 : {1'b0, low};
   endfunction
 
   // OP0
@@ -148,32 +152,17 @@ module viu_operand
 
   // Shift count
   // Every source of B is reduced to 7 bits on its own and the counts pass through a copy of the
-  // B mux, so the forwarded R1 inputs meet only the reduction and one mux level before the pin.
-  // The selects are one-hot, which makes this equal to reducing the muxed B. The copy of slice 1
-  // is used because that slice lies next to the pin.
+  // B mux. The selects are one-hot, which makes this equal to reducing the muxed B. A result stage
+  // brings its own flag for bits 63:6 from the merge, so only the flag and bits 5:0 of each stage
+  // reach the mux. The copy of slice 1 is used because that slice lies next to the pin.
   localparam int COUNT_SLICE = 1;
-
-  // High bits of the pair's stages, ORed in 16-bit groups
-  // The group ORs are kept as nets so that synthesis builds a shallow tree from the fwd_in pins, which
-  // arrive late, instead of a chain, which missed the count pin's budget.
-  logic [FWD_DEPTH-1:0][3:0] pair_high;
-
-  for (genvar k = 0; k < FWD_DEPTH; k++) begin : g_pair_count
-    (* keep *) logic [3:0] group_high;
-
-    assign group_high[0] = |pair_results[k*128+6 +: 10];
-    assign group_high[1] = |pair_results[k*128+16 +: 16];
-    assign group_high[2] = |pair_results[k*128+32 +: 16];
-    assign group_high[3] = |pair_results[k*128+48 +: 16];
-    assign pair_high[k] = group_high;
-  end
 
   logic [6:0] later_count;
 
   always_comb begin
     later_count = '0;
     for (int k = 1; k < FWD_DEPTH; k++) begin
-      later_count = later_count | ({7{select_b_own[COUNT_SLICE][k]}} & count_of(own_results[k*128 +: 64])) | ({7{select_b_pair[COUNT_SLICE][k]}} & count_of_flags(pair_high[k], pair_results[k*128 +: 6]));
+      later_count = later_count | ({7{select_b_own[COUNT_SLICE][k]}} & count_of_flag(own_high[k], own_results[k*128 +: 6])) | ({7{select_b_pair[COUNT_SLICE][k]}} & count_of_flag(pair_high[k], pair_results[k*128 +: 6]));
     end
   end
 
@@ -182,6 +171,6 @@ module viu_operand
 
   assign far_count = ({7{select_b_file[COUNT_SLICE]}} & op1_count) | ({7{select_b_bcast_low[COUNT_SLICE]}} & count_of({2{element[31:0]}})) | ({7{select_b_bcast_high[COUNT_SLICE]}} & count_of(element)) | later_count;
 
-  assign shift_count_out = far_count | ({7{select_b_own[COUNT_SLICE][0]}} & count_of(own_results[63:0])) | ({7{select_b_pair[COUNT_SLICE][0]}} & count_of_flags(pair_high[0], pair_results[5:0]));
+  assign shift_count_out = far_count | ({7{select_b_own[COUNT_SLICE][0]}} & count_of_flag(own_high[0], own_results[5:0])) | ({7{select_b_pair[COUNT_SLICE][0]}} & count_of_flag(pair_high[0], pair_results[5:0]));
 
 endmodule

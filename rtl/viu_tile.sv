@@ -34,6 +34,8 @@ module viu_tile
   input  logic [6:0] shift_count_pair,
   output logic [FWD_DEPTH*128-1:0] fwd_out,
   input  logic [FWD_DEPTH*128-1:0] fwd_in,
+  output logic [FWD_DEPTH-1:0] fwd_high_out,
+  input  logic [FWD_DEPTH-1:0] fwd_high_in,
   output logic [15:0] cmp_mask
 );
 
@@ -176,6 +178,8 @@ module viu_tile
     .select_c_pair(select_c_pair),
     .own_results(fwd_out),
     .pair_results(fwd_in),
+    .own_high(fwd_high_out),
+    .pair_high(fwd_high_in),
     .operand_a(operand_a),
     .operand_b(operand_b),
     .operand_c(operand_c),
@@ -265,6 +269,7 @@ module viu_tile
     .ex2_from_shifter(ex2_from_shifter),
     .result_from_r2(result_from_r2),
     .fwd_out(fwd_out),
+    .fwd_high_out(fwd_high_out),
     .res(res),
     .cmp_mask(cmp_mask)
   );

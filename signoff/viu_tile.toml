@@ -100,6 +100,22 @@ input_ns = [0.0, 0.900]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Count flags of the result stages to the pair's other pipe, through its count mux to shift_count_out: R1's
+# launching tile 407 ps, channel 42 ps, capturing tile 268 ps; R2's and R3's, registered, launch 292 ps and capture 383 ps
+[[timing.port]]
+name = ["fwd_high_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.671]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["fwd_high_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.334]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 # Hold, reset and gating mode from the cluster's registers to every tile's clock gates, up to 500 um
 [[timing.port]]
 name = ["hold", "rst", "gate_en"]
