@@ -168,10 +168,21 @@ taken in EX1 after lane 0's operand B mux. Lane 0 reduces bits 63:0 to 7 bits
 op, to both tiles of the upper pipe. To keep the 58-input reduction off the
 end of the B mux, each candidate source is reduced on its own (OP1's already in
 DS) and the 7-bit counts are then selected with operand B's select, which gives
-the same count. The pair's stages come in on ``fwd_in`` last, so their bits
-63:6 are ORed in four groups kept as separate nets, which holds synthesis to a
-shallow tree on that path. The receiving tiles register the count for
-EX2, where the shift is done. Immediate counts are reduced the same way.
+the same count. The receiving tiles register the count for EX2, where the shift
+is done. Immediate counts are reduced the same way.
+
+The result stages carry their reduction with them. Beside each stage the merge
+keeps a flag that is set when any of bits 63:6 of the stage is, so the stage's
+count is the flag and bits 5:0. A stage holding 0x40 in bits 63:0, for
+example, has its flag set and gives a count of 64. R1's flag is the OR of the
+R1 flops and not a register, because R1 is loaded from the ALU merge, the
+tightest path in the tile. R2's flag is registered with R2 under the same clock
+gate, from the merged shifter result when R2 takes one and from R1's flag
+otherwise, and R3 takes R2's. Each tile sends its flags to the pair's other
+pipe in the same lane on ``fwd_high_out``, beside the count pins. No OR then
+runs over the pair's forwarded stages, and the two ORs of 58 bits left in a
+tile, on the R1 flops and on the merged shifter result, end at the flag pin and
+at R2's flag register.
 
 Opcodes
 =======
@@ -408,6 +419,12 @@ All twelve tiles are identical. A tile's operands and result are bits
      - north
      - R1 in bits 127:0, R2 above, to and from the pair's other pipe in the
        same lane
+   * - ``fwd_high_out``, ``fwd_high_in``
+     - out, in
+     - ``FWD_DEPTH`` each
+     - north, centre
+     - Count flag of R1 in bit 0, R2 above (any of bits 63:6 set), to and
+       from the pair's other pipe in the same lane
    * - ``clk``
      - in
      - 1
@@ -494,7 +511,8 @@ Units
      - 5,000
    * - tile
      - ``viu_merge``
-     - mask merge and zeroing, result stages, result mux, compare mask
+     - mask merge and zeroing, result stages and their count flags, result
+       mux, compare mask
      - 3,000
    * - top
      - ``viu_issue``
@@ -594,17 +612,30 @@ Tile and die size
 
 The die is 36 + 2W um wide and 56 + 6H um tall. Requiring it to be three times
 as wide as tall gives 36 + 2W = 168 + 18H, so W = 66 + 9H. The tile's area at
-52% utilization is W H = A / 0.52 for a cell area A, which fixes H as the
-positive root of 9H² + 66H - A / 0.52 = 0. We round H up to whole rows of
-0.27 um and W up to whole sites of 0.054 um, so utilization stays just under
-52%.
+52% utilization is W H = A / 0.52, which fixes H as the positive root of
+9H² + 66H - A / 0.52 = 0. We round H up to whole rows of 0.27 um and W up to
+whole sites of 0.054 um.
 
-As an example, the plan's first estimate of about 250 x 20.4 um corresponds to a
-cell area of about 2,650 um² per tile. Rounded to 76 rows, that is a tile of
-250.7 x 20.52 um at 51.5% and a die of 537.4 x 179.1 um. If trial synthesis
-gave 10% more area (2,917 um²), H would be 80 rows (21.6 um), W 260.4 um and the
-die 556.9 x 185.6 um, still 3:1. Both dimensions move together, which is why we
-never resize the tile by its height alone.
+Utilization is held on the placed tile, so A is the cell area as placed: the
+synthesized cells with every flop counted as a scan flop, one BUFx2 for each
+signal port (the port buffers that sign-off asks for), and an allowance of 12%
+of the synthesized area for the buffers and upsizing of placement repair. The
+allowance was measured on the tile: 316.6 um² over 2,644.8 um². Sizing for the
+synthesized area alone, as we first did, left the placed tile at 60% and the
+routed one at 65%, and its global route could not fit (run record "Third pass of
+the tile"). The floorplan check in CI holds the placed tile to 52% within two
+points.
+
+Rows are then added, one at a time, until the width leaves a gap of 6 to 12 um
+between the halves that puts the east tiles a whole number of 10.8 um from the
+west ones (the tile's M5 strap pitch and the top's M5 and site grid, see
+above). That costs at most a few rows.
+
+As an example, a synthesized area of 2,430 um² with 1,858 scan flops and 1,576
+ports gives 2,836 um² as placed, 78 rows and a tile of 260.442 x 21.600 um
+(core 21.060 um tall), 51.7% by the estimate and 52.9% as placed. Both
+dimensions move together, which is why we never resize the tile by its height
+alone.
 
 The west strip holds about 15,000 cells, roughly 1,500 um² at the tiles'
 average cell size, in 4,300 um², which leaves room for the west pins' escape.
@@ -614,10 +645,10 @@ Channels
 
 The forwarding wires cross a pair's channel straight, since each ``fwd_out``
 pin sits a track away from its ``fwd_in`` partner, so they need no channel
-width. The wires that run east along a pair (two control words, four mask
-slices and four compare masks, two broadcast elements, two shift counts and
-the scan chains, about 380 in the west half) use M6 over the two tiles and the
-channel. That band is 2H + 8 = 48.8 um tall, about 760 M6 tracks at 64 nm, so
+width. The count flags do the same beside the count pins. The wires that run
+east along a pair (two control words, four mask slices and four compare masks,
+two broadcast elements, two shift counts and the scan chains, about 380 in the
+west half) use M6 over the two tiles and the channel. That band is 2H + 8 = 48.8 um tall, about 760 M6 tracks at 64 nm, so
 the wires take about half. The channel's 29 rows hold the repeaters of those
 wires, the hold buffers and the pair's clock tap. The channels between pairs
 hold the facing operand and result pins of pipes 1 and 2, or 3 and 4.
@@ -680,9 +711,9 @@ Scan
 ====
 
 Every register is scanned. A tile has five chains of at most 400 flops, 2,000 in
-all, and holds 1,856 flops at ``FWD_DEPTH`` 3 (OP0 and OP1 at 384 each, the EX2
-registers, R1 to R3, the broadcast register, the slice copies of the
-control registers and control). The top has six chains, at most 2,400 flops.
+all, and holds 1,858 flops at ``FWD_DEPTH`` 3 (OP0 and OP1 at 384 each, the EX2
+registers, R1 to R3 with the count flags of R2 and R3, the broadcast register,
+the slice copies of the control registers and control). The top has six chains, at most 2,400 flops.
 Each chain has its own ``scan_in`` and ``scan_out`` port. The flow stitches the
 chains by placement after the scan flops are swapped in.
 
@@ -730,6 +761,9 @@ less the 33 ps setup uncertainty, 1,078 ps for ``core_clk``.
    * - Shift count, lane 0's B mux to the other tiles' EX2 registers
      - one cycle, starting after the B mux
      - about 290 um between the count pins
+   * - Count flag, R1 to the partner's count pin
+     - 717 ps, including the count mux
+     - across the pair's channel
    * - Hold, freeze register to every clock gate (about 100)
      - one cycle
      - up to 500 um
@@ -748,6 +782,11 @@ The loop has one period less the uncertainty, less the clock-to-Q and setup of
 RVT scan flops and 5% OCV on data and clock, which leaves about 840 ps for the
 mux, ALU, merge and the channel wire. This is an estimate until the trial
 placement of the tile at the slow corner measures it.
+
+The count flag of R1 crosses to the pair's other tile and passes its count mux
+to ``shift_count_out`` in the same cycle, so it shares the 717 ps that the
+count pin's budget leaves inside the tiles. R1's flag sets this budget, because
+the flags of R2 and R3 come from registers.
 
 Verification
 ============

@@ -33,6 +33,10 @@ TILE_CLOCK_PS := 1111
 # Floorplan
 # Width 66 + 9 H um for height H keeps the cluster's die three times as wide as tall.
 TILE_UTILIZATION := 0.52
+# Placement repair adds about 12% of the synthesized cell area in buffers and upsizing: 316.6 um2 over
+# 2,644.8 in the tile_route3 trial. Sizing for the synthesized area alone left the placed tile at 60%
+# and the routed one at 65%, which global route could not fit.
+TILE_REPAIR_ALLOWANCE := 0.12
 TILE_WIDTH_BASE := 66
 TILE_WIDTH_SLOPE := 9
 TILE_TAP_DISTANCE := 25
@@ -47,7 +51,10 @@ TILE_SCAN_CHAINS := 5
 TILE_SCAN_MAX := 400
 
 # Placement
-TILE_DENSITY := 0.62
+# The placer packs the middle of the lane, where its east-west wires meet. At 0.62 the middle stood at 63
+# to 68% with 35 to 45% at the ends, and the detailed router's faults gathered there. At 0.56, with the
+# routability mode, the middle holds 56 to 64%.
+TILE_DENSITY := 0.56
 
 # Threshold flavours from placement on, and the specification's share of SLVT cells in percent
 # Setup repair may swap to SLVT. Synthesis maps to RVT and LVT only, and every stage that can swap
@@ -56,7 +63,7 @@ TILE_LATE_VTS := R L SL
 TILE_SLVT_PCT := 28
 
 TILE_ENV = TILE_REPORTS=$(TILE_REPORTS) TILE_FUNC_SDC=$(TILE_FUNC_SDC) \
-  TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_WIDTH_BASE=$(TILE_WIDTH_BASE) \
+  TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_REPAIR_ALLOWANCE=$(TILE_REPAIR_ALLOWANCE) TILE_WIDTH_BASE=$(TILE_WIDTH_BASE) \
   TILE_WIDTH_SLOPE=$(TILE_WIDTH_SLOPE) TILE_TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
   TILE_M3_STRAP="$(TILE_M3_STRAP)" TILE_M5_STRAP="$(TILE_M5_STRAP)" \
   TILE_SCAN_CHAINS=$(TILE_SCAN_CHAINS) TILE_SCAN_MAX=$(TILE_SCAN_MAX) \
@@ -97,7 +104,7 @@ $(TILE_DIR)/1_synth.v: $(TILE_STAMPS)/synth.sha
 
 # 2 floorplan, 3 pins, 4 power grid, 5 scan flops
 $(TILE_STAMPS)/floorplan.sha: $(TILE_DIR)/1_synth.v FORCE
-	$(call content_stamp,$< flow/common.tcl flow/tile/floorplan.py,TILE_UTILIZATION TILE_WIDTH_BASE TILE_WIDTH_SLOPE TILE_TAP_DISTANCE)
+	$(call content_stamp,$< flow/common.tcl flow/tile/floorplan.py,TILE_UTILIZATION TILE_REPAIR_ALLOWANCE TILE_WIDTH_BASE TILE_WIDTH_SLOPE TILE_TAP_DISTANCE TILE_M5_STRAP)
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sha
 	rm -f $(TILE_LOGS)/2_floorplan.time
@@ -155,7 +162,7 @@ $(TILE_DIR)/6_place.odb: $(TILE_STAMPS)/place.sha
 
 # 7 clock tree, with setup and hold repair on the built tree
 $(TILE_STAMPS)/cts.sha: $(TILE_DIR)/6_place.odb FORCE
-	$(call content_stamp,$< flow/common.tcl flow/tile/report.tcl flow/tile/cts.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT)
+	$(call content_stamp,$< flow/common.tcl flow/tile/report.tcl flow/tile/cts.tcl flow/tile/clock.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT)
 
 $(TILE_DIR)/7_cts.odb: $(TILE_STAMPS)/cts.sha
 	rm -f $(TILE_LOGS)/7_cts.log $(TILE_LOGS)/7_cts.time

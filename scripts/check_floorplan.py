@@ -166,8 +166,8 @@ for inst in tile.getInsts():
     logic_area += master.getWidth() * master.getHeight()
 core_area = core.dx() * core.dy()
 utilization = logic_area / core_area
-check("tile/utilization", utilization <= target + 0.10,
-      f"{utilization:.1%} of the core after placement and repair (floorplan target {target:.0%})")
+check("tile/utilization", abs(utilization - target) <= 0.02,
+      f"{utilization:.1%} of the core after placement and repair, against {target:.0%} within 2 points")
 
 lanes = {}
 for bterm, box in signal_pins(tile):

@@ -47,14 +47,15 @@ for index, x in enumerate(tracks):
 used = {"south": set(), "north": set()}
 
 
-def nearest_free(edge, x, spread=False):
-    """Index of the free track nearest x; with spread, its neighbours must be free too."""
+def nearest_free(edge, x, spread=False, count=1):
+    """First of count adjacent free tracks nearest x; with spread, the tracks either side must be free too."""
     start = min(range(len(tracks)), key=lambda index: abs(tracks[index] - x))
     for step in range(len(tracks)):
         for index in (start + step, start - step):
-            if not 0 <= index < len(tracks) or index in blocked or index in used[edge]:
+            run = range(index, index + count)
+            if index < 0 or index + count > len(tracks) or any(i in blocked or i in used[edge] for i in run):
                 continue
-            if spread and (index - 1 in used[edge] or index + 1 in used[edge]):
+            if spread and (index - 1 in used[edge] or index + count in used[edge]):
                 continue
             return index
     raise RuntimeError(f"no free M5 track on the {edge} edge near {x / dbu:.3f} um")
@@ -90,13 +91,20 @@ for bit in range(lane_bits):
     centre = (bit + 0.5) * column
     place_group([buses[name][bit] for name in ("opa", "opb", "opc", "res")], "south", centre)
 
-    # Each fwd_out bit has its fwd_in bit one track east, so that a mirrored partner's fwd_in faces it.
-    north = []
+    # Each fwd_out bit has its fwd_in bit one track east, so that the mirrored partner's pins face them
+    # and the two wires of a bit swap tracks in the pair's channel. A free track on either side of each
+    # pair gives that swap room: with the pairs packed side by side, the cluster's first route left
+    # 5,962 M5 spacing and 915 V4 faults in the pair channels.
     for stage in range(depth):
-        north += [buses["fwd_out"][stage * lane_bits + bit], buses["fwd_in"][stage * lane_bits + bit]]
+        pair = [buses["fwd_out"][stage * lane_bits + bit], buses["fwd_in"][stage * lane_bits + bit]]
+        index = nearest_free("north", centre, spread=True, count=2)
+        for offset, bterm in enumerate(pair):
+            place(bterm, "north", index + offset)
     if bit in buses["bcast_out"]:
-        north += [buses[name][bit] for name in ("bcast_out", "bcast_own", "bcast_pair")]
-    place_group(north, "north", centre)
+        group = [buses[name][bit] for name in ("bcast_out", "bcast_own", "bcast_pair")]
+        index = nearest_free("north", centre, spread=True, count=len(group))
+        for offset, bterm in enumerate(group):
+            place(bterm, "north", index + offset)
 
 # Clock at the centre of the north edge, where the cluster's spine taps the pair's channel
 clock_index = nearest_free("north", width / 2, spread=True)
@@ -107,20 +115,31 @@ used["north"].update({clock_index - 1, clock_index + 1})
 # Control word, mask, hold and reset feed registers and clock gates that fan out over the whole width,
 # so their pins sit at the centre to halve the spread inside the tile. The cluster brings these wires
 # east through the channels and on M6 over the tiles, so the west side of the clock takes the inputs
-# and the east side the shift count and the compare mask.
+# and the east side the shift count, the count flags of the result stages and the compare mask.
 west = ["hold", "rst", "gate_en", "scan_en", "ctl_valid", "ctl_opcode", "ctl_esize", "ctl_upper",
         "ctl_imm", "ctl_sel_a", "ctl_sel_b", "ctl_sel_c", "mask_zero", "mask_bits"]
-east = ["shift_count_out", "shift_count_own", "shift_count_pair", "cmp_mask"]
+east = ["shift_count_out", "fwd_high", "shift_count_own", "shift_count_pair", "cmp_mask"]
+
+
+def pin_groups(name):
+    """Pins on adjacent tracks: each count flag out with its flag in one track east, as for fwd."""
+    if name == "fwd_high":
+        return [list(pair) for pair in zip(bits("fwd_high_out"), bits("fwd_high_in"))]
+    return [[bterm] for bterm in bits(name)]
+
+
 for names, direction in ((west, -1), (east, 1)):
     x = tracks[clock_index]
     for name in names:
-        for bterm in bits(name):
-            index = nearest_free("north", x, spread=True)
+        for group in pin_groups(name):
+            index = nearest_free("north", x, spread=True, count=len(group))
             while (tracks[index] - tracks[clock_index]) * direction <= 0:
                 x += direction * pitch
-                index = nearest_free("north", x, spread=True)
-            place(bterm, "north", index)
-            x = tracks[index] + 2 * direction * pitch
+                index = nearest_free("north", x, spread=True, count=len(group))
+            for offset, bterm in enumerate(group):
+                place(bterm, "north", index + offset)
+            outer = index + len(group) - 1 if direction > 0 else index
+            x = tracks[outer] + 2 * direction * pitch
 
 # Scan ports
 # Chain c is stitched through the flops of the c-th slice of the width, so its ends sit above that slice.

@@ -4,12 +4,12 @@ read_db $::env(TILE_INPUT)
 kit_settings
 
 # Detailed route
-# The passes are capped, since a pass over a crowded tile takes up to half an hour: at 12,364 overflow
-# the first pass took 31 minutes on 8 threads and ended with 110,479 violations, and at 3,498 it had
-# 18,538 after 8 minutes.
+# The passes are capped at 20, so that a route that does not converge still ends with a database that
+# sign-off can read. On the tile sized for its placed area the first four passes left 30,398, 17,192,
+# 17,484 and 10,908 violations, 10 to 15 minutes each on 4 threads.
 set reports $::env(TILE_REPORTS)
 set_routing_layers -signal M2-M5 -clock M4-M5
-detailed_route -droute_end_iter 3 \
+detailed_route -droute_end_iter 19 \
   -output_drc $reports/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/9_route_antennas.txt
 
