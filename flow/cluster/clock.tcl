@@ -1,4 +1,4 @@
-# Cluster clock: own trunk and spines to the tiles, a built tree for the top's registers
+# Cluster clock: own trunk and spines to the tiles, and the top's trees balanced against them
 source flow/common.tcl
 source flow/cluster/report.tcl
 source /opt/signoff/sdc.tcl
@@ -69,13 +69,15 @@ foreach iterm [$root_net getITerms] {
 }
 
 # Root and trunk
-# The root stands in the west strip beside the port. The trunk runs east in the middle pair's channel
-# to a driver at the middle of the west half, which feeds that half's spine and, through a repeater in
-# the gap between the halves, the east half's spine.
+# The root stands in the west strip beside the port. The trunk runs east in the middle pair's channel,
+# through a repeater at the middle of the west half, to a driver in the gap between the halves, which
+# feeds both halves' spines over equal lengths of trunk. A spine fed straight from the west repeater
+# came 95 ps early at SS, and delay buffers that matched it there left it 23 ps late at FF, because
+# the buffers speed up more at FF than the trunk's wire does.
 set root [add_clock_buffer clock_root 2.0 $channel_y(1) $root_net]
 set trunk_west [add_clock_buffer clock_trunk_l0 $half_x(0) $channel_y(1) $root]
-set spine(0) [add_clock_buffer clock_spine_l0 $half_x(0) $channel_y(1) $trunk_west]
 set trunk_gap [add_clock_buffer clock_trunk_gap $gap_x $channel_y(1) $trunk_west]
+set spine(0) [add_clock_buffer clock_spine_l0 $half_x(0) $channel_y(1) $trunk_gap]
 set spine(1) [add_clock_buffer clock_spine_l1 $half_x(1) $channel_y(1) $trunk_gap]
 
 # Spines and taps
@@ -91,25 +93,58 @@ foreach lane {0 1} {
   }
 }
 
-# Top's own registers
-# They hang from the root on a net of their own, in the west strip, and the tree builder builds their
-# tree and the trees behind every clock gate of the top, the AXI clock gate included. Only listed nets
-# are built, so every gated net is listed, and the trunk and taps are left as they are.
-set top_root_x [expr {[$west_tile xMin] / 2.0 / $dbu}]
-set top_root [add_clock_buffer clock_top $top_root_x $channel_y(1) $root]
-foreach iterm $top_sinks {
-  $iterm connect $top_root
+# Top's own registers and clock gates
+# Both hang from the root in the west strip, on nets of their own, so that each gated branch can be
+# delayed apart from the free registers once the trees are built. A gate that drives registers as
+# well as further gates, as the AXI clock gate does, feeds those registers through a buffer of their
+# own, for the same reason.
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"}]
 }
-set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
+set top_root_x [expr {[$west_tile xMin] / 2.0 / $dbu}]
+set top_registers [add_clock_buffer clock_top_registers $top_root_x $channel_y(1) $root]
+set top_gates [add_clock_buffer clock_top_gates $top_root_x $channel_y(1) $root]
+foreach iterm $top_sinks {
+  $iterm connect [expr {[is_clock_gate [$iterm getInst]] ? $top_gates : $top_registers}]
+}
+
+set built_nets [list $top_registers $top_gates]
+set split 0
+foreach gate [$block getInsts] {
+  if {![is_clock_gate $gate]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  lappend built_nets $gated
+  set registers {}
+  set gates_below 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[is_clock_gate [$iterm getInst]]} {
+      incr gates_below
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if {$gates_below && [llength $registers]} {
+    lassign [$gate getLocation] x y
+    set feed [add_clock_buffer clock_registers_[incr split] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      $gated]
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    lappend built_nets $feed
   }
 }
+
+# Only listed nets are built, so every gated net is listed, and the trunk and taps are left as they are.
 # The names go over as one plain string. As a Tcl list, a name with escaped brackets
 # (u_csr.g_counter\[0\].u_counter.clk) is wrapped in braces, which the tree builder takes as part of the
 # name, and it stops at CTS-0056.
-set built_nets [join [lmap net [concat [list $top_root] $gated_nets] {$net getName}]]
+set built_nets [join [lmap net $built_nets {$net getName}]]
 clock_tree_synthesis -clk_nets $built_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -117,106 +152,343 @@ detailed_placement
 
 # Balance against the tiles
 # A tile's registers see the trunk, the tap and the tile's own insertion delay, the mean of the
-# clock_tree_path arcs in its timing model (about 250 ps at SS). Delay buffers go in at the root of the
-# earlier branch until the halves are within 10 ps and the top's registers within 20 ps of the tiles.
+# clock_tree_path arcs in its timing model. The halves are checked against each other first. The top's
+# widest leaves are then split, and its tree is delayed point by point from the root down, until every
+# register of the top lies within about half a delay buffer of the tiles' mean.
 set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+lassign [tile_insertion $::env(CLUSTER_TILE_LIB)] inside_min inside_max
+set tile_inside [expr {($inside_min + $inside_max) / 2.0}]
 
-set channel [open $::env(CLUSTER_TILE_LIB)]
-set arc {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
-set paths [regexp -all -inline $arc [read $channel]]
-close $channel
-if {[llength $paths] != 4} {
-  error "expected a min and a max clock_tree_path on the tile's clock pin in $::env(CLUSTER_TILE_LIB)"
-}
-set tile_insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
-
-# Mean latency in ps of the top's registers, and of the tiles' registers in one half or both
-proc top_latency {} {
-  set top {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    lappend top [expr {[dict get $corners SS] * 1e12}]
-  }
-  return [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
-}
+# Mean latency in ps at SS of the tiles' registers, in one half or both
 proc tile_latency {{lanes {0 1}}} {
   sta::worst_slack_cmd max
   set tiles {}
   foreach lane $lanes {
     foreach pin [get_pins u_tile_p*_l$lane/clk] {
       set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk]
-      lappend tiles [expr {[dict get $corners SS] * 1e12 + $::tile_insertion}]
+      lappend tiles [expr {[dict get $corners SS] * 1e12 + $::tile_inside}]
     }
   }
-  return [expr {[tcl::mathop::+ {*}$tiles] / [llength $tiles]}]
+  return [mean $tiles]
 }
 
-# Delay buffers right before a load pin
-# Each new buffer goes in front of the same load, so the earlier ones stay upstream of it. insert_buffer
-# may append a number to the name that it is given, so no later step looks a buffer up by its name.
-# A step inserts as many buffers as the last step's delay per buffer says are missing, at least one.
-proc add_delay {load_pin location name count} {
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $load_pin] -location $location \
-      -buffer_name ${name}_$index
+# Delay buffers
+# Each new buffer goes right before the pins that it delays, so the earlier ones stay upstream of them,
+# and stands among those pins' cells. A round delays several groups of pins at once and measures what
+# each gained at a register or tile pin below it, since the buffers' slew changes the delay of the
+# cell that they feed as well. The first buffer in front of a cell at the end of a long wire can add
+# as little as 6 ps, because it also sharpens that cell's input slew, while each further buffer of a
+# chain adds about the same. Long chains are therefore counted from the delay of a chain buffer, one
+# short of the full count, and the rest goes in one buffer at a time. A buffer that leaves its
+# registers further from the target than they were comes out again, and those pins are settled.
+# The delay cell is the LVT flavour, as are the tree's own buffers and the tiles' trees, so that the
+# delay keeps step with the tiles' from SS to FF better than RVT cells would.
+# insert_buffer may append a number to the name that it is given, so no buffer is looked up by name.
+# A group of pins is a Tcl list, since a plain name with escaped brackets (g_kreg\[1\]) loses its
+# backslashes when read as a list. Pins are found with sta::find_pin, since get_pins takes a pattern.
+set delay_cell BUFx2_ASAP7_75t_L
+set chain_delay 0.0
+set settled {}
+
+proc pin_arrival {name} {
+  set corners [lindex [dict values [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]] 0]
+  return [expr {[dict get $corners SS] * 1e12}]
+}
+
+# Buffers for a delay in ps
+# Until a chain has been measured, a delay of over 100 ps gets two buffers, which measures one.
+proc buffer_count {delay} {
+  if {$::chain_delay <= 0} {
+    return [expr {$delay > 100.0 ? 2 : $delay > 0 ? 1 : 0}]
+  }
+  set count [expr {int(floor($delay / $::chain_delay))}]
+  if {$count >= 3} {
+    return [expr {$count - 1}]
+  }
+  return [expr {$delay > $::chain_delay / 2 ? 1 : 0}]
+}
+
+# Counts by group of pins, each with a reference pin below them, and the target of the references
+proc delay_pins {counts {target ""}} {
+  sta::worst_slack_cmd max
+  set before {}
+  dict for {pins order} $counts {
+    dict set before $pins [pin_arrival [lindex $order 1]]
+  }
+  dict for {pins order} $counts {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      lassign [[[$::block findITerm $pin] getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set location [list [expr {[mean $xs] / $::dbu}] [expr {[mean $ys] / $::dbu}]]
+    for {set index 0} {$index < [lindex $order 0]} {incr index} {
+      insert_buffer -buffer_cell $::delay_cell -load_pins [lmap pin $pins {sta::find_pin $pin}] -location $location \
+        -buffer_name clock_delay
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  set stages {}
+  set buffers 0
+  dict for {pins order} $counts {
+    lassign $order count reference
+    set after [pin_arrival $reference]
+    if {$after <= [dict get $before $pins]} {
+      error "$count delay buffers before [lindex $pins 0] added nothing at $reference"
+    }
+    if {$count >= 2} {
+      set last [[[[$::block findITerm [lindex $pins 0]] getNet] getFirstOutput] getInst]
+      set previous [[[[$last findITerm A] getNet] getFirstOutput] getInst]
+      lappend stages [expr {[pin_arrival [$last getName]/A] - [pin_arrival [$previous getName]/A]}]
+    }
+    incr buffers $count
+    if {$target ne "" && abs($after - $target) > abs([dict get $before $pins] - $target)} {
+      take_back [lindex $pins 0]
+      lappend ::settled {*}$pins
+      incr buffers -1
+    }
+  }
+  if {[llength $stages]} {
+    set ::chain_delay [mean $stages]
   }
   estimate_parasitics -placement
+  return $buffers
 }
 
-proc buffer_count {early per_buffer} {
-  if {$per_buffer <= 0} {
-    return 1
+# The newest buffer before a pin comes out again, and its loads go back on its input net
+proc take_back {pin} {
+  set buffer [[[[$::block findITerm $pin] getNet] getFirstOutput] getInst]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
   }
-  return [expr {max(1, int($early / $per_buffer))}]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
 
-# The east spine comes a repeater and 260 um of trunk later, so the west spine waits for it.
-set per_buffer 0
-for {set step 0} {$step < 20} {incr step} {
+# Halves
+# The spines are fed alike, so this step only guards against a later change of the trunk.
+for {set step 0} {$step < 10} {incr step} {
   set early [expr {[tile_latency 1] - [tile_latency 0]}]
   puts [format "halves step %d: east %.1f ps after west" $step $early]
-  if {$step > 0} {
-    set per_buffer [expr {abs($last - $early) / $count}]
-  }
   if {abs($early) <= 10.0} {
     break
   }
-  if {$early < 0} {
-    error [format "the west half's tiles are %.1f ps later than the east half's" [expr {-$early}]]
-  }
-  set count [buffer_count $early $per_buffer]
-  set last $early
-  add_delay clock_spine_l0/A [list $half_x(0) $channel_y(1)] clock_west_delay_$step $count
+  set lane [expr {$early > 0 ? 0 : 1}]
+  set count [expr {max(1, [buffer_count [expr {abs($early)}]])}]
+  delay_pins [dict create [list clock_spine_l$lane/A] [list $count u_tile_p0_l$lane/clk]]
 }
 if {abs($early) > 10.0} {
   error [format "the halves stay %.1f ps apart" $early]
 }
 
-# The earlier of the top's registers and the tiles then waits for the other.
-set per_buffer 0
-for {set step 0} {$step < 20} {incr step} {
-  set early [expr {[tile_latency] - [top_latency]}]
-  puts [format "top step %d: tiles %.1f ps after the top" $step $early]
-  if {$step > 0} {
-    set per_buffer [expr {abs($last - $early) / $count}]
+# Points of the top's tree
+# Every buffer and clock gate of the top's tree is a point that can take delay at its clock input,
+# found from the two buffers at the root downward, with the net that it drives. The tree builder's
+# dummy loads (clkload*) drive nothing and are no points.
+proc tree_points {} {
+  set points {}
+  set queue {clock_top_registers clock_top_gates}
+  while {[llength $queue]} {
+    set queue [lassign $queue name]
+    set inst [$::block findInst $name]
+    set gate [is_clock_gate $inst]
+    set output [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    dict set points $name [list [expr {$gate ? "CLK" : "A"}] $output]
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && ([is_clock_gate $load] || [string match BUFx* [[$load getMaster] getName]])} {
+        lappend queue [$load getName]
+      }
+    }
   }
-  if {abs($early) <= 20.0} {
-    break
-  }
-  set count [buffer_count [expr {abs($early)}] $per_buffer]
-  set last $early
-  if {$early > 0} {
-    add_delay clock_top/A [list $top_root_x $channel_y(1)] clock_top_delay_$step $count
-  } else {
-    add_delay clock_trunk_l0/A [list $half_x(0) $channel_y(1)] clock_trunk_delay_$step $count
-  }
+  return $points
 }
-if {abs($early) > 20.0} {
-  error [format "the top's registers and the tiles stay %.1f ps apart" $early]
+
+# Clock latency in ps at SS of every register of the top, by clock pin
+proc register_latencies {} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict set found [[sta::sta_to_db_pin $pin] getName] [expr {[dict get $corners SS] * 1e12}]
+    }
+  }
+  return $found
+}
+
+# Leaf clusters
+# The tree builder stops splitting a net at 15 sinks, so a leaf of a mask slice, whose registers stand
+# in one row along a pair channel, spans up to 100 um, and its wire alone spread them by 57 ps. Where
+# the registers of one leaf spread by more than 10 ps, they are grouped by 25 um squares, and each
+# group gets a buffer of its own at its centre.
+set latencies [register_latencies]
+set cluster_size [expr {25 * $dbu}]
+dict for {name point} [tree_points] {
+  set groups {}
+  set spread {}
+  foreach iterm [[lindex $point 1] getITerms] {
+    if {[dict exists $latencies [$iterm getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend groups [list [expr {$x / $cluster_size}] [expr {$y / $cluster_size}]] $iterm
+      lappend spread [dict get $latencies [$iterm getName]]
+    }
+  }
+  if {[dict size $groups] < 2 || [tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread] <= 10.0} {
+    continue
+  }
+  dict for {square iterms} $groups {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}] \
+      -location [list [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}]] -buffer_name clock_cluster
+  }
 }
 detailed_placement
+estimate_parasitics -placement
+
+# Points with their parents and depth
+set points {}
+dict for {name point} [tree_points] {
+  dict set points $name [lindex $point 0]
+}
+set parent {}
+set children {}
+dict for {name pin} $points {
+  set above [branch_above [[$block findInst $name] findITerm $pin] $points]
+  dict set parent $name $above
+  dict lappend children $above $name
+}
+proc depth {name} {
+  set above [dict get $::parent $name]
+  return [expr {$above eq "" ? 0 : [depth $above] + 1}]
+}
+set levels {}
+dict for {name pin} $points {
+  dict lappend levels [depth $name] $name
+}
+
+# Registers of the top under each point
+set point_registers {}
+foreach register [dict keys [register_latencies]] {
+  set above [branch_above [$block findITerm $register] $points]
+  if {$above eq ""} {
+    error "$register hangs from no point of the top's tree"
+  }
+  dict lappend point_registers $above $register
+}
+
+# Latest register under each point and its latency, from the deepest points up
+proc latest_registers {latencies} {
+  set latest {}
+  foreach level [lsort -integer -decreasing [dict keys $::levels]] {
+    foreach name [dict get $::levels $level] {
+      set found {}
+      if {[dict exists $::point_registers $name]} {
+        foreach register [dict get $::point_registers $name] {
+          lappend found [list [dict get $latencies $register] $register]
+        }
+      }
+      if {[dict exists $::children $name]} {
+        foreach child [dict get $::children $name] {
+          if {[dict exists $latest $child]} {
+            lappend found [dict get $latest $child]
+          }
+        }
+      }
+      if {[llength $found]} {
+        dict set latest $name [lindex [lsort -real -index 0 $found] end]
+      }
+    }
+  }
+  return $latest
+}
+
+# The tiles wait for the latest register of the top
+for {set step 0} {$step < 10} {incr step} {
+  set late [expr {[tcl::mathfunc::max {*}[dict values [register_latencies]]] - [tile_latency]}]
+  puts [format "trunk step %d: latest register of the top %.1f ps after the tiles" $step $late]
+  if {$late <= 5.0} {
+    break
+  }
+  set count [expr {max(1, [buffer_count $late])}]
+  delay_pins [dict create {clock_trunk_l0/A} [list $count u_tile_p0_l0/clk]]
+}
+
+# Every point from the root down
+# Points are delayed by depth, so that a shared delay is in place before the points under it are
+# measured. Each is delayed until its latest register is as near the target as whole buffers allow.
+foreach level [lsort -integer [dict keys $levels]] {
+  for {set round 0} {$round < 6} {incr round} {
+    set target [tile_latency]
+    set latest [latest_registers [register_latencies]]
+    set counts {}
+    foreach name [dict get $levels $level] {
+      set pins [list $name/[dict get $points $name]]
+      if {![dict exists $latest $name] || [lindex $pins 0] in $settled} {
+        continue
+      }
+      lassign [dict get $latest $name] latency register
+      set count [buffer_count [expr {$target - $latency}]]
+      if {$count > 0} {
+        dict set counts $pins [list $count $register]
+      }
+    }
+    if {![dict size $counts]} {
+      break
+    }
+    puts [format "depth %d round %d: %d points delayed by %d buffers" $level $round [dict size $counts] \
+      [delay_pins $counts $target]]
+  }
+}
+
+# Registers still early by more than half a buffer
+# They get buffers of their own, one chain for the registers of one clock net that need the same count.
+for {set round 0} {$round < 4} {incr round} {
+  set target [tile_latency]
+  set groups {}
+  dict for {register latency} [register_latencies] {
+    set count [buffer_count [expr {$target - $latency}]]
+    if {$count > 0 && $register ni $settled} {
+      dict lappend groups [list [[[$block findITerm $register] getNet] getName] $count] $register
+    }
+  }
+  set counts {}
+  dict for {group registers} $groups {
+    dict set counts $registers [list [lindex $group 1] [lindex $registers 0]]
+  }
+  if {![dict size $counts]} {
+    break
+  }
+  puts [format "registers round %d: %d groups delayed by %d buffers" $round [dict size $counts] \
+    [delay_pins $counts $target]]
+}
+
+# Spread left by the balance
+set target [tile_latency]
+set offsets [lmap value [dict values [register_latencies]] {expr {$value - $target}}]
+puts [format "top registers %.1f to %.1f ps off the tiles' mean of %.1f ps, %d delay buffers" \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target \
+  [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_delay*]]]
 
 # Setup repair on the built tree
 # Hold is repaired in a session of its own at the fast corner. With both corners loaded, axi_clk got the

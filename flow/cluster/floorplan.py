@@ -20,22 +20,8 @@ def fail(message):
     sys.exit(f"ERROR floorplan: {message}")
 
 
-# Tile abstract without its M5 obstruction
-# The global router takes about 5 of the 9 M6 tracks in every gcell over a macro whose abstract blocks
-# M5 whole, although the tile leaves M6 free. M5 is blocked by obstructions of the top instead, laid
-# below once the tiles are placed, and the abstract is read from a copy without its M5 rectangle.
-with open(os.environ["CLUSTER_TILE_LEF"]) as source:
-    abstract = source.read()
-head, found, obstructions = abstract.partition("\n  OBS\n")
-m5_rule = re.compile(r"^    LAYER M5 ;\n(?:     RECT [^\n]*\n)+", re.MULTILINE)
-if not found or len(m5_rule.findall(obstructions)) != 1:
-    sys.exit("ERROR floorplan: the tile abstract has no single M5 obstruction to move")
-tile_lef = os.path.join(os.environ["CLUSTER_DIR"], "viu_tile_top.lef")
-with open(tile_lef, "w") as copy:
-    copy.write(head + found + m5_rule.sub("", obstructions))
-
 tcl("source flow/common.tcl")
-tcl(f"read_lef {tile_lef}")
+tcl(f"read_lef {os.environ['CLUSTER_TILE_LEF']}")
 tcl(f"read_verilog {os.environ['CLUSTER_INPUT']}")
 tcl("link_design viu_cluster")
 
@@ -72,6 +58,12 @@ if sorted(tiles) != [(pipe, lane) for pipe in range(6) for lane in range(2)]:
     fail(f"expected the twelve tiles u_tile_p0_l0 to u_tile_p5_l1, found {sorted(tiles)}")
 
 master = tiles[0, 0].getMaster()
+
+# The tile's abstract leaves M5 open to the obstructions laid below. A whole-tile M5 rectangle made the
+# global router take about 5 of the 9 M6 tracks over every tile.
+if any(box.getTechLayer().getName() == "M5" for box in master.getObstructions()):
+    fail("the tile abstract blocks M5, which the floorplan blocks over the tiles itself")
+
 tile_width = master.getWidth()
 tile_height = master.getHeight()
 master_terms = master.getMTerms()

@@ -34,6 +34,56 @@ proc report_path_groups {file} {
   close $channel
 }
 
+# Branches of the top's tree
+# A branch begins at the clock input of one of the top's clock gates, or of a buffer that feeds
+# registers apart from the gates beside them (clock_top_registers, clock_registers_N). The buffer
+# that feeds the gates from the root (clock_top_gates) heads the gates' shared part.
+proc clock_branch_points {} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+      dict set points [$inst getName] CLK
+    } elseif {[regexp {^clock_(top_registers|top_gates|registers_\d+)$} [$inst getName]]} {
+      dict set points [$inst getName] A
+    }
+  }
+  return $points
+}
+
+# The branch of a pin: the nearest branch point above it, found back through the tree's buffers
+proc branch_above {iterm points} {
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[dict exists $points [$inst getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+  }
+}
+
+# Clock latency in ps of every register of the top at one corner, both clocks, grouped by branch
+proc branch_latencies {corner points} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict lappend found [branch_above [sta::sta_to_db_pin $pin] $points] [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  return $found
+}
+
+proc centre {values} {
+  return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # Clock arrival at the top's registers and at the tiles' registers, by corner
 # A tile's registers are taken at its clock pin plus the mean of the min and max clock_tree_path arcs
 # of that corner's timing model, and the file gives the spread of those arcs as well.
@@ -50,32 +100,47 @@ proc tile_insertion {lib} {
 }
 
 proc report_clock_arrivals {file libs} {
+  sta::worst_slack_cmd max
   set channel [open $file w]
-  puts $channel [format "%-7s %-24s %9s %9s %9s" corner group "min (ps)" "mean (ps)" "max (ps)"]
-  set all_top [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  puts $channel [format "%-7s %-30s %9s %9s %9s" corner group "min (ps)" "mean (ps)" "max (ps)"]
+  set points [clock_branch_points]
   dict for {corner lib} $libs {
     lassign [tile_insertion $lib] inside_min inside_max
     set inside [expr {($inside_min + $inside_max) / 2.0}]
-    set top {}
-    dict for {pin corners} $all_top {
-      lappend top [expr {[dict get $corners $corner] * 1e12}]
-    }
     set pins {}
     set tiles {}
     foreach pin [get_pins u_tile_p*_l*/clk] {
       set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner] * 1e12}]
       lappend pins $arrival
       lappend tiles [expr {$arrival + $inside}]
-      puts $channel [format "%-7s %-24s %9.1f" $corner [get_full_name $pin] $arrival]
+      puts $channel [format "%-7s %-30s %9.1f" $corner [get_full_name $pin] $arrival]
     }
-    foreach {label values} [list "top registers" $top "tile clock pins" $pins "tile registers (mean)" $tiles] {
-      puts $channel [format "%-7s %-24s %9.1f %9.1f %9.1f" $corner $label [tcl::mathfunc::min {*}$values] \
-        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+    set tile_mean [mean $tiles]
+    set branches [branch_latencies $corner $points]
+    set top [concat {*}[dict values $branches]]
+    set offsets [lmap value $top {expr {$value - $tile_mean}}]
+    foreach {label values} [list "top registers" $top "tile clock pins" $pins "tile registers (mean)" $tiles \
+        "top registers off the tile mean" $offsets] {
+      puts $channel [format "%-7s %-30s %9.1f %9.1f %9.1f" $corner $label [tcl::mathfunc::min {*}$values] \
+        [mean $values] [tcl::mathfunc::max {*}$values]]
     }
+    puts $channel [format "%-7s %-30s %9.1f" $corner "tile clock pin spread" \
+      [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
     set everything [concat $top $tiles]
-    puts $channel [format "%-7s %-24s %9.1f" $corner "skew, top and tile means" \
+    puts $channel [format "%-7s %-30s %9.1f" $corner "skew, top and tile means" \
       [expr {[tcl::mathfunc::max {*}$everything] - [tcl::mathfunc::min {*}$everything]}]]
-    puts $channel [format "%-7s %-24s %9.1f %9.1f" $corner "inside a tile (model)" $inside_min $inside_max]
+    puts $channel [format "%-7s %-30s %9.1f %9.1f" $corner "inside a tile (model)" $inside_min $inside_max]
+
+    # Each branch against the tiles' mean
+    puts $channel ""
+    puts $channel [format "%-7s %-44s %9s %9s %9s %9s" $corner branch registers "min (ps)" "max (ps)" "off (ps)"]
+    foreach branch [lsort [dict keys $branches]] {
+      set values [dict get $branches $branch]
+      puts $channel [format "%-7s %-44s %9d %9.1f %9.1f %9.1f" $corner [expr {$branch eq "" ? "(port)" : $branch}] \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[centre $values] - $tile_mean}]]
+    }
+    puts $channel ""
   }
   close $channel
   puts [read [open $file]]

@@ -3,9 +3,26 @@ source flow/common.tcl
 read_db $::env(TILE_INPUT)
 kit_settings
 
-# Blocking M1 to M5 whole leaves the cluster only M6 and M7 over the tile.
+# Abstract
+# M1 to M4 are blocked over the whole tile. M5 is left out of the obstructions, because the cluster
+# blocks it over the tiles with its own obstructions, cut around the tile's pins and straps. A
+# whole-tile M5 rectangle made the cluster's global router take about 5 of the 9 M6 tracks over
+# every tile. The cluster lays out with this file as written.
 if {$::env(TILE_VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_OUTPUT)
+  set channel [open $::env(TILE_OUTPUT)]
+  set abstract [read $channel]
+  close $channel
+  set m5_rule {\n    LAYER M5 ;\n(?:     RECT [^\n]*\n)+}
+  set obstructions [string first "\n  OBS\n" $abstract]
+  if {$obstructions < 0 || [llength [regexp -all -inline -start $obstructions $m5_rule $abstract]] != 1} {
+    error "the abstract has no single M5 obstruction to leave out"
+  }
+  set abstract [string replace $abstract $obstructions end \
+    [regsub $m5_rule [string range $abstract $obstructions end] "\n"]]
+  set channel [open $::env(TILE_OUTPUT) w]
+  puts -nonewline $channel $abstract
+  close $channel
   exit
 }
 
