@@ -10,7 +10,7 @@ refinements made afterwards (port encodings, the reset, freeze and result-pin
 rules, mask slicing, the AXI registers and counters) got the same treatment,
 and R12 to R15 come from it. R16 to R20 are faults that later runs showed, with the run
 that found each. R21 comes from a second review of the plan, which worked the
-bypass distances against the register file's write timing. R22 and R23 were
+bypass distances against the register file's write timing. R22 to R24 were
 found by the tile's routing.
 
 .. list-table::
@@ -250,7 +250,24 @@ found by the tile's routing.
        give way to one on the merged shifter result, which ends at R2's flag
        register and not at the count pins.
      - shift_all, bypass and the other bench runs; global route of the tile
-       (tile_route3)
+       (run record "Third pass of the tile"), where it took about 30 of the
+       nets at the worst cut
+   * - R24
+     - The tile was sized at 52% of its synthesized cell area. Port buffers,
+       placement repair, the clock tree and hold repair then took it to 60%
+       placed and 65% routed, and on a lane whose wiring runs east and west
+       on M2 and M4 alone, global route after the tree overflowed by 2,931
+       even with the hold buffers halved.
+     - high
+     - The outline is sized for the placed cell area: the synthesized cells
+       with scan flops, one BUFx2 per port and a repair allowance of 12%,
+       measured on the tile. The tile grows to 260.442 x 21.600 um and the
+       die with it, still 3:1. The placed tile stands at 52.9%, and CI's
+       floorplan check holds it to 52% within two points. A scripted clock
+       tree with gate copies per group of 24 registers took the hold buffers
+       from 820 to 107.
+     - floorplan check in CI; global route of the tile, 55 overflow after
+       the tree (run record "Third pass of the tile")
 
 Cases worked through without finding a fault: two collisions on pipes one
 cycle apart (frozen cycles c+4 and c+6, each pair of results in age order), a

@@ -586,7 +586,7 @@ at their bit columns and everything else on its north edge.
    * - West strip (the top's logic, west pins)
      - 24 um wide, full height
    * - Channel between the halves
-     - 6 to 8 um (6.048 um for the current tile)
+     - 6 to 12 um (9.558 um for the current tile)
    * - East margin
      - 4 um
    * - South strip (pin escape and repeaters)
@@ -603,9 +603,9 @@ site width, so that every tile pin stands on one of the top's M5 tracks. The
 channel between the halves is the narrowest one of at least 6 um that also puts
 the east tiles a whole number of the tile's M5 strap pitches from the west ones,
 so that one set of the top's channel stripes lands on the straps of both halves.
-With the strips, channels and rounding of the current tile the die is
-543.510 x 181.170 um, 3.000:1 (run record "Top level: scan, clock tree, global
-and detailed route").
+With the strips, channels and rounding of the current tile (260.442 x 21.600
+um) the die is 558.090 x 186.030 um, 3.000:1 (run record "Third pass of the
+tile").
 
 Tile and die size
 -----------------
@@ -638,17 +638,19 @@ dimensions move together, which is why we never resize the tile by its height
 alone.
 
 The west strip holds about 15,000 cells, roughly 1,500 um² at the tiles'
-average cell size, in 4,300 um², which leaves room for the west pins' escape.
+average cell size, in about 4,500 um², which leaves room for the west pins' escape.
 
 Channels
 --------
 
 The forwarding wires cross a pair's channel straight, since each ``fwd_out``
 pin sits a track away from its ``fwd_in`` partner, so they need no channel
-width. The count flags do the same beside the count pins. The wires that run
+width. The two wires of a bit still swap tracks in the channel, so each such
+pair of pins has a free M5 track on either side, which gives the swap its
+room. The count flags do the same beside the count pins. The wires that run
 east along a pair (two control words, four mask slices and four compare masks,
 two broadcast elements, two shift counts and the scan chains, about 380 in the
-west half) use M6 over the two tiles and the channel. That band is 2H + 8 = 48.8 um tall, about 760 M6 tracks at 64 nm, so
+west half) use M6 over the two tiles and the channel. That band is 2H + 8 = 51.2 um tall, about 800 M6 tracks at 64 nm, so
 the wires take about half. The channel's 29 rows hold the repeaters of those
 wires, the hold buffers and the pair's clock tap. The channels between pairs
 hold the facing operand and result pins of pipes 1 and 2, or 3 and 4.
@@ -660,13 +662,13 @@ The south edge holds the 6,144 operand and result pins in the register file's
 order: by 64-bit column (columns 0 and 1 above the lane-0 tiles, 2 and 3 above
 the lane-1 tiles), then by bit, and at each bit the 24 buses in pipe order
 (``opa``, ``opb``, ``opc``, ``res`` of pipe 0, then of pipe 1, and so on). A bit
-column is W / 128 = 1.95 um wide and holds 24 pins, an average pitch of 81 nm.
+column is W / 128 = 2.03 um wide and holds 24 pins, an average pitch of 85 nm.
 The pins are on M5, where a column has 40 tracks at 48 nm. The 54 result valid
 and tag pins stand at the west end of the south edge, below the west strip.
 
 The west edge holds 514 pins: 270 issue inputs, ``iss_stall``, 106 AXI4-Lite
 signals, ``clk`` (at the middle), ``aclk_en``, the two resets, ``scan_en`` and
-132 scan inputs and outputs. Over 179 um that is a pitch of about 350 nm on the
+132 scan inputs and outputs. Over 184 um that is a pitch of about 360 nm on the
 horizontal layers M4 and M6.
 
 Routing over the tiles

@@ -140,3 +140,73 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - 9,311
      - 3,222 (the top's own cells)
      - cluster_route1.rst
+   * - Tile trial A: HB delay cells for hold repair
+     - tile
+     - global route
+     - -3.5 (tree)
+     - not read
+     - -12.1 (tree)
+     - 2,931
+     - not routed
+     - not read
+     - tile_route3.rst
+   * - Tile trial B: A sized for its placed area (270.162 x 22.680 um)
+     - tile
+     - detailed route, four passes
+     - -6.6 (tree); -221.5 (global route)
+     - not read
+     - -5.4 (tree)
+     - 103
+     - 10,908
+     - 3,225 (tree)
+     - tile_route3.rst
+   * - Tile trial C: count flags, placed-area sizing, spaced fwd pins
+     - tile
+     - detailed route, two passes
+     - -6.8 (tree); -237.2 (global route)
+     - not read
+     - -14.1 (tree)
+     - 133
+     - 22,234
+     - 3,050 (tree)
+     - tile_route3.rst
+   * - Tile trial D: C with 30% of M2 held back in global route
+     - tile
+     - global route
+     - -704.1 (global route)
+     - not read
+     - -128.3 (global route)
+     - 3,454
+     - not routed
+     - 3,050 (tree)
+     - tile_route3.rst
+   * - Tile trial E: C with density 0.56 and routability mode
+     - tile
+     - detailed route, two passes
+     - -5.0 (tree); -276.5 (global route)
+     - not read
+     - -16.5 (tree)
+     - 84
+     - 17,475
+     - not read
+     - tile_route3.rst
+   * - Tile third pass: E with the scripted clock tree and repair at global route
+     - tile
+     - detailed route (not finished when this landed)
+     - -5.2 (tree); -190.5 (global route, repaired)
+     - not read
+     - +0.2 (tree); -9.8 (global route)
+     - 66
+     - 16,469 (second pass)
+     - 3,077 (tree)
+     - tile_route3.rst
+   * - Top clock balanced to the tiles' mean (interim views of the second-pass tile)
+     - top
+     - clock tree and hold repair
+     - -185.0 (tree)
+     - not read
+     - +4.4 (after hold repair)
+     - not routed
+     - not routed
+     - not read
+     - cluster_clock2.rst

@@ -10,32 +10,35 @@ to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event coun
 
 ![Routed top level: the register-file buses on M7 over the twelve tiles, the M8 and M9 grid, and the west strip with the top's logic](runs/pictures/cluster_route1_layout.png)
 
-**Status: not signed off.** Both levels now run from synthesis to a routed database and the tile to its
-GDS, but neither routes clean, and neither has been through a whole sign-off run from its GDS. The figures below come from
-the runs named beside them (records in `runs/`), made on the RTL and flow of commit 7ae4d1d (later commits change only comments, documents, pictures and the pending list); the top's
-figures rest on interim views of the tile with estimated parasitics.
+**Status: not signed off.** The tile's global route now fits (66 overflow after the clock tree, from
+3,498), its scripted clock tree holds its registers within 14.4 ps, and the top's tree is balanced to the
+tiles' mean, but the tile's detailed route of this round had not finished when it landed, and neither
+level has been through a whole sign-off run from its GDS. The figures below come from the runs named
+beside them (records in `runs/`). Tile figures of the third pass are from the RTL and flow of commit
+40a2bfa; the top's clock figures are from commit 850ddb4, on interim views of the tile with estimated
+parasitics; older figures name their runs.
 
 ## Targets against measured results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF FAIL in its last whole run (before the wiring change, with no routed database); top: SIGNOFF FAIL in a whole run started before its route ended (lock, design, bench, coverage, mutants, size and goals pass); every miss in `signoff/pending` | tile_route1, cluster_route1 |
-| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile placed: -5.1 ps; after the tree: -2.6 ps; routed with 45,925 violations: -533.2 ps; top routed on interim tile views: -275.4 ps (from the tiles, on the models' global-route detours) | tile_route2, cluster_route1 |
-| Hold at FF, 8 ps uncertainty | tile after the tree and repair: +0.5 ps, routed with its violations: -40.2 ps; top after its FF hold repair: +4.9 ps | tile_route2, cluster_route1 |
-| Skew within 100 ps across tiles and top | tile's own tree: 93 ps at SS; top and tiles together: 270.1 ps at SS routed, 150.9 ps at FF after the tree (missed) | tile_route2, cluster_route1 |
+| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile placed: -8.2 ps; after the tree: -5.2 ps; at global route after its repair: -190.5 ps (global-route parasitics); not yet routed in this pass (the second pass read -533.2 ps on its shorted wiring); top routed on older interim tile views: -275.4 ps | tile_route3, tile_route2, cluster_route1 |
+| Hold at FF, 8 ps uncertainty | tile after the tree: +0.2 ps with 107 hold buffers (1,593 in the second pass); at global route -9.8 ps; top after its FF hold repair: +4.4 ps on interim views | tile_route3, cluster_clock2 |
+| Skew within 100 ps across tiles and top | tile registers 230.8 to 245.2 ps at SS (14.4 ps) and 133.3 to 145.2 ps at FF; top and tiles together, flat on estimated parasitics at the tree stage: 102.4 ps at SS (missed), 49.0 ps at FF; routed: not measured | tile_route3, cluster_clock2 |
 | AXI4-Lite clock 450 MHz, divided from the core clock | clock gate on `aclk_en`, generated clock in the SDC | |
 | Port budgets: register file 445 ps, issue and stall 610 ps, AXI 890 ps | in the SDC, from the mean clock arrival; top routed: rf_in +125.6 ps, rf_out -25.1 ps, issue -196.1 ps, stall +43.8 ps, AXI out -87.9 ps, AXI in -9.3 ps | cluster_route1 |
 | Modes: functional, 100 MHz scan shift, clock gating, synchronous reset | both modes constrained; 8 clock gates per tile and 68 in the top; synchronous resets | |
 | Full scan, chains of at most 400 flops | tile: 5 chains of 368 and 372; top: 6 chains of 300 and 298; all 66 shifted end to end in simulation | cluster_route1 |
-| Outline three times as wide as tall | 543.510 x 181.170 um, 3.000:1 | cluster_route1 |
-| Tile utilization 52% | floorplan sized for 52% of the synthesized area; 65% after the tree and hold repair | tile_route2 |
-| Channels between tiles at most 12 um | 8.10 um between tiles, 6.05 um between the halves | cluster_route1 |
+| Outline three times as wide as tall | 558.090 x 186.030 um, 3.000:1, around the tile of the third pass | tile_route3 |
+| Tile utilization 52% | 52.9% placed (sized for the placed area), 56.1% after the tree and hold repair | tile_route3 |
+| Channels between tiles at most 12 um | 8.10 um between tiles, 9.56 um between the halves | tile_route3 |
 | South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end | cluster_groute1 |
 | West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | cluster_groute1 |
-| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: global route 3,498 overflow after the tree, detailed route 45,925 violations after four passes, GDS written (sign-off's DRC finds M4 and V4 spacing faults, LVS 380 shorts); top: global route 0 overflow, detailed route 9,311 violations after two passes | tile_route2, cluster_route1 |
+| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: global route 66 overflow after the tree and its repair, detailed route not finished (30,613 and 16,469 violations after its first two passes); second pass: 45,925 violations, its GDS with M4 and V4 spacing faults and 380 LVS shorts; top: global route 0 overflow, detailed route 9,311 violations after two passes on the old tile | tile_route3, tile_route2, cluster_route1 |
 | Static IR drop within 3% per rail (1% tile, 2% top) | not measured | |
-| SLVT at most 28% of cells per level | tile 2.9% after the tree; top 0% at synthesis | tile_route2 |
-| About 330,000 cells: tile 26,000, top 15,000 | tile 24,835 (4.5% under, at the largest `FWD_DEPTH` of 3), top 14,659, cluster 312,679 at synthesis | tile_wiring |
+| SLVT at most 28% of cells per level | tile 4.0% after the tree; top 0% at synthesis | tile_route3 |
+| About 330,000 cells: tile 26,000, top 15,000 | tile 22,620 at synthesis (13% under, at the largest `FWD_DEPTH` of 3) and 25,671 placed; top 14,659; cluster 286,099 at synthesis | tile_route3 |
 | Six 256-bit ops per cycle (goal 5.99) | 6.00 in the workload run, no freeze | bench |
 | Latency at most 3 cycles (add, logic, compare, min/max) and 4 (the rest) | 3 and 4 cycles, checked on every result by the bench | bench |
 | Stall and broadcast arrival at each tile's pins, per corner, with slack | script written (`make signoff`), not yet run on routed databases | |
