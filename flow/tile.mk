@@ -233,3 +233,17 @@ tile-pictures: $(TILE_DIR)/8_groute.odb $(TILE_DIR)/6_final.odb
 	  TILE_INPUT=$$database TILE_REPORTS=$(TILE_REPORTS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -gui -no_settings flow/tile/picture.tcl; \
 	done
+
+# Interim views from the global-route database, for the cluster's runs before the tile is routed:
+# make tile-interim-views, then CLUSTER_TILE_VIEWS=build/viu_tile/interim_views on the cluster's targets.
+TILE_INTERIM_VIEWS := $(TILE_DIR)/interim_views
+.PHONY: tile-interim-views
+tile-interim-views: $(TILE_DIR)/8_groute.odb
+	@mkdir -p $(TILE_INTERIM_VIEWS)
+	$(TILE_ENV) TILE_INPUT=$< TILE_VIEW=lef TILE_VIEWS=1 TILE_OUTPUT=$(TILE_INTERIM_VIEWS)/$(TILE).lef \
+	  KIT_VTS="$(TILE_LATE_VTS)" KIT_CORNERS=SS $(OPENROAD_TCL) -log $(TILE_LOGS)/interim_lef.log flow/tile/views.tcl
+	for corner in SS TT FF; do \
+	  $(TILE_ENV) TILE_INPUT=$< TILE_VIEW=liberty TILE_VIEWS=1 TILE_INTERIM=1 \
+	    TILE_OUTPUT=$(TILE_INTERIM_VIEWS)/$(TILE)_$$corner.lib KIT_VTS="$(TILE_LATE_VTS)" KIT_CORNERS=$$corner \
+	    $(OPENROAD_TCL) -log $(TILE_LOGS)/interim_$$corner.log flow/tile/views.tcl; \
+	done

@@ -188,6 +188,44 @@ macros`` on the tree-stage database standing in for it, with the tile's views se
 Six of seven items passed, among them ``lef/viu_tile`` (0 differences from the LEF that the layout was
 made with). ``liberty/viu_tile`` could not run, because the interim views have no TT model.
 
+On the tile of the third pass
+============================
+
+The same clock stage ran on interim views of the third-pass tile (``make tile-interim-views``, which
+writes them from its global-route database with global-route parasitics), through hold repair and global route of the top, on 4 threads.
+The die is 558.090 x 186.030 um around that tile.
+
+.. code-block:: text
+
+   corner  group                           min (ps) mean (ps)  max (ps)
+   SS      top registers                      529.4     546.6     559.4
+   SS      tile clock pins                    279.9     285.9     289.0
+   SS      top registers off the tile mean     -18.3      -1.1      11.7
+   SS      tile clock pin spread                9.1
+   SS      inside a tile (model)              222.9     300.8
+   FF      top registers off the tile mean     -58.3     -29.9     -10.1
+   FF      tile clock pin spread                8.8
+
+Hold repair at FF put in 1,719 buffers (+4.5 ps), against 7,990 on the older views, and global route
+converged with 0 overflow. Setup at global route by group:
+
+.. code-block:: text
+
+   group            WNS (ps)     TNS (ps) endpoints   failing
+   axi_out             -84.4       -242.5        39         3
+   control             -63.3       -362.5       429        43
+   from_tiles         -144.0     -11648.6      8488       209
+   issue               -85.4       -420.1       285        10
+   rf_in               146.8          0.0      4608         0
+   rf_out               -7.7        -15.4      1590         3
+   stall                87.4          0.0         1         0
+   tile_to_tile        -49.2       -576.4      6312        30
+   core_clk            -94.2      -2599.6      3019        94
+
+The tile's model spreads its registers over 78 ps at SS, because its global-route parasitics detour the
+tile's own clock nets through M4; on placement parasitics the same tree spreads them over 14.4 ps. The
+skew over both levels therefore waits for the routed tile's views.
+
 Not checked
 ===========
 

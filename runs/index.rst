@@ -210,3 +210,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - not routed
      - not read
      - cluster_clock2.rst
+   * - Top on interim views of the third-pass tile, balanced clock
+     - top
+     - global route
+     - -144.0 (global route, from_tiles)
+     - -11.6 (from_tiles)
+     - +4.5 (after hold repair)
+     - 0
+     - not routed
+     - not read
+     - cluster_clock2.rst

@@ -30,11 +30,19 @@ if {$::env(TILE_VIEW) eq "lef"} {
 # Each corner is written in a session of its own. With several loaded, every model gets the slow
 # corner's clock to output, which hides hold misses at the cluster. The SDC leaves out its drivers
 # for the views, because write_timing_model counts a driving cell into every arc.
-set spef [file rootname $::env(TILE_OUTPUT)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $spef
+# Interim views, from the global-route database before the tile is routed, take the global route's
+# parasitics instead of extracted ones.
 set ::clock_tree_built 1
-read_sdc $::env(TILE_FUNC_SDC)
-read_spef $spef
+if {[info exists ::env(TILE_INTERIM)]} {
+  read_sdc $::env(TILE_FUNC_SDC)
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+} else {
+  set spef [file rootname $::env(TILE_OUTPUT)].spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_sdc $::env(TILE_FUNC_SDC)
+  read_spef $spef
+}
 write_timing_model -library_name viu_tile_$::env(KIT_CORNERS) $::env(TILE_OUTPUT)

@@ -68,7 +68,8 @@ slack, the SLVT share of each level, the scan-shift and four-state simulations a
 and ends in a summary that names every miss. It takes hours and runs outside CI.
 
 The flow is in `flow/` under make: `make tile-place`, `tile-cts`, `tile-route`, `tile-final` (GDS),
-`tile-views`, `tile-signoff`; `make cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`,
+`tile-views`, `tile-signoff`, and `tile-interim-views` (views from the tile's global route, for top runs
+before the tile is routed); `make cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`,
 `cluster-final` (GDS), `cluster-signoff`; `make scan-shift` and `make xcheck` for the project's own
 scan-shift and four-state checks. Each stage saves a database under `build/` and is redone only when the
 content of its inputs changes. `build/` is never committed.
@@ -88,10 +89,10 @@ content of its inputs changes. `build/` is never committed.
 
 ## What is closed and what is open
 
-Closed: the specification, interface specification and review table (R1 to R22); the reference model and
-its vectors; the RTL at full size with `FWD_DEPTH` 3; the bench (twelve runs, all passing, now with a
+Closed: the specification, interface specification and review table (R1 to R24); the reference model and
+its vectors; the RTL at full size with `FWD_DEPTH` 3; the bench (all runs passing, now with a
 register file model that has no same-cycle write-through and a trace of every legal bypass distance), with
-coverage (243 of 243 lines, 79 of 79 branches) and mutants passing their bars; the floorplans, pins and
+coverage (245 of 245 lines, 89 of 89 branches) and mutants passing their bars; the floorplans, pins and
 scan chains of both levels; the project's own scan-shift, four-state, floorplan, flat-timing, skew,
 stall and broadcast, and SLVT scripts, each seen to fail on a bad input.
 
@@ -103,17 +104,20 @@ checked only at zero, since no run reaches 2^32 events.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- The tile does not route clean. One broadcast element instead of two and a sparse adder took its global
-  route from 6,893 to 1,270 overflow before the tree (review table, R22), but the hold buffers raise it to
-  3,498, in one band at x = 64 to 96 um, and the detailed router left 45,925 violations after four
-  passes. The next cut is the shift-count reduction of the forwarded stages, which still spreads over
-  bits 6 to 63 of the lower element.
-- The top's skew (270.1 ps at SS against 100 ps): the gated branches of its tree are built one by one and
-  not balanced against each other.
-- The top's detailed route (9,311 violations after two passes, most of them M5 spacing and V4 cut
-  spacing where the forwarding pins face each other across the pair channels) and its timing on routed
-  views of the tile (routed WNS -275.4 ps on interim views that carry the tile's global-route detours).
-- The top's GDS (merged with the tile's), the tile's routed views, IR drop, DRC and LVS, the whole sign-off runs of both levels
-  from GDS, flat timing and skew on extracted parasitics, the per-corner stall and broadcast report, and
-  `runs/signoff.csv` (`signoff run --record`).
-- RTL freeze is not declared: the tile's RTL changed for routing in this round and may change again.
+- The tile's detailed route. Sized for its placed area, spread by the placer and with the count flags of
+  R23, its global route after the tree fits (66 overflow, from 3,498; review table, R24), but its detailed
+  route was still in its early passes when this landed (30,613, then 16,469 and 16,500 violations). The
+  lane's middle still carries most of its east-west wiring on M2 and M4: the shifter's A register feeding
+  the byte shuffle, its B register and the broadcast element. The tile's setup at global route is -190.5
+  ps after repair there, on the broadcast element's long nets.
+- The tile's clock on routed wire: its tree holds the registers within 14.4 ps on placement parasitics,
+  but its views from global-route parasitics spread them by 78 ps, since the tree's nets share the
+  crowded M4.
+- The top's skew over both levels: on estimated parasitics at the tree stage 102.4 ps at SS and 49.0 ps
+  at FF, against 100 ps; balanced at SS, the top's registers come 10 to 58 ps before the tiles' mean at FF.
+- The top's detailed route (9,311 violations after two passes on the old tile) is not yet repeated with
+  the spaced forwarding pins, and its timing on routed views of the tile is not yet measured.
+- The top's GDS (merged with the tile's), the tile's routed views, IR drop, DRC and LVS, the whole
+  sign-off runs of both levels from GDS, flat timing and skew on extracted parasitics, the per-corner stall
+  and broadcast report, and `runs/signoff.csv` (`signoff run --record`).
+- RTL freeze is not declared: the tile's RTL changed for routing in this round (R23).
