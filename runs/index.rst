@@ -197,7 +197,7 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - not read
      - +0.2 (tree); -9.8 (global route)
      - 66
-     - 16,469 (second pass)
+     - 5,361 (pass 6)
      - 3,077 (tree)
      - tile_route3.rst
    * - Top clock balanced to the tiles' mean (interim views of the second-pass tile)

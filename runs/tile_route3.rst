@@ -153,3 +153,38 @@ Detailed route ran on 8 threads with up to 20 passes. It had not finished when t
 
    * - Pass
      - Violations
+     - Time on 8 threads
+   * - 0
+     - 30,613
+     - 12 min
+   * - 1
+     - 16,469
+     - 13 min
+   * - 2
+     - 16,500
+     - 12 min
+   * - 3
+     - 9,456
+     - 18 min
+   * - 4
+     - 7,381
+     - 15 min
+   * - 5
+     - 6,114
+     - 14 min
+   * - 6
+     - 5,361
+     - 12 min
+
+The route was stopped when this round landed, after pass 6, so the tile has no routed
+database, GDS or routed views from this pass, and sign-off was not run on it. After the third pass the
+count fell by only 12 to 29% a pass, so at that rate the 20 passes would not end clean. Where the
+remaining faults lie, and whether M2's pin access or the middle of the lane holds them, is the next
+round's first question.
+
+Not checked
+===========
+
+Routed timing, extraction, the tile's skew on routed wire, its GDS, DRC and LVS, IR drop and a whole
+sign-off run. Hold in shift mode after the tree was not read. The top was not run on views of this tile
+beyond global route (run record "Top level: the top's clock balanced against the tiles").

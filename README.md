@@ -35,7 +35,7 @@ parasitics; older figures name their runs.
 | Channels between tiles at most 12 um | 8.10 um between tiles, 9.56 um between the halves | tile_route3 |
 | South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end | cluster_groute1 |
 | West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | cluster_groute1 |
-| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: global route 66 overflow after the tree and its repair, detailed route not finished (30,613 and 16,469 violations after its first two passes); second pass: 45,925 violations, its GDS with M4 and V4 spacing faults and 380 LVS shorts; top: global route 0 overflow, detailed route 9,311 violations after two passes on the old tile | tile_route3, tile_route2, cluster_route1 |
+| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: global route 66 overflow after the tree and its repair, detailed route not finished (30,613, 16,469, 16,500, 9,456, 7,381, 6,114, 5,361 violations after passes 0 to 6); second pass: 45,925 violations, its GDS with M4 and V4 spacing faults and 380 LVS shorts; top: global route 0 overflow, detailed route 9,311 violations after two passes on the old tile | tile_route3, tile_route2, cluster_route1 |
 | Static IR drop within 3% per rail (1% tile, 2% top) | not measured | |
 | SLVT at most 28% of cells per level | tile 4.0% after the tree; top 0% at synthesis | tile_route3 |
 | About 330,000 cells: tile 26,000, top 15,000 | tile 22,620 at synthesis (13% under, at the largest `FWD_DEPTH` of 3) and 25,671 placed; top 14,659; cluster 286,099 at synthesis | tile_route3 |
@@ -106,7 +106,7 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 
 - The tile's detailed route. Sized for its placed area, spread by the placer and with the count flags of
   R23, its global route after the tree fits (66 overflow, from 3,498; review table, R24), but its detailed
-  route was still in its early passes when this landed (30,613, then 16,469 and 16,500 violations). The
+  route had not finished when this landed (30,613, 16,469, 16,500, 9,456, 7,381, 6,114, 5,361 violations after passes 0 to 6). The
   lane's middle still carries most of its east-west wiring on M2 and M4: the shifter's A register feeding
   the byte shuffle, its B register and the broadcast element. The tile's setup at global route is -190.5
   ps after repair there, on the broadcast element's long nets.
