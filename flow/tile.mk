@@ -62,6 +62,12 @@ TILE_DENSITY := 0.56
 TILE_LATE_VTS := R L SL
 TILE_SLVT_PCT := 28
 
+# Detailed route passes, counted from 0
+# The third pass's route took 12 to 14 minutes a pass on 8 threads and left 30,613, 16,469, 16,500, 9,456
+# and 7,381 violations after passes 0 to 4, falling 12 to 29% a pass after that. Five passes give a
+# database for the whole sign-off run within the session's time.
+TILE_ROUTE_PASSES := 4
+
 TILE_ENV = TILE_REPORTS=$(TILE_REPORTS) TILE_FUNC_SDC=$(TILE_FUNC_SDC) \
   TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_REPAIR_ALLOWANCE=$(TILE_REPAIR_ALLOWANCE) TILE_WIDTH_BASE=$(TILE_WIDTH_BASE) \
   TILE_WIDTH_SLOPE=$(TILE_WIDTH_SLOPE) TILE_TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
@@ -179,11 +185,11 @@ $(TILE_DIR)/8_groute.odb: $(TILE_STAMPS)/groute.sha
 	$(TIMED) $(TILE_LOGS)/8_groute.time $(OPENROAD_TCL) -log $(TILE_LOGS)/8_groute.log flow/tile/groute.tcl
 
 $(TILE_STAMPS)/route.sha: $(TILE_DIR)/8_groute.odb FORCE
-	$(call content_stamp,$< flow/common.tcl flow/tile/report.tcl flow/tile/route.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT)
+	$(call content_stamp,$< flow/common.tcl flow/tile/report.tcl flow/tile/route.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT TILE_ROUTE_PASSES)
 
 $(TILE_DIR)/6_final.odb: $(TILE_STAMPS)/route.sha
 	rm -f $(TILE_LOGS)/9_route.log $(TILE_LOGS)/9_route.time
-	$(TILE_ENV) $(TILE_LATE_ENV) TILE_INPUT=$(TILE_DIR)/8_groute.odb TILE_OUTPUT=$@ \
+	$(TILE_ENV) $(TILE_LATE_ENV) TILE_INPUT=$(TILE_DIR)/8_groute.odb TILE_OUTPUT=$@ TILE_ROUTE_PASSES=$(TILE_ROUTE_PASSES) \
 	$(TIMED) $(TILE_LOGS)/9_route.time $(OPENROAD_TCL) -log $(TILE_LOGS)/9_route.log flow/tile/route.tcl
 
 # GDS, streamed by KLayout from the final DEF

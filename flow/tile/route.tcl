@@ -4,12 +4,11 @@ read_db $::env(TILE_INPUT)
 kit_settings
 
 # Detailed route
-# The passes are capped at 20, so that a route that does not converge still ends with a database that
-# sign-off can read. On the tile sized for its placed area the first four passes left 30,398, 17,192,
-# 17,484 and 10,908 violations, 10 to 15 minutes each on 4 threads.
+# The passes are capped, so that a route that does not converge still ends with a database that
+# sign-off can read. The router counts them from 0 to TILE_ROUTE_PASSES.
 set reports $::env(TILE_REPORTS)
 set_routing_layers -signal M2-M5 -clock M4-M5
-detailed_route -droute_end_iter 19 \
+detailed_route -droute_end_iter $::env(TILE_ROUTE_PASSES) \
   -output_drc $reports/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/9_route_antennas.txt
 
