@@ -32,6 +32,11 @@ foreach tile $tile_names {
     set late [through_pin $tile $pins max]
     set early [through_pin $tile $pins min]
     if {$late eq "" || $early eq "" || [lindex $late 0] eq "" || [lindex $early 0] eq ""} {
+      # A lower pipe's tiles never select the pair's element: the cluster ties their ctl_upper low.
+      if {$label eq "bcast_pair" && [regexp {_p[024]_} $tile]} {
+        puts $report [format "%-14s %-11s %8s" $tile $label "not selected (lower pipe)"]
+        continue
+      }
       lappend missing $tile/$label
       puts $report [format "%-14s %-11s %8s" $tile $label "no path"]
       continue
