@@ -220,3 +220,33 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - not routed
      - not read
      - cluster_clock2.rst
+   * - Tile fourth pass: third pass's global route, detailed route capped at five passes
+     - tile
+     - GDS, routed views, whole sign-off run
+     - -201.4 (sign-off, SS)
+     - -26.19
+     - -5.8 (sign-off, FF)
+     - 66
+     - 7,381 (router); 468 deck markers in 8 rules
+     - 3,115
+     - tile_route4.rst
+   * - Tile with the element at both halves (R25)
+     - tile
+     - detailed route
+     - -173.6 (global route, repaired)
+     - not read
+     - -2.2 (global route)
+     - 0
+     - 18,288 (pass 0), 8,024 (pass 1)
+     - 3,205 (global route)
+     - tile_route4.rst
+   * - Top on the fourth-pass tile
+     - top
+     - GDS, whole sign-off run
+     - -175.2 (flow, routed)
+     - -14.68 (flow)
+     - +4.5 (after hold repair)
+     - 0
+     - 8,826 (router, two passes)
+     - 70,332 (placement)
+     - cluster_route2.rst

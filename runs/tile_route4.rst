@@ -150,9 +150,24 @@ The 51 left are M5 spacing 26, M2 and M4 shorts 6 each, M3 spacing 6, M4 spacing
 end-of-line faults. The flow reads setup -203.0 ps at SS and hold -0.8 ps at FF on the routed tile, with
 6.6% SLVT. A repair round that took the wires off the 54 nets that the last report names and routed them
 again rose to 581 violations in its first pass and stopped in its second with DRT-1231 (a pin without an
-access point), so the stage was not kept. The tile's GDS and its routed views were written; it has not had
-a whole sign-off run, and the top has not been routed around it to the end (run record "Top level on the
-fourth-pass tile").
+access point), so the stage was not kept. The tile's GDS and its routed views were written.
+
+A whole sign-off run on this tile, made from a second checkout of the branch (which has no lock folder
+beside it, so lock was not applicable, and no row of ``runs/signoff.csv``, so record failed), passed
+every other check and left these open:
+
+.. code-block:: text
+
+   routing     51 router faults; 26 are M5 spacing between VSS straps and bcast_pair pins on the north edge
+   drc         M4.AUX.3 8, M4.S.1 4
+   lvs         8 shorts
+   slack       setup -201.8 ps at SS (ctl_upper to the element register of bits 127:64), hold -1.4 ps at FF
+   electrical  70 pins over the slew limit on scan_en, 437 ps at worst
+   ir          0.16% on VSS and VDD
+
+The new worst path carries ``ctl_upper`` from the control pins at the centre of the north edge to the
+copy of the element over bits 127:64. The top has not been routed around this tile to the end (run
+record "Top level on the fourth-pass tile").
 
 Sign-off
 ========
@@ -197,4 +212,5 @@ Not checked
 ===========
 
 The tile's route did not end clean, so its DRC, LVS and the routing check judge a layout with known
-shorts. The tile of R25 has not had a whole sign-off run.
+shorts. The tile of R25 has had its whole run in a second checkout only, and the pins that the M5 faults
+name have not been moved yet.
