@@ -10,7 +10,7 @@ refinements made afterwards (port encodings, the reset, freeze and result-pin
 rules, mask slicing, the AXI registers and counters) got the same treatment,
 and R12 to R15 come from it. R16 to R20 are faults that later runs showed, with the run
 that found each. R21 comes from a second review of the plan, which worked the
-bypass distances against the register file's write timing. R22 to R24 were
+bypass distances against the register file's write timing. R22 to R25 were
 found by the tile's routing.
 
 .. list-table::
@@ -268,6 +268,22 @@ found by the tile's routing.
        from 820 to 107.
      - floorplan check in CI; global route of the tile, 55 overflow after
        the tree (run record "Third pass of the tile")
+   * - R25
+     - After R24, the tile's detailed route still left 7,381 violations
+       after five passes, 97.8% of them at x = 60 to 180 um, where global
+       route runs M4 at 90 to 100%. The element register stood beside the
+       broadcast pins over bits 63:0 and spread over the whole lane: 300
+       nets and 9.4% of the tile's east-west span of wire, 83 of the 591
+       nets across the middle of the lane, and the worst path at global
+       route (element to ``cmp_mask``, -190.5 ps).
+     - high
+     - The cluster brings the element to each tile twice, above bits 63:0
+       and above bits 127:64 (``bcast_own`` and ``bcast_pair`` are 128 bits
+       wide), and each half of the lane has its own element register. Global
+       route: overflow 66 to 0, wire 241,575 to 219,731 um, worst setup
+       -190.5 to -173.6 ps. First detailed pass 30,613 to 18,288 violations.
+     - bench; global and detailed route of the tile (run record "Fourth
+       pass of the tile")
 
 Cases worked through without finding a fault: two collisions on pipes one
 cycle apart (frozen cycles c+4 and c+6, each pair of results in age order), a

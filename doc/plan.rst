@@ -453,9 +453,9 @@ All twelve tiles are identical. A tile's operands and result are bits
      - OP0 B bits 63:0
    * - ``bcast_own``, ``bcast_pair``
      - in
-     - 64 each
+     - 128 each
      - north
-     - Broadcast element from the own pipe's and the lower pipe's lane-0 tile
+     - Broadcast element from the own pipe's and the lower pipe's lane-0 tile, twice: bits 63:0 above the lane's bits 63:0 and bits 127:64 above its bits 127:64
    * - ``shift_count_out``
      - out
      - 7

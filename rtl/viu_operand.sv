@@ -18,10 +18,10 @@ module viu_operand
   input  logic [127:0] opb,
   input  logic [127:0] opc,
 
-  // Broadcast element in DS
+  // Broadcast element in DS, one copy for each half of the lane
   output logic [63:0] bcast_out,
-  input  logic [63:0] bcast_own,
-  input  logic [63:0] bcast_pair,
+  input  logic [127:0] bcast_own,
+  input  logic [127:0] bcast_pair,
   input  logic bcast_from_pair,
 
   // Selects in EX1, one copy per slice
@@ -85,13 +85,15 @@ module viu_operand
   // OP1 and broadcast element
   // B is reduced to its shift count a cycle early, so the count mux in EX1 starts from a register.
   // The own or the lower pipe's element is chosen here, beside the broadcast pins, so that only one
-  // element spreads over the lane in EX1. ctl_upper arrives at 740 ps, ahead of the elements at 810 ps.
+  // element spreads over each half of the lane in EX1. ctl_upper arrives at 740 ps, ahead of the
+  // elements at 810 ps. The cluster brings the element to pins over both halves, because one copy
+  // spread over the whole lane took about a tenth of the east-west wiring where the lane is fullest.
   logic decode_clk;
   logic [127:0] op1_a;
   logic [127:0] op1_b;
   logic [127:0] op1_c;
   logic [6:0] op1_count;
-  logic [63:0] element;
+  logic [1:0][63:0] element;
 
   viu_clock_gate u_gate_decode (
     .clk(clk),
@@ -105,7 +107,12 @@ module viu_operand
     op1_b <= op0_b;
     op1_c <= op0_c;
     op1_count <= count_of(op0_b[63:0]);
-    element <= bcast_from_pair ? bcast_pair : bcast_own;
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_element
+    always_ff @(posedge decode_clk) begin
+      element[half] <= bcast_from_pair ? bcast_pair[64*half +: 64] : bcast_own[64*half +: 64];
+    end
   end
 
   // Operand muxes per slice
@@ -130,9 +137,9 @@ module viu_operand
 
     // A 32-bit element fills every word, a 64-bit one alternates its halves
     if (s % 2 == 0) begin : g_low_word
-      assign broadcast_word = {32{select_b_bcast_low[s]}} & element[31:0];
+      assign broadcast_word = {32{select_b_bcast_low[s]}} & element[s/2][31:0];
     end else begin : g_high_word
-      assign broadcast_word = ({32{select_b_bcast_low[s]}} & element[31:0]) | ({32{select_b_bcast_high[s]}} & element[63:32]);
+      assign broadcast_word = ({32{select_b_bcast_low[s]}} & element[s/2][31:0]) | ({32{select_b_bcast_high[s]}} & element[s/2][63:32]);
     end
 
     // Kept as nets so that synthesis cannot move the R1 inputs away from the last level.
@@ -169,7 +176,7 @@ module viu_operand
   // A 32-bit element stands in both halves of B[63:0].
   (* keep *) logic [6:0] far_count;
 
-  assign far_count = ({7{select_b_file[COUNT_SLICE]}} & op1_count) | ({7{select_b_bcast_low[COUNT_SLICE]}} & count_of({2{element[31:0]}})) | ({7{select_b_bcast_high[COUNT_SLICE]}} & count_of(element)) | later_count;
+  assign far_count = ({7{select_b_file[COUNT_SLICE]}} & op1_count) | ({7{select_b_bcast_low[COUNT_SLICE]}} & count_of({2{element[COUNT_SLICE/2][31:0]}})) | ({7{select_b_bcast_high[COUNT_SLICE]}} & count_of(element[COUNT_SLICE/2])) | later_count;
 
   assign shift_count_out = far_count | ({7{select_b_own[COUNT_SLICE][0]}} & count_of_flag(own_high[0], own_results[5:0])) | ({7{select_b_pair[COUNT_SLICE][0]}} & count_of_flag(pair_high[0], pair_results[5:0]));
 

@@ -100,11 +100,13 @@ for bit in range(lane_bits):
         index = nearest_free("north", centre, spread=True, count=2)
         for offset, bterm in enumerate(pair):
             place(bterm, "north", index + offset)
-    if bit in buses["bcast_out"]:
-        group = [buses[name][bit] for name in ("bcast_out", "bcast_own", "bcast_pair")]
-        index = nearest_free("north", centre, spread=True, count=len(group))
-        for offset, bterm in enumerate(group):
-            place(bterm, "north", index + offset)
+
+    # The broadcast inputs come twice, bit b of the element at column b and at column b + 64, so
+    # that each copy of the element register spreads over its own half of the lane only.
+    group = [buses[name][bit] for name in ("bcast_out", "bcast_own", "bcast_pair") if bit in buses[name]]
+    index = nearest_free("north", centre, spread=True, count=len(group))
+    for offset, bterm in enumerate(group):
+        place(bterm, "north", index + offset)
 
 # Clock at the centre of the north edge, where the cluster's spine taps the pair's channel
 clock_index = nearest_free("north", width / 2, spread=True)
