@@ -586,7 +586,7 @@ at their bit columns and everything else on its north edge.
    * - West strip (the top's logic, west pins)
      - 24 um wide, full height
    * - Channel between the halves
-     - 6 to 12 um (9.558 um for the current tile)
+     - 6 to 12 um (7.128 um for the current tile)
    * - East margin
      - 4 um
    * - South strip (pin escape and repeaters)
@@ -603,8 +603,8 @@ site width, so that every tile pin stands on one of the top's M5 tracks. The
 channel between the halves is the narrowest one of at least 6 um that also puts
 the east tiles a whole number of the tile's M5 strap pitches from the west ones,
 so that one set of the top's channel stripes lands on the straps of both halves.
-With the strips, channels and rounding of the current tile (260.442 x 21.600
-um) the die is 558.090 x 186.030 um, 3.000:1 (run record "Third pass of the
+With the strips, channels and rounding of the current tile (262.872 x 21.870
+um) the die is 562.950 x 187.650 um, 3.000:1 (run record "Fourth pass of the
 tile").
 
 Tile and die size
