@@ -281,7 +281,9 @@ found by the tile's routing.
        and above bits 127:64 (``bcast_own`` and ``bcast_pair`` are 128 bits
        wide), and each half of the lane has its own element register. Global
        route: overflow 66 to 0, wire 241,575 to 219,731 um, worst setup
-       -190.5 to -173.6 ps. First detailed pass 30,613 to 18,288 violations.
+       -190.5 to -173.6 ps. Detailed route 30,613 to 18,288 violations
+       after the first pass, and 51 after twenty passes against 7,381
+       after five.
      - bench; global and detailed route of the tile (run record "Fourth
        pass of the tile")
 
