@@ -158,9 +158,12 @@ print(f"west strip {um(lane_x[0]):.3f}, gap between halves {um(lane_x[1] - lane_
 print(f"south strip {um(south_strip):.3f}, channels {um(channel):.3f}, north strip {um(north_strip):.3f} um")
 
 # M5 over the tiles
-# The obstructions leave open every M5 pin of the tile, with one M5 pitch beside each signal pin and
-# below its end for the access via.
+# The obstructions leave open every M5 pin of the tile, with room beside each signal pin and one M5
+# pitch below its end for the access via. The router spaces a wire from an obstruction as from wide
+# metal, 72 nm on M5 against 24 nm from a wire of minimum width. With one pitch beside each pin, every
+# wire into a pin broke that rule, 5,942 times in the top's route of the third pass.
 m5 = db.getTech().findLayer("M5")
+pin_clearance = m5.getSpacing(10 * m5.getWidth(), 10 * m5.getWidth())
 obstruction_count = 0
 
 
@@ -203,7 +206,7 @@ for inst in tiles.values():
     for left, right in zip(columns[::2], columns[1::2]):
         obstruct(left, box.yMin() + depth, right, box.yMax() - depth)
         for y1, y2 in ((box.yMin(), box.yMin() + depth), (box.yMax() - depth, box.yMax())):
-            gaps = sorted((pin.xMin() - m5_pitch, pin.xMax() + m5_pitch) for pin in edge_pins
+            gaps = sorted((pin.xMin() - pin_clearance, pin.xMax() + pin_clearance) for pin in edge_pins
                           if pin.yMin() < y2 and pin.yMax() > y1 and pin.xMax() > left and pin.xMin() < right)
             start = left
             for gap_left, gap_right in gaps:
