@@ -8,40 +8,41 @@ gangs its two pipes for one 512-bit op. The cluster is twelve copies of one hard
 (`viu_tile`) under a top level (`viu_cluster`) that holds the issue registers, the mask registers k1
 to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event counters.
 
-![Routed top level: the register-file buses on M7 over the twelve tiles, the M8 and M9 grid, and the west strip with the top's logic](runs/pictures/cluster_route1_layout.png)
+![Routed top level: the register-file buses on M7 over the twelve tiles, the M8 and M9 grid, and the west strip with the top's logic](runs/pictures/cluster_route2_layout.png)
 
-**Status: not signed off.** The tile's global route now fits (66 overflow after the clock tree, from
-3,498), its scripted clock tree holds its registers within 14.4 ps, and the top's tree is balanced to the
-tiles' mean, but the tile's detailed route of this round had not finished when it landed, and neither
-level has been through a whole sign-off run from its GDS. The figures below come from the runs named
-beside them (records in `runs/`). Tile figures of the third pass are from the RTL and flow of commit
-40a2bfa; the top's clock figures are from commit 850ddb4, on interim views of the tile with estimated
-parasitics; older figures name their runs.
+**Status: not signed off.** Both levels have been through a whole sign-off run from their GDS: the tile
+of the fourth pass, whose detailed route was capped at five passes and left 7,381 violations, and the
+top laid out around it. Both runs gave SIGNOFF FAIL, and every miss stands in `signoff/pending` with its
+figure. The tile's faults lie in the middle of the lane, where its east-west wiring fills M2 and M4.
+Bringing the broadcast element to both halves of the tile (review table, R25) took that tile's route from
+7,381 violations after five passes to 51 after twenty. The RTL is frozen with R25 (see the end of this
+file). Figures of the fourth pass come from the RTL and flow of commit e2f4ba6 and those of R25 from the
+RTL and flow merged in commit c178225, each in the run named beside it (records in `runs/`).
 
 ## Targets against measured results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF FAIL in its last whole run (before the wiring change, with no routed database); top: SIGNOFF FAIL in a whole run started before its route ended (lock, design, bench, coverage, mutants, size and goals pass); every miss in `signoff/pending` | tile_route1, cluster_route1 |
-| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile placed: -8.2 ps; after the tree: -5.2 ps; at global route after its repair: -190.5 ps (global-route parasitics); not yet routed in this pass (the second pass read -533.2 ps on its shorted wiring); top routed on older interim tile views: -275.4 ps | tile_route3, tile_route2, cluster_route1 |
-| Hold at FF, 8 ps uncertainty | tile after the tree: +0.2 ps with 107 hold buffers (1,593 in the second pass); at global route -9.8 ps; top after its FF hold repair: +4.4 ps on interim views | tile_route3, cluster_clock2 |
-| Skew within 100 ps across tiles and top | tile registers 230.8 to 245.2 ps at SS (14.4 ps) and 133.3 to 145.2 ps at FF; top and tiles together, flat on estimated parasitics at the tree stage: 102.4 ps at SS (missed), 49.0 ps at FF; routed: not measured | tile_route3, cluster_clock2 |
+| Sign-off: SIGNOFF PASS at every level | not signed off; tile and top: SIGNOFF FAIL in whole runs from GDS, the misses in `signoff/pending`; tile of R25: SIGNOFF FAIL on routing, DRC, LVS, slack and slew only, in a run from a second checkout | tile_route4, cluster_route2 |
+| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile, sign-off on the routed fourth pass: -201.4 ps (control inputs into the control registers); top, sign-off on the tile's views: -175.2 ps (mask register write to read), outputs -98.9 ps; flat over both levels: -253.9 ps; tile of R25, sign-off: -201.8 ps (ctl_upper to the upper half's element register) | tile_route4, cluster_route2 |
+| Hold at FF, 8 ps uncertainty | tile, sign-off: -5.8 ps (14 endpoints); top, sign-off: -69.0 ps (2,008 endpoints, the top's own registers); flat: -69.0 ps; tile of R25, sign-off: -1.4 ps | tile_route4, cluster_route2 |
+| Skew within 100 ps across tiles and top | flat on extracted parasitics over 24,094 registers: 130.8 ps at SS and 135.9 ps at FF (missed); inside the routed tile 71.7 ps at SS; sign-off's port check on the tile: 14.8 ps from the mean | cluster_route2, tile_route4 |
 | AXI4-Lite clock 450 MHz, divided from the core clock | clock gate on `aclk_en`, generated clock in the SDC | |
-| Port budgets: register file 445 ps, issue and stall 610 ps, AXI 890 ps | in the SDC, from the mean clock arrival; top routed: rf_in +125.6 ps, rf_out -25.1 ps, issue -196.1 ps, stall +43.8 ps, AXI out -87.9 ps, AXI in -9.3 ps | cluster_route1 |
+| Port budgets: register file 445 ps, issue and stall 610 ps, AXI 890 ps | in the SDC, from the mean clock arrival; top routed, in the flow: rf_in +131.3 ps, rf_out -95.0 ps, issue -66.0 ps, stall +108.5 ps, AXI out -67.9 ps, AXI in +49.6 ps | cluster_route2 |
 | Modes: functional, 100 MHz scan shift, clock gating, synchronous reset | both modes constrained; 8 clock gates per tile and 68 in the top; synchronous resets | |
-| Full scan, chains of at most 400 flops | tile: 5 chains of 368 and 372; top: 6 chains of 300 and 298; all 66 shifted end to end in simulation | cluster_route1 |
-| Outline three times as wide as tall | 558.090 x 186.030 um, 3.000:1, around the tile of the third pass | tile_route3 |
-| Tile utilization 52% | 52.9% placed (sized for the placed area), 56.1% after the tree and hold repair | tile_route3 |
-| Channels between tiles at most 12 um | 8.10 um between tiles, 9.56 um between the halves | tile_route3 |
-| South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end | cluster_groute1 |
+| Full scan, chains of at most 400 flops | tile: 5 chains of 370 and 372; top: 6 chains of 300 and 298; on the routed netlists 65 of 66 chains shift end to end, and the top's chain 2 returns 44 of 105 bits wrong | cluster_route2 |
+| Outline three times as wide as tall | 558.090 x 186.030 um, 3.000:1, around the fourth-pass tile; 562.950 x 187.650 um around the tile of R25 | tile_route4 |
+| Tile utilization 52% | 52.9% placed (sized for the placed area), 56.8% on the routed tile (missed by the floorplan check) | tile_route4 |
+| Channels between tiles at most 12 um | 8.10 um between tiles, 9.56 um between the halves (7.13 um around the tile of R25) | tile_route4 |
+| South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end | cluster_route2 |
 | West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | cluster_groute1 |
-| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: global route 66 overflow after the tree and its repair, detailed route not finished (30,613, 16,469, 16,500, 9,456, 7,381, 6,114, 5,361 violations after passes 0 to 6); second pass: 45,925 violations, its GDS with M4 and V4 spacing faults and 380 LVS shorts; top: global route 0 overflow, detailed route 9,311 violations after two passes on the old tile | tile_route3, tile_route2, cluster_route1 |
-| Static IR drop within 3% per rail (1% tile, 2% top) | not measured | |
-| SLVT at most 28% of cells per level | tile 4.0% after the tree; top 0% at synthesis | tile_route3 |
-| About 330,000 cells: tile 26,000, top 15,000 | tile 22,620 at synthesis (13% under, at the largest `FWD_DEPTH` of 3) and 25,671 placed; top 14,659; cluster 286,099 at synthesis | tile_route3 |
+| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: 7,381 router violations after five passes, 468 deck markers in 8 rules, 301 LVS shorts; tile of R25: 51 router violations after twenty passes, 12 deck markers in 2 rules, 8 LVS shorts; top: 8,826 after two passes, 5,942 of them M5 spacing to its own obstructions; with the clearance fixed, around the tile of R25: 3,638 (M5 spacing 169, V4 cut spacing 938) | tile_route4, cluster_route2 |
+| Static IR drop within 3% per rail (1% tile, 2% top) | tile 0.25% (VSS) and 0.20% (VDD); top: VSS 53.7% at one cell in a pair channel (missed, cause not found), VDD 1.02% | tile_route4, cluster_route2 |
+| SLVT at most 28% of cells per level | tile 8.2%, top 0.0% (routed) | tile_route4 |
+| About 330,000 cells: tile 26,000, top 15,000 | tile 22,620 at synthesis (13% under, at the largest `FWD_DEPTH` of 3; 22,982 with R25) and 27,088 routed; top 26,767 placed with its hold buffers; cluster 286,099 at synthesis | tile_route4 |
 | Six 256-bit ops per cycle (goal 5.99) | 6.00 in the workload run, no freeze | bench |
 | Latency at most 3 cycles (add, logic, compare, min/max) and 4 (the rest) | 3 and 4 cycles, checked on every result by the bench | bench |
-| Stall and broadcast arrival at each tile's pins, per corner, with slack | script written (`make signoff`), not yet run on routed databases | |
+| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics: broadcast setup -92.6 ps and the freeze -53.0 ps at SS at the lane-1 tiles, setup +367.8 ps and hold +75.6 ps at FF (`build/signoff/flat/*/stall_broadcast.txt`) | cluster_route2 |
 
 ## Building and testing
 
@@ -65,7 +66,9 @@ early run has no views of a routed tile, so it does not judge the paths into the
 then the project's own checks (flat timing across the hierarchy in OpenSTA for both modes at SS and FF,
 clock skew over every register of both levels, the stall and broadcast arrival at every tile's pins with
 slack, the SLVT share of each level, the scan-shift and four-state simulations and the floorplan check),
-and ends in a summary that names every miss. It takes hours and runs outside CI.
+and ends in a summary that names every miss. It takes hours and runs outside CI. The top's whole run
+needs more memory than 47 GB (the command's own process reached 45 GB and was stopped twice), so it ran
+with swap space added.
 
 The flow is in `flow/` under make: `make tile-place`, `tile-cts`, `tile-route`, `tile-final` (GDS),
 `tile-views`, `tile-signoff`, and `tile-interim-views` (views from the tile's global route, for top runs
@@ -89,35 +92,44 @@ content of its inputs changes. `build/` is never committed.
 
 ## What is closed and what is open
 
-Closed: the specification, interface specification and review table (R1 to R24); the reference model and
-its vectors; the RTL at full size with `FWD_DEPTH` 3; the bench (all runs passing, now with a
+Closed: the specification, interface specification and review table (R1 to R25); the reference model and
+its vectors; the RTL at full size with `FWD_DEPTH` 3, now frozen; the bench (all runs passing, with a
 register file model that has no same-cycle write-through and a trace of every legal bypass distance), with
-coverage (245 of 245 lines, 89 of 89 branches) and mutants passing their bars; the floorplans, pins and
-scan chains of both levels; the project's own scan-shift, four-state, floorplan, flat-timing, skew,
-stall and broadcast, and SLVT scripts, each seen to fail on a bad input.
+coverage (245 of 245 lines, 89 of 89 branches in the last full count) and mutants passing their bars; the
+floorplans, pins and scan chains of both levels; a first whole sign-off run of each level from its GDS;
+`runs/signoff.csv`; the project's own scan-shift, four-state, floorplan, flat-timing, skew, stall and
+broadcast, and SLVT scripts, each seen to fail on a bad input, all run on the routed databases of the
+fourth pass.
 
-Known weaknesses of the bench: two mutants survive in CI's draw, both in fine-grain clock-gate enables
-(`viu_issue.sv` line 150 stuck at 1, and `gate_en` inverted in a tile's enable decode). Each only changes
-when a register group is clocked, which the ports cannot show (the gating run gives identical results
-with gating off), and the proof that would set them aside did not finish. The counters' high halves are
-checked only at zero, since no run reaches 2^32 events.
+Known weaknesses of the bench: mutants in fine-grain clock-gate enables survive (in CI's draw `viu_issue.sv`
+line 150 stuck at 1 and `gate_en` inverted in a tile's enable decode; in the tile's whole run `gate_en`
+inverted or stuck in the same decode, and R1's valid bit set at reset). Each only changes when a register
+group is clocked, which the ports cannot show (the gating run gives identical results with gating off),
+and the proof that would set them aside did not finish. The counters' high halves are checked only at
+zero, since no run reaches 2^32 events. The two copies of the broadcast element (R25) always carry the
+same value in the cluster, so the bench cannot tell them apart.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- The tile's detailed route. Sized for its placed area, spread by the placer and with the count flags of
-  R23, its global route after the tree fits (66 overflow, from 3,498; review table, R24), but its detailed
-  route had not finished when this landed (30,613, 16,469, 16,500, 9,456, 7,381, 6,114, 5,361 violations after passes 0 to 6). The
-  lane's middle still carries most of its east-west wiring on M2 and M4: the shifter's A register feeding
-  the byte shuffle, its B register and the broadcast element. The tile's setup at global route is -190.5
-  ps after repair there, on the broadcast element's long nets.
-- The tile's clock on routed wire: its tree holds the registers within 14.4 ps on placement parasitics,
-  but its views from global-route parasitics spread them by 78 ps, since the tree's nets share the
-  crowded M4.
-- The top's skew over both levels: on estimated parasitics at the tree stage 102.4 ps at SS and 49.0 ps
-  at FF, against 100 ps; balanced at SS, the top's registers come 10 to 58 ps before the tiles' mean at FF.
-- The top's detailed route (9,311 violations after two passes on the old tile) is not yet repeated with
-  the spaced forwarding pins, and its timing on routed views of the tile is not yet measured.
-- The top's GDS (merged with the tile's), the tile's routed views, IR drop, DRC and LVS, the whole
-  sign-off runs of both levels from GDS, flat timing and skew on extracted parasitics, the per-corner stall
-  and broadcast report, and `runs/signoff.csv` (`signoff run --record`).
-- RTL freeze is not declared: the tile's RTL changed for routing in this round (R23).
+- The tile's detailed route. The fourth-pass tile ended at 7,381 violations, and its GDS shows them
+  (468 deck markers, 301 LVS shorts). The tile of R25 ended at 51 violations after twenty passes, and a
+  repair round that rerouted the 54 nets named in them stopped with DRT-1231 (a pin without an access
+  point). That tile's whole run, from a second checkout, leaves routing, DRC (12 markers), LVS (8
+  shorts), slack and slew open, and the top has been routed around it for two passes only, with no
+  sign-off run.
+- Timing. The routed tile misses setup by 201.4 ps at SS on control inputs and hold by 5.8 ps at FF; the
+  top misses setup by 175.2 ps and hold by 69.0 ps at FF on its own registers; flat over both levels,
+  -253.9 ps and -69.0 ps.
+- Skew over both levels: 130.8 ps at SS and 135.9 ps at FF, flat on extracted parasitics, against 100 ps.
+- The top's IR drop on VSS (53.7% at one cell in a pair channel), the top's routing (8,826 violations;
+  with the fix for its 5,942 M5 faults, 3,638 around the tile of R25), DRC, LVS, clock slew in the top,
+  and slew on `scan_en` in both levels. The top's structure and crossings checks want `[[allow]]` and
+  `[[crossing]]` entries for its AXI response bits, unread address and data bits and the tiles' scan
+  inputs.
+- The scan shift of the top's chain 2 on the routed netlist, and flat timing of the shift mode, where
+  OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 (24,009 registers
+  without a clock), and 1,041 drivers without parasitics in the flat session.
+- The tile's utilization after routing (56.8% against 52%).
+
+RTL freeze: declared at commit c178225, with R25. From that commit on, an RTL change needs a reason
+from a report, a review or a failing test, written in its commit and its run record.
