@@ -124,8 +124,8 @@ minutes. It gave SIGNOFF FAIL, reading the routed tile's views. Checks that fail
    * - lvs
      - 138 shorts in the traced wiring, VDD to VSS among them, from the router's faults in both levels
    * - structure
-     - two constant outputs (``axi_bresp[0]``, ``axi_rresp[0]``) and 22 unread inputs (low address bits
-       and upper write data) not listed under ``[[allow]]``
+     - two constant outputs (``axi_bresp[0]``, ``axi_rresp[0]``) and 22 unread inputs (low address bits,
+       write data bits 31:16 and their strobes) not listed under ``[[allow]]``
    * - crossings
      - 60 paths from ``scan_in_tile`` to the tiles' scan inputs, false for setup in the functional SDC,
        with no ``[[crossing]]`` entry
@@ -140,6 +140,12 @@ minutes. It gave SIGNOFF FAIL, reading the routed tile's views. Checks that fail
        clocks); the port registers stand within 51.7 ps of the mean arrival
    * - levels
      - the tile's whole run gives SIGNOFF FAIL
+
+The structure and crossings misses are by design: the slave answers OKAY or SLVERR only, its registers
+are word aligned and at most 16 bits wide, and the tiles' scan inputs are read only in the shift mode.
+The configuration now lists them under ``[[allow]]`` and as a ``[[crossing]]`` of scheme other, each with
+its reason, and a partial run (``--only structure,crossings``) on the same databases passed both checks
+but for their old pending rows, which are removed.
 
 Passed: lock, design, size, bench, coverage, gatesim, equiv, rtl, placement, grid, macros (the tile's
 LEF, Liberty and model agree), power, antenna (the kit has no rules), corners and parasitics.

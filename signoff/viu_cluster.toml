@@ -34,6 +34,25 @@ ports = ["scan_in_top*", "scan_out_top*", "scan_in_tile*", "scan_out_tile*"]
 stage = "layout"
 reason = "scan flops and their chains are put in after synthesis, so the functional netlist is compared with scan held off"
 
+# AXI4-Lite bits that the slave does not use
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "registers are word aligned and at most 16 bits wide, so address bits 1:0, write data bits 31:16 and their strobes are never read (interface specification, AXI4-Lite slave)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, and both have bit 0 low"
+
+# Tile scan inputs
+[[crossing]]
+scheme = "other"
+from = ["scan_in_tile"]
+to = ["u_tile_p*_l*.scan_in"]
+modes = ["func"]
+reason = "scan data to the first flop of a tile's chain, selected only while scan_en is high; the functional SDC holds scan_en low and makes these paths false for setup, and the shift mode times them"
+
 # Feed points on the M9 straps every 40 um, standing for the core's grid above the cluster, as written
 # by flow/cluster/power_sources.py into build/viu_cluster/reports/power_sources.toml
 [power]

@@ -123,9 +123,7 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 - Skew over both levels: 130.8 ps at SS and 135.9 ps at FF, flat on extracted parasitics, against 100 ps.
 - The top's IR drop on VSS (53.7% at one cell in a pair channel), the top's routing (8,826 violations;
   with the fix for its 5,942 M5 faults, 3,638 around the tile of R25), DRC, LVS, clock slew in the top,
-  and slew on `scan_en` in both levels. The top's structure and crossings checks want `[[allow]]` and
-  `[[crossing]]` entries for its AXI response bits, unread address and data bits and the tiles' scan
-  inputs.
+  and slew on `scan_en` in both levels.
 - The scan shift of the top's chain 2 on the routed netlist, and flat timing of the shift mode, where
   OpenSTA passes no clock edge through a clock gate whose test enable is held at 1 (24,009 registers
   without a clock), and 1,041 drivers without parasitics in the flat session.
