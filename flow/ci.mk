@@ -42,7 +42,7 @@ check-floorplan: tile-place
 	  TILE_OUTPUT=$(CHECK_TILE_VIEWS)/viu_tile.lef KIT_CORNERS=SS $(OPENROAD_TCL) flow/tile/views.tcl \
 	  > $(CHECK_DIR)/placed_tile_lef.log
 	$(MAKE) --no-print-directory cluster-pins CLUSTER_TILE_VIEWS=$(CHECK_TILE_VIEWS)
-	$(OPENROAD_PY) scripts/check_floorplan.py --tile $(TILE_DIR)/6_place.odb --cluster build/viu_cluster/2_2_pins.odb
+	$(OPENROAD_PY) scripts/check_floorplan.py --stage placed --tile $(TILE_DIR)/6_place.odb --cluster build/viu_cluster/2_2_pins.odb
 	$(OPENROAD_PY) tests/faults/move_tile_pin.py $(TILE_DIR)/6_place.odb $(CHECK_DIR)/moved_pin.odb
 	if $(OPENROAD_PY) scripts/check_floorplan.py --tile $(CHECK_DIR)/moved_pin.odb > $(CHECK_DIR)/moved_pin.log 2>&1; then \
 	  echo "check_floorplan.py passed a tile with a misplaced pin"; exit 1; fi

@@ -33,10 +33,11 @@ TILE_CLOCK_PS := 1111
 # Floorplan
 # Width 66 + 9 H um for height H keeps the cluster's die three times as wide as tall.
 TILE_UTILIZATION := 0.52
-# Placement repair adds about 12% of the synthesized cell area in buffers and upsizing: 316.6 um2 over
-# 2,644.8 in the tile_route3 trial. Sizing for the synthesized area alone left the placed tile at 60%
-# and the routed one at 65%, which global route could not fit.
-TILE_REPAIR_ALLOWANCE := 0.12
+# The core is sized for the routed tile. Placement repair, the clock tree, hold repair and the repair at
+# global route added 24.7% of the synthesized cell area in the tile of R25 (2,471 um2 synthesized, 124 um2
+# of port buffers, 3,205 um2 routed), 720 hold buffers among them, most of them on inputs whose minimum
+# delay was 0. With minimum budgets derived from the cluster about 21% is left.
+TILE_REPAIR_ALLOWANCE := 0.21
 TILE_WIDTH_BASE := 66
 TILE_WIDTH_SLOPE := 9
 TILE_TAP_DISTANCE := 25
@@ -63,10 +64,9 @@ TILE_LATE_VTS := R L SL
 TILE_SLVT_PCT := 28
 
 # Detailed route passes, counted from 0
-# The third pass's route took 12 to 14 minutes a pass on 8 threads and left 30,613, 16,469, 16,500, 9,456
-# and 7,381 violations after passes 0 to 4, falling 12 to 29% a pass after that. Five passes give a
-# database for the whole sign-off run within the session's time.
-TILE_ROUTE_PASSES := 4
+# The router stops early once it is clean. The tile of R25 took twenty passes (85 minutes on 8 threads) to
+# come down to 51 violations, so the cap leaves room for a few more.
+TILE_ROUTE_PASSES := 24
 
 TILE_ENV = TILE_REPORTS=$(TILE_REPORTS) TILE_FUNC_SDC=$(TILE_FUNC_SDC) \
   TILE_UTILIZATION=$(TILE_UTILIZATION) TILE_REPAIR_ALLOWANCE=$(TILE_REPAIR_ALLOWANCE) TILE_WIDTH_BASE=$(TILE_WIDTH_BASE) \

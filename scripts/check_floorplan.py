@@ -12,6 +12,7 @@ from openroad import Design, Tech
 parser = argparse.ArgumentParser()
 parser.add_argument("--tile", required=True)
 parser.add_argument("--cluster")
+parser.add_argument("--stage", choices=("placed", "routed"), default="routed")
 parser.add_argument("--tile-mk", default="flow/tile.mk")
 parser.add_argument("--cluster-mk", default="flow/cluster.mk")
 arguments = parser.parse_args()
@@ -166,8 +167,14 @@ for inst in tile.getInsts():
     logic_area += master.getWidth() * master.getHeight()
 core_area = core.dx() * core.dy()
 utilization = logic_area / core_area
-check("tile/utilization", abs(utilization - target) <= 0.02,
-      f"{utilization:.1%} of the core after placement and repair, against {target:.0%} within 2 points")
+# The core is sized for the target once routed. A placed tile still lacks the clock tree, hold buffers and
+# the repair at global route, about 5 points, so it is held between target - 7 points and the target.
+if arguments.stage == "routed":
+    check("tile/utilization", abs(utilization - target) <= 0.02,
+          f"{utilization:.1%} of the core after routing, against {target:.0%} within 2 points")
+else:
+    check("tile/utilization", target - 0.07 <= utilization <= target,
+          f"{utilization:.1%} of the core after placement, against {target - 0.07:.0%} to {target:.0%} before the tree and hold repair")
 
 lanes = {}
 for bterm, box in signal_pins(tile):

@@ -77,3 +77,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 5.99
+
+# Outline at RTL freeze: twelve tiles at 52% utilization of the routed tile's cell area, with the
+# channels and strips of the floorplan, 115,000 um2 at most
+[[goal]]
+figure = "die_area_um2"
+max = 115000

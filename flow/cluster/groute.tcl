@@ -21,6 +21,22 @@ set_global_routing_layer_adjustment M6-M7 0.1
 
 # The route is kept where it overflows, so that the detailed router and sign-off count what is left.
 global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
+
+# Repair on the global route's parasitics
+# Placement estimates missed the long wires across the die: around the tile of R25 a BUFx6f drove the
+# shift count 260 um east with 582 ps of slew at the far tile, and an INVx1 took 216 ps on another. Slew,
+# capacitance and setup are repaired here and the top is routed again from its new placement. Hold was
+# repaired after the tree at the fast corner, and setup repair leaves it alone.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_report_file $reports/5_1_congestion_repaired.rpt -congestion_iterations 20 \
+  -allow_congestion -verbose
 write_db $::env(CLUSTER_OUTPUT)
 
 # Timing at the slow corner with global-route parasitics

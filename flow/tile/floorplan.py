@@ -20,8 +20,8 @@ row_height = site.getHeight() / dbu
 site_width = site.getWidth() / dbu
 
 # Cell area as it will be placed
-# Utilization is held on the placed tile. Every flop becomes an SDFHx1 in the scan stage, every signal
-# port gets a BUFx2 in placement, and placement repair adds its allowance of buffers and upsizing.
+# Utilization is held on the routed tile. Every flop becomes an SDFHx1 in the scan stage, every signal
+# port gets a BUFx2 in placement, and the repairs and the clock tree add their allowance.
 scan_flop = db.findMaster("SDFHx1_ASAP7_75t_R")
 scan_area = scan_flop.getWidth() * scan_flop.getHeight() / dbu**2
 cell_area = 0.0
@@ -89,8 +89,8 @@ design.evalTclString(
     f"tapcell -distance {distance} -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R")
 
 print(f"cell area {cell_area:.1f} um2 with {flops} flops as scan flops, {port_area:.1f} um2 of buffers at {ports} ports, "
-      f"{repair_area:.1f} um2 of repair allowance: {placed_area:.1f} um2 as placed")
+      f"{repair_area:.1f} um2 of repair allowance: {placed_area:.1f} um2 as routed")
 print(f"tile {width:.3f} x {height:.3f} um, {rows} rows, aspect {width / height:.2f}")
-print(f"core {width:.3f} x {core_height:.3f} um, utilization {100 * placed_area / (width * core_height):.1f}% as placed, "
+print(f"core {width:.3f} x {core_height:.3f} um, utilization {100 * placed_area / (width * core_height):.1f}% as routed, "
       f"{100 * cell_area / (width * core_height):.1f}% of the synthesized cells")
 design.writeDb(os.environ["TILE_OUTPUT"])

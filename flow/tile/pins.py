@@ -39,10 +39,14 @@ tracks = [x for x in grid.getGridX() if layer.getWidth() // 2 <= x <= width - la
 pitch = tracks[1] - tracks[0]
 strap_width, strap_spacing, strap_pitch, strap_offset = (
     round(float(value) * dbu) for value in os.environ["TILE_M5_STRAP"].split())
+# The straps of a pair take [offset - w/2, offset + 3w/2 + s] of each pitch. A pin keeps the wide-metal
+# spacing (72 nm) from them plus one track, so that the router's access to the pin's end stays clear of
+# the strap: at one track less, 26 of the R25 tile's last route faults were pins against VSS straps.
+clearance = round(layer.getSpacing(10 * layer.getWidth(), 10 * layer.getWidth())) + layer.getWidth() // 2 + pitch
 blocked = set()
 for index, x in enumerate(tracks):
-    start = (x - strap_offset) % strap_pitch
-    if start < 2 * strap_width + strap_spacing + 2 * pitch or start > strap_pitch - 2 * pitch:
+    start = (x - strap_offset + strap_width // 2) % strap_pitch
+    if start < 2 * strap_width + strap_spacing + clearance or start > strap_pitch - clearance:
         blocked.add(index)
 used = {"south": set(), "north": set()}
 
@@ -59,6 +63,20 @@ def nearest_free(edge, x, spread=False, count=1):
                 continue
             return index
     raise RuntimeError(f"no free M5 track on the {edge} edge near {x / dbu:.3f} um")
+
+
+def place_spaced(terms, edge, x, span):
+    """Pins on every second track of span free tracks nearest x, the whole span kept from later pins.
+
+    Vias to pins one track apart break the V4 cut spacing (34 nm at a 48 nm pitch), which gave the top
+    938 faults at the tiles' north edges. A pin pair that swaps tracks across the pair's channel also
+    needs a spare track beyond the pair (span 5 for two pins), since a jog of one track is itself such a
+    via pair.
+    """
+    index = nearest_free(edge, x - (span - 1) * pitch / 2, spread=True, count=span)
+    for offset, bterm in enumerate(terms):
+        place(bterm, edge, index + 2 * offset)
+    used[edge].update(range(index, index + span))
 
 
 def place(bterm, edge, index):
@@ -91,22 +109,16 @@ for bit in range(lane_bits):
     centre = (bit + 0.5) * column
     place_group([buses[name][bit] for name in ("opa", "opb", "opc", "res")], "south", centre)
 
-    # Each fwd_out bit has its fwd_in bit one track east, so that the mirrored partner's pins face them
-    # and the two wires of a bit swap tracks in the pair's channel. A free track on either side of each
-    # pair gives that swap room: with the pairs packed side by side, the cluster's first route left
-    # 5,962 M5 spacing and 915 V4 faults in the pair channels.
+    # Each fwd_out bit has its fwd_in bit two tracks east, so that the mirrored partner's pins face them
+    # and the two wires of a bit swap tracks in the pair's channel.
     for stage in range(depth):
         pair = [buses["fwd_out"][stage * lane_bits + bit], buses["fwd_in"][stage * lane_bits + bit]]
-        index = nearest_free("north", centre, spread=True, count=2)
-        for offset, bterm in enumerate(pair):
-            place(bterm, "north", index + offset)
+        place_spaced(pair, "north", centre, 5)
 
     # The broadcast inputs come twice, bit b of the element at column b and at column b + 64, so
     # that each copy of the element register spreads over its own half of the lane only.
     group = [buses[name][bit] for name in ("bcast_out", "bcast_own", "bcast_pair") if bit in buses[name]]
-    index = nearest_free("north", centre, spread=True, count=len(group))
-    for offset, bterm in enumerate(group):
-        place(bterm, "north", index + offset)
+    place_spaced(group, "north", centre, 2 * len(group) - 1)
 
 # Clock at the centre of the north edge, where the cluster's spine taps the pair's channel
 clock_index = nearest_free("north", width / 2, spread=True)
@@ -124,7 +136,7 @@ east = ["shift_count_out", "fwd_high", "shift_count_own", "shift_count_pair", "c
 
 
 def pin_groups(name):
-    """Pins on adjacent tracks: each count flag out with its flag in one track east, as for fwd."""
+    """Each count flag out with its flag in two tracks east, as for fwd."""
     if name == "fwd_high":
         return [list(pair) for pair in zip(bits("fwd_high_out"), bits("fwd_high_in"))]
     return [[bterm] for bterm in bits(name)]
@@ -134,13 +146,15 @@ for names, direction in ((west, -1), (east, 1)):
     x = tracks[clock_index]
     for name in names:
         for group in pin_groups(name):
-            index = nearest_free("north", x, spread=True, count=len(group))
+            span = 2 * len(group) + 1 if len(group) > 1 else 1
+            index = nearest_free("north", x, spread=True, count=span)
             while (tracks[index] - tracks[clock_index]) * direction <= 0:
                 x += direction * pitch
-                index = nearest_free("north", x, spread=True, count=len(group))
+                index = nearest_free("north", x, spread=True, count=span)
             for offset, bterm in enumerate(group):
-                place(bterm, "north", index + offset)
-            outer = index + len(group) - 1 if direction > 0 else index
+                place(bterm, "north", index + 2 * offset)
+            used["north"].update(range(index, index + span))
+            outer = index + span - 1 if direction > 0 else index
             x = tracks[outer] + 2 * direction * pitch
 
 # Scan ports
