@@ -14,6 +14,8 @@ from pathlib import Path
 KIT_MODELS = Path(os.environ.get("FLOW_HOME", "FLOW_HOME is not set")) / "platforms/asap7/verilog/stdcell"
 FLAVOURS = ("R", "L", "SL")
 PERIOD_NS = 10
+CLOCK_TO_Q_NS = 0.01
+STATE_UDP = re.compile(r"^(\s*)(altos_(?:dff|latch)\w*)\s*\(", re.M)
 
 
 class NetlistError(Exception):
@@ -48,6 +50,11 @@ def build_cell_library(folder):
 
     The kit files each repeat the shared UDPs, which Icarus refuses to read twice, and the kit has
     Verilog for the RVT flavour only. The other flavours have the same function, so they are renamed copies.
+
+    The kit's models have no delays, so a flop whose clock passes through more buffers than its
+    neighbour's would take the neighbour's new value in the same time step. Every flop and latch
+    therefore gets a 10 ps delay from clock to output, and the zero-delay clock tree settles before
+    any register changes. Hold on the scan paths is left to static timing.
     """
     sources = sorted(KIT_MODELS.glob("asap7sc7p5t_*.v")) + [KIT_MODELS / "empty.v"]
     if len(sources) == 1 or not sources[-1].is_file():
@@ -62,6 +69,10 @@ def build_cell_library(folder):
     lines = ["`timescale 1ns/10ps"]
     cells = {}
     for name, block in blocks.items():
+        if block.startswith("module"):
+            block = STATE_UDP.sub(delay_state, block)
+            if "altos_dff" in block and not re.search(rf"altos_dff\w* #{CLOCK_TO_Q_NS} ", block):
+                raise NetlistError(f"no clock-to-output delay could be given to the flop model {name}")
         lines.append(block)
         if block.startswith("primitive"):
             continue
@@ -76,6 +87,14 @@ def build_cell_library(folder):
     path = folder / "cells.v"
     path.write_text("\n".join(lines) + "\n")
     return path, {name: cell_pins(block) for name, block in cells.items()}
+
+
+def delay_state(match):
+    """The instance of a flop's or latch's state UDP with the clock-to-output delay; error checkers stay as they are."""
+    indent, primitive = match.groups()
+    if primitive.endswith("_err"):
+        return match.group(0)
+    return f"{indent}{primitive} #{CLOCK_TO_Q_NS} ("
 
 
 def cell_pins(block):
