@@ -86,11 +86,13 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Tiles
-define_pdn_grid -name tiles -macro -cells viu_tile -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+# The halo above and below a tile is 0.2 um, so that the M5 stripes reach the rail where the rows end,
+# 0.54 um from the tile. At 0.5 um pdngen gave that rail no via stack, and at 0.4 um it removed them
+# (PDN-0195), which left the rail fed only in the west strip and between the halves, 270 um apart.
+define_pdn_grid -name tiles -macro -cells viu_tile -halo {0.5 0.2 0.5 0.2} -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
-check_power_grid -net VDD
-check_power_grid -net VSS
+source flow/cluster/power_check.tcl
 write_db $::env(CLUSTER_OUTPUT)

@@ -19,6 +19,7 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 global_connect
+source flow/cluster/power_check.tcl
 
 write_db $::env(CLUSTER_OUTPUT)
 
