@@ -147,7 +147,7 @@ $(CLUSTER_DIR)/3_3_stitch.odb: $(CLUSTER_STAMPS)/stitch.sha
 	  2>&1 | tee -a $(CLUSTER_LOGS)/3_3_stitch.log $(CLUSTER_REPORTS)/3_3_chains.txt
 
 $(CLUSTER_STAMPS)/place.sha: $(CLUSTER_DIR)/3_3_stitch.odb FORCE
-	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/place.tcl flow/cluster/power_check.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),$(CLUSTER_SETTINGS))
+	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/place.tcl flow/cluster/power_check.tcl flow/scan_enable_tree.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),$(CLUSTER_SETTINGS))
 
 $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_STAMPS)/place.sha
 	rm -f $(CLUSTER_LOGS)/3_place.log

@@ -168,7 +168,7 @@ $(TILE_DIR)/6_place.odb: $(TILE_STAMPS)/place.sha
 
 # 7 clock tree, with setup and hold repair on the built tree
 $(TILE_STAMPS)/cts.sha: $(TILE_DIR)/6_place.odb FORCE
-	$(call content_stamp,$< flow/common.tcl flow/tile/report.tcl flow/tile/cts.tcl flow/tile/clock.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT)
+	$(call content_stamp,$< flow/common.tcl flow/tile/report.tcl flow/tile/cts.tcl flow/tile/clock.tcl flow/scan_enable_tree.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT)
 
 $(TILE_DIR)/7_cts.odb: $(TILE_STAMPS)/cts.sha
 	rm -f $(TILE_LOGS)/7_cts.log $(TILE_LOGS)/7_cts.time

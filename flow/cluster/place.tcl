@@ -13,6 +13,11 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Scan enable tree
+# The twelve tiles' scan_en pins have no slew limit in the tile's model, and the repaired net reached the
+# lane-1 tiles with 426 ps of slew.
+source flow/scan_enable_tree.tcl
 repair_timing -setup -setup_margin 0
 
 # Legal placement

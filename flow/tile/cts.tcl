@@ -15,6 +15,11 @@ repair_clock_inverters
 source flow/tile/clock.tcl
 detailed_placement
 
+# Scan enable tree
+# Built after the clock gates' copies, whose SE pins join the net, since no pin can join the tree's
+# dont_touch nets afterwards. Repair had left leaf nets of up to 33 SE pins over 90 um, 437 ps routed.
+source flow/scan_enable_tree.tcl
+
 # Port budgets on the built tree
 # The SDC is read again so that every port delay counts from the register nearest the mean clock arrival.
 set ::clock_tree_built 1
