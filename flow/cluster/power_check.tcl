@@ -42,9 +42,11 @@ foreach net_name {VDD VSS} {
   if {[dict size $rails] == 0 || [llength $columns] < 2} {
     error "power_check: $net_name has no M1 rails or fewer than two M5 straps"
   }
-  set pitch [tcl::mathfunc::min {*}[lmap left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  # The median spacing, since pdngen may add a column at the core's edge closer than the pitch
+  set spacings [lsort -integer [lmap left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
     expr {$right - $left}
   }]]
+  set pitch [lindex $spacings [expr {[llength $spacings] / 2}]]
 
   # Feeds
   # A feed is a stack of vias from M2 to M5 standing on the rail, where the rail's M1 and M2 are joined.
