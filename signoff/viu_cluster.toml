@@ -56,5 +56,5 @@ reason = "scan data to the first flop of a tile's chain, selected only while sca
 # Feed points on the M9 straps every 40 um, standing for the core's grid above the cluster, as written
 # by flow/cluster/power_sources.py into build/viu_cluster/reports/power_sources.toml
 [power]
-sources.VDD = [["M9", 6.600, 13.825], ["M9", 6.600, 53.825], ["M9", 6.600, 93.825], ["M9", 6.600, 133.825], ["M9", 6.600, 173.825], ["M9", 26.600, 13.825], ["M9", 26.600, 53.825], ["M9", 26.600, 93.825], ["M9", 26.600, 133.825], ["M9", 26.600, 173.825], ["M9", 46.600, 13.825], ["M9", 46.600, 53.825], ["M9", 46.600, 93.825], ["M9", 46.600, 133.825], ["M9", 46.600, 173.825], ["M9", 66.600, 13.825], ["M9", 66.600, 53.825], ["M9", 66.600, 93.825], ["M9", 66.600, 133.825], ["M9", 66.600, 173.825], ["M9", 86.600, 13.825], ["M9", 86.600, 53.825], ["M9", 86.600, 93.825], ["M9", 86.600, 133.825], ["M9", 86.600, 173.825], ["M9", 106.600, 13.825], ["M9", 106.600, 53.825], ["M9", 106.600, 93.825], ["M9", 106.600, 133.825], ["M9", 106.600, 173.825], ["M9", 126.600, 13.825], ["M9", 126.600, 53.825], ["M9", 126.600, 93.825], ["M9", 126.600, 133.825], ["M9", 126.600, 173.825], ["M9", 146.600, 13.825], ["M9", 146.600, 53.825], ["M9", 146.600, 93.825], ["M9", 146.600, 133.825], ["M9", 146.600, 173.825], ["M9", 166.600, 13.825], ["M9", 166.600, 53.825], ["M9", 166.600, 93.825], ["M9", 166.600, 133.825], ["M9", 166.600, 173.825], ["M9", 186.600, 13.825], ["M9", 186.600, 53.825], ["M9", 186.600, 93.825], ["M9", 186.600, 133.825], ["M9", 186.600, 173.825], ["M9", 206.600, 13.825], ["M9", 206.600, 53.825], ["M9", 206.600, 93.825], ["M9", 206.600, 133.825], ["M9", 206.600, 173.825], ["M9", 226.600, 13.825], ["M9", 226.600, 53.825], ["M9", 226.600, 93.825], ["M9", 226.600, 133.825], ["M9", 226.600, 173.825], ["M9", 246.600, 13.825], ["M9", 246.600, 53.825], ["M9", 246.600, 93.825], ["M9", 246.600, 133.825], ["M9", 246.600, 173.825], ["M9", 266.600, 13.825], ["M9", 266.600, 53.825], ["M9", 266.600, 93.825], ["M9", 266.600, 133.825], ["M9", 266.600, 173.825], ["M9", 286.600, 13.825], ["M9", 286.600, 53.825], ["M9", 286.600, 93.825], ["M9", 286.600, 133.825], ["M9", 286.600, 173.825], ["M9", 306.600, 13.825], ["M9", 306.600, 53.825], ["M9", 306.600, 93.825], ["M9", 306.600, 133.825], ["M9", 306.600, 173.825], ["M9", 326.600, 13.825], ["M9", 326.600, 53.825], ["M9", 326.600, 93.825], ["M9", 326.600, 133.825], ["M9", 326.600, 173.825], ["M9", 346.600, 13.825], ["M9", 346.600, 53.825], ["M9", 346.600, 93.825], ["M9", 346.600, 133.825], ["M9", 346.600, 173.825], ["M9", 366.600, 13.825], ["M9", 366.600, 53.825], ["M9", 366.600, 93.825], ["M9", 366.600, 133.825], ["M9", 366.600, 173.825], ["M9", 386.600, 13.825], ["M9", 386.600, 53.825], ["M9", 386.600, 93.825], ["M9", 386.600, 133.825], ["M9", 386.600, 173.825], ["M9", 406.600, 13.825], ["M9", 406.600, 53.825], ["M9", 406.600, 93.825], ["M9", 406.600, 133.825], ["M9", 406.600, 173.825], ["M9", 426.600, 13.825], ["M9", 426.600, 53.825], ["M9", 426.600, 93.825], ["M9", 426.600, 133.825], ["M9", 426.600, 173.825], ["M9", 446.600, 13.825], ["M9", 446.600, 53.825], ["M9", 446.600, 93.825], ["M9", 446.600, 133.825], ["M9", 446.600, 173.825], ["M9", 466.600, 13.825], ["M9", 466.600, 53.825], ["M9", 466.600, 93.825], ["M9", 466.600, 133.825], ["M9", 466.600, 173.825], ["M9", 486.600, 13.825], ["M9", 486.600, 53.825], ["M9", 486.600, 93.825], ["M9", 486.600, 133.825], ["M9", 486.600, 173.825], ["M9", 506.600, 13.825], ["M9", 506.600, 53.825], ["M9", 506.600, 93.825], ["M9", 506.600, 133.825], ["M9", 506.600, 173.825], ["M9", 526.600, 13.825], ["M9", 526.600, 53.825], ["M9", 526.600, 93.825], ["M9", 526.600, 133.825], ["M9", 526.600, 173.825], ["M9", 546.600, 13.825], ["M9", 546.600, 53.825], ["M9", 546.600, 93.825], ["M9", 546.600, 133.825], ["M9", 546.600, 173.825]]
-sources.VSS = [["M9", 4.000, 13.825], ["M9", 4.000, 53.825], ["M9", 4.000, 93.825], ["M9", 4.000, 133.825], ["M9", 4.000, 173.825], ["M9", 24.000, 13.825], ["M9", 24.000, 53.825], ["M9", 24.000, 93.825], ["M9", 24.000, 133.825], ["M9", 24.000, 173.825], ["M9", 44.000, 13.825], ["M9", 44.000, 53.825], ["M9", 44.000, 93.825], ["M9", 44.000, 133.825], ["M9", 44.000, 173.825], ["M9", 64.000, 13.825], ["M9", 64.000, 53.825], ["M9", 64.000, 93.825], ["M9", 64.000, 133.825], ["M9", 64.000, 173.825], ["M9", 84.000, 13.825], ["M9", 84.000, 53.825], ["M9", 84.000, 93.825], ["M9", 84.000, 133.825], ["M9", 84.000, 173.825], ["M9", 104.000, 13.825], ["M9", 104.000, 53.825], ["M9", 104.000, 93.825], ["M9", 104.000, 133.825], ["M9", 104.000, 173.825], ["M9", 124.000, 13.825], ["M9", 124.000, 53.825], ["M9", 124.000, 93.825], ["M9", 124.000, 133.825], ["M9", 124.000, 173.825], ["M9", 144.000, 13.825], ["M9", 144.000, 53.825], ["M9", 144.000, 93.825], ["M9", 144.000, 133.825], ["M9", 144.000, 173.825], ["M9", 164.000, 13.825], ["M9", 164.000, 53.825], ["M9", 164.000, 93.825], ["M9", 164.000, 133.825], ["M9", 164.000, 173.825], ["M9", 184.000, 13.825], ["M9", 184.000, 53.825], ["M9", 184.000, 93.825], ["M9", 184.000, 133.825], ["M9", 184.000, 173.825], ["M9", 204.000, 13.825], ["M9", 204.000, 53.825], ["M9", 204.000, 93.825], ["M9", 204.000, 133.825], ["M9", 204.000, 173.825], ["M9", 224.000, 13.825], ["M9", 224.000, 53.825], ["M9", 224.000, 93.825], ["M9", 224.000, 133.825], ["M9", 224.000, 173.825], ["M9", 244.000, 13.825], ["M9", 244.000, 53.825], ["M9", 244.000, 93.825], ["M9", 244.000, 133.825], ["M9", 244.000, 173.825], ["M9", 264.000, 13.825], ["M9", 264.000, 53.825], ["M9", 264.000, 93.825], ["M9", 264.000, 133.825], ["M9", 264.000, 173.825], ["M9", 284.000, 13.825], ["M9", 284.000, 53.825], ["M9", 284.000, 93.825], ["M9", 284.000, 133.825], ["M9", 284.000, 173.825], ["M9", 304.000, 13.825], ["M9", 304.000, 53.825], ["M9", 304.000, 93.825], ["M9", 304.000, 133.825], ["M9", 304.000, 173.825], ["M9", 324.000, 13.825], ["M9", 324.000, 53.825], ["M9", 324.000, 93.825], ["M9", 324.000, 133.825], ["M9", 324.000, 173.825], ["M9", 344.000, 13.825], ["M9", 344.000, 53.825], ["M9", 344.000, 93.825], ["M9", 344.000, 133.825], ["M9", 344.000, 173.825], ["M9", 364.000, 13.825], ["M9", 364.000, 53.825], ["M9", 364.000, 93.825], ["M9", 364.000, 133.825], ["M9", 364.000, 173.825], ["M9", 384.000, 13.825], ["M9", 384.000, 53.825], ["M9", 384.000, 93.825], ["M9", 384.000, 133.825], ["M9", 384.000, 173.825], ["M9", 404.000, 13.825], ["M9", 404.000, 53.825], ["M9", 404.000, 93.825], ["M9", 404.000, 133.825], ["M9", 404.000, 173.825], ["M9", 424.000, 13.825], ["M9", 424.000, 53.825], ["M9", 424.000, 93.825], ["M9", 424.000, 133.825], ["M9", 424.000, 173.825], ["M9", 444.000, 13.825], ["M9", 444.000, 53.825], ["M9", 444.000, 93.825], ["M9", 444.000, 133.825], ["M9", 444.000, 173.825], ["M9", 464.000, 13.825], ["M9", 464.000, 53.825], ["M9", 464.000, 93.825], ["M9", 464.000, 133.825], ["M9", 464.000, 173.825], ["M9", 484.000, 13.825], ["M9", 484.000, 53.825], ["M9", 484.000, 93.825], ["M9", 484.000, 133.825], ["M9", 484.000, 173.825], ["M9", 504.000, 13.825], ["M9", 504.000, 53.825], ["M9", 504.000, 93.825], ["M9", 504.000, 133.825], ["M9", 504.000, 173.825], ["M9", 524.000, 13.825], ["M9", 524.000, 53.825], ["M9", 524.000, 93.825], ["M9", 524.000, 133.825], ["M9", 524.000, 173.825], ["M9", 544.000, 13.825], ["M9", 544.000, 53.825], ["M9", 544.000, 93.825], ["M9", 544.000, 133.825], ["M9", 544.000, 173.825]]
+sources.VDD = [["M9", 6.600, 17.065], ["M9", 6.600, 57.065], ["M9", 6.600, 97.065], ["M9", 6.600, 137.065], ["M9", 6.600, 177.065], ["M9", 26.600, 17.065], ["M9", 26.600, 57.065], ["M9", 26.600, 97.065], ["M9", 26.600, 137.065], ["M9", 26.600, 177.065], ["M9", 46.600, 17.065], ["M9", 46.600, 57.065], ["M9", 46.600, 97.065], ["M9", 46.600, 137.065], ["M9", 46.600, 177.065], ["M9", 66.600, 17.065], ["M9", 66.600, 57.065], ["M9", 66.600, 97.065], ["M9", 66.600, 137.065], ["M9", 66.600, 177.065], ["M9", 86.600, 17.065], ["M9", 86.600, 57.065], ["M9", 86.600, 97.065], ["M9", 86.600, 137.065], ["M9", 86.600, 177.065], ["M9", 106.600, 17.065], ["M9", 106.600, 57.065], ["M9", 106.600, 97.065], ["M9", 106.600, 137.065], ["M9", 106.600, 177.065], ["M9", 126.600, 17.065], ["M9", 126.600, 57.065], ["M9", 126.600, 97.065], ["M9", 126.600, 137.065], ["M9", 126.600, 177.065], ["M9", 146.600, 17.065], ["M9", 146.600, 57.065], ["M9", 146.600, 97.065], ["M9", 146.600, 137.065], ["M9", 146.600, 177.065], ["M9", 166.600, 17.065], ["M9", 166.600, 57.065], ["M9", 166.600, 97.065], ["M9", 166.600, 137.065], ["M9", 166.600, 177.065], ["M9", 186.600, 17.065], ["M9", 186.600, 57.065], ["M9", 186.600, 97.065], ["M9", 186.600, 137.065], ["M9", 186.600, 177.065], ["M9", 206.600, 17.065], ["M9", 206.600, 57.065], ["M9", 206.600, 97.065], ["M9", 206.600, 137.065], ["M9", 206.600, 177.065], ["M9", 226.600, 17.065], ["M9", 226.600, 57.065], ["M9", 226.600, 97.065], ["M9", 226.600, 137.065], ["M9", 226.600, 177.065], ["M9", 246.600, 17.065], ["M9", 246.600, 57.065], ["M9", 246.600, 97.065], ["M9", 246.600, 137.065], ["M9", 246.600, 177.065], ["M9", 266.600, 17.065], ["M9", 266.600, 57.065], ["M9", 266.600, 97.065], ["M9", 266.600, 137.065], ["M9", 266.600, 177.065], ["M9", 286.600, 17.065], ["M9", 286.600, 57.065], ["M9", 286.600, 97.065], ["M9", 286.600, 137.065], ["M9", 286.600, 177.065], ["M9", 306.600, 17.065], ["M9", 306.600, 57.065], ["M9", 306.600, 97.065], ["M9", 306.600, 137.065], ["M9", 306.600, 177.065], ["M9", 326.600, 17.065], ["M9", 326.600, 57.065], ["M9", 326.600, 97.065], ["M9", 326.600, 137.065], ["M9", 326.600, 177.065], ["M9", 346.600, 17.065], ["M9", 346.600, 57.065], ["M9", 346.600, 97.065], ["M9", 346.600, 137.065], ["M9", 346.600, 177.065], ["M9", 366.600, 17.065], ["M9", 366.600, 57.065], ["M9", 366.600, 97.065], ["M9", 366.600, 137.065], ["M9", 366.600, 177.065], ["M9", 386.600, 17.065], ["M9", 386.600, 57.065], ["M9", 386.600, 97.065], ["M9", 386.600, 137.065], ["M9", 386.600, 177.065], ["M9", 406.600, 17.065], ["M9", 406.600, 57.065], ["M9", 406.600, 97.065], ["M9", 406.600, 137.065], ["M9", 406.600, 177.065], ["M9", 426.600, 17.065], ["M9", 426.600, 57.065], ["M9", 426.600, 97.065], ["M9", 426.600, 137.065], ["M9", 426.600, 177.065], ["M9", 446.600, 17.065], ["M9", 446.600, 57.065], ["M9", 446.600, 97.065], ["M9", 446.600, 137.065], ["M9", 446.600, 177.065], ["M9", 466.600, 17.065], ["M9", 466.600, 57.065], ["M9", 466.600, 97.065], ["M9", 466.600, 137.065], ["M9", 466.600, 177.065], ["M9", 486.600, 17.065], ["M9", 486.600, 57.065], ["M9", 486.600, 97.065], ["M9", 486.600, 137.065], ["M9", 486.600, 177.065], ["M9", 506.600, 17.065], ["M9", 506.600, 57.065], ["M9", 506.600, 97.065], ["M9", 506.600, 137.065], ["M9", 506.600, 177.065], ["M9", 526.600, 17.065], ["M9", 526.600, 57.065], ["M9", 526.600, 97.065], ["M9", 526.600, 137.065], ["M9", 526.600, 177.065], ["M9", 546.600, 17.065], ["M9", 546.600, 57.065], ["M9", 546.600, 97.065], ["M9", 546.600, 137.065], ["M9", 546.600, 177.065], ["M9", 566.600, 17.065], ["M9", 566.600, 57.065], ["M9", 566.600, 97.065], ["M9", 566.600, 137.065], ["M9", 566.600, 177.065]]
+sources.VSS = [["M9", 4.000, 17.065], ["M9", 4.000, 57.065], ["M9", 4.000, 97.065], ["M9", 4.000, 137.065], ["M9", 4.000, 177.065], ["M9", 24.000, 17.065], ["M9", 24.000, 57.065], ["M9", 24.000, 97.065], ["M9", 24.000, 137.065], ["M9", 24.000, 177.065], ["M9", 44.000, 17.065], ["M9", 44.000, 57.065], ["M9", 44.000, 97.065], ["M9", 44.000, 137.065], ["M9", 44.000, 177.065], ["M9", 64.000, 17.065], ["M9", 64.000, 57.065], ["M9", 64.000, 97.065], ["M9", 64.000, 137.065], ["M9", 64.000, 177.065], ["M9", 84.000, 17.065], ["M9", 84.000, 57.065], ["M9", 84.000, 97.065], ["M9", 84.000, 137.065], ["M9", 84.000, 177.065], ["M9", 104.000, 17.065], ["M9", 104.000, 57.065], ["M9", 104.000, 97.065], ["M9", 104.000, 137.065], ["M9", 104.000, 177.065], ["M9", 124.000, 17.065], ["M9", 124.000, 57.065], ["M9", 124.000, 97.065], ["M9", 124.000, 137.065], ["M9", 124.000, 177.065], ["M9", 144.000, 17.065], ["M9", 144.000, 57.065], ["M9", 144.000, 97.065], ["M9", 144.000, 137.065], ["M9", 144.000, 177.065], ["M9", 164.000, 17.065], ["M9", 164.000, 57.065], ["M9", 164.000, 97.065], ["M9", 164.000, 137.065], ["M9", 164.000, 177.065], ["M9", 184.000, 17.065], ["M9", 184.000, 57.065], ["M9", 184.000, 97.065], ["M9", 184.000, 137.065], ["M9", 184.000, 177.065], ["M9", 204.000, 17.065], ["M9", 204.000, 57.065], ["M9", 204.000, 97.065], ["M9", 204.000, 137.065], ["M9", 204.000, 177.065], ["M9", 224.000, 17.065], ["M9", 224.000, 57.065], ["M9", 224.000, 97.065], ["M9", 224.000, 137.065], ["M9", 224.000, 177.065], ["M9", 244.000, 17.065], ["M9", 244.000, 57.065], ["M9", 244.000, 97.065], ["M9", 244.000, 137.065], ["M9", 244.000, 177.065], ["M9", 264.000, 17.065], ["M9", 264.000, 57.065], ["M9", 264.000, 97.065], ["M9", 264.000, 137.065], ["M9", 264.000, 177.065], ["M9", 284.000, 17.065], ["M9", 284.000, 57.065], ["M9", 284.000, 97.065], ["M9", 284.000, 137.065], ["M9", 284.000, 177.065], ["M9", 304.000, 17.065], ["M9", 304.000, 57.065], ["M9", 304.000, 97.065], ["M9", 304.000, 137.065], ["M9", 304.000, 177.065], ["M9", 324.000, 17.065], ["M9", 324.000, 57.065], ["M9", 324.000, 97.065], ["M9", 324.000, 137.065], ["M9", 324.000, 177.065], ["M9", 344.000, 17.065], ["M9", 344.000, 57.065], ["M9", 344.000, 97.065], ["M9", 344.000, 137.065], ["M9", 344.000, 177.065], ["M9", 364.000, 17.065], ["M9", 364.000, 57.065], ["M9", 364.000, 97.065], ["M9", 364.000, 137.065], ["M9", 364.000, 177.065], ["M9", 384.000, 17.065], ["M9", 384.000, 57.065], ["M9", 384.000, 97.065], ["M9", 384.000, 137.065], ["M9", 384.000, 177.065], ["M9", 404.000, 17.065], ["M9", 404.000, 57.065], ["M9", 404.000, 97.065], ["M9", 404.000, 137.065], ["M9", 404.000, 177.065], ["M9", 424.000, 17.065], ["M9", 424.000, 57.065], ["M9", 424.000, 97.065], ["M9", 424.000, 137.065], ["M9", 424.000, 177.065], ["M9", 444.000, 17.065], ["M9", 444.000, 57.065], ["M9", 444.000, 97.065], ["M9", 444.000, 137.065], ["M9", 444.000, 177.065], ["M9", 464.000, 17.065], ["M9", 464.000, 57.065], ["M9", 464.000, 97.065], ["M9", 464.000, 137.065], ["M9", 464.000, 177.065], ["M9", 484.000, 17.065], ["M9", 484.000, 57.065], ["M9", 484.000, 97.065], ["M9", 484.000, 137.065], ["M9", 484.000, 177.065], ["M9", 504.000, 17.065], ["M9", 504.000, 57.065], ["M9", 504.000, 97.065], ["M9", 504.000, 137.065], ["M9", 504.000, 177.065], ["M9", 524.000, 17.065], ["M9", 524.000, 57.065], ["M9", 524.000, 97.065], ["M9", 524.000, 137.065], ["M9", 524.000, 177.065], ["M9", 544.000, 17.065], ["M9", 544.000, 57.065], ["M9", 544.000, 97.065], ["M9", 544.000, 137.065], ["M9", 544.000, 177.065], ["M9", 564.000, 17.065], ["M9", 564.000, 57.065], ["M9", 564.000, 97.065], ["M9", 564.000, 137.065], ["M9", 564.000, 177.065]]
