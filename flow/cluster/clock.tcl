@@ -69,16 +69,31 @@ foreach iterm [$root_net getITerms] {
 }
 
 # Root and trunk
-# The root stands in the west strip beside the port. The trunk runs east in the middle pair's channel,
-# through a repeater at the middle of the west half, to a driver in the gap between the halves, which
-# feeds both halves' spines over equal lengths of trunk. A spine fed straight from the west repeater
-# came 95 ps early at SS, and delay buffers that matched it there left it 23 ps late at FF, because
-# the buffers speed up more at FF than the trunk's wire does.
+# The root stands in the west strip beside the port. The trunk runs east in the middle pair's channel
+# to a driver in the gap between the halves, and from there one branch runs back west and one east to
+# the two spines, through the same number of repeaters over the same lengths. A spine fed straight from
+# the west end of the trunk came 95 ps early at SS, and delay buffers that matched it there left it 23 ps
+# late at FF, because the buffers speed up more at FF than the trunk's wire does.
+# No trunk wire is longer than about 75 um. The router chooses the layer of each clock wire, and the two
+# unbuffered 135 um branches out of the gap came out on M4 in the west and on M6 in the east, which put
+# the west half's tiles 57 ps after the east half's at FF. Short stages keep that difference small.
+set trunk_reach 75.0
 set root [add_clock_buffer clock_root 2.0 $channel_y(1) $root_net]
-set trunk_west [add_clock_buffer clock_trunk_l0 $half_x(0) $channel_y(1) $root]
-set trunk_gap [add_clock_buffer clock_trunk_gap $gap_x $channel_y(1) $trunk_west]
-set spine(0) [add_clock_buffer clock_spine_l0 $half_x(0) $channel_y(1) $trunk_gap]
-set spine(1) [add_clock_buffer clock_spine_l1 $half_x(1) $channel_y(1) $trunk_gap]
+set trunk $root
+set stages [expr {int(ceil(($gap_x - 2.0) / $trunk_reach))}]
+for {set stage 1} {$stage < $stages} {incr stage} {
+  set trunk [add_clock_buffer clock_trunk_$stage [expr {2.0 + ($gap_x - 2.0) * $stage / $stages}] $channel_y(1) $trunk]
+}
+set trunk_gap [add_clock_buffer clock_trunk_gap $gap_x $channel_y(1) $trunk]
+foreach lane {0 1} {
+  set stages [expr {int(ceil(abs($half_x($lane) - $gap_x) / $trunk_reach))}]
+  set branch $trunk_gap
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set branch [add_clock_buffer clock_branch_l${lane}_$stage \
+      [expr {$gap_x + ($half_x($lane) - $gap_x) * $stage / $stages}] $channel_y(1) $branch]
+  }
+  set spine($lane) [add_clock_buffer clock_spine_l$lane $half_x($lane) $channel_y(1) $branch]
+}
 
 # Spines and taps
 # Each spine runs north and south over the middle of its half and feeds one tap in every pair
@@ -144,10 +159,15 @@ foreach gate [$block getInsts] {
 # The names go over as one plain string. As a Tcl list, a name with escaped brackets
 # (u_csr.g_counter\[0\].u_counter.clk) is wrapped in braces, which the tree builder takes as part of the
 # name, and it stops at CTS-0056.
+# The mask registers' gates stand in the west strip and their registers along the pair channels up to
+# 320 um east. The tree builder is asked for leaves of at most ten registers within 20 um and for a
+# buffer every 60 um of its own wire, but on these rows of registers it still left leaves of up to
+# 160 um, which the leaf clusters and repeaters below split.
 set built_nets [join [lmap net $built_nets {$net getName}]]
 clock_tree_synthesis -clk_nets $built_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
+  -distance_between_buffers 60 -repair_clock_nets -apply_ndr none
 detailed_placement
 
 # Balance against the tiles
@@ -332,23 +352,21 @@ proc register_latencies {} {
 }
 
 # Leaf clusters
-# The tree builder stops splitting a net at 15 sinks, so a leaf of a mask slice, whose registers stand
-# in one row along a pair channel, spans up to 100 um, and its wire alone spread them by 57 ps. Where
-# the registers of one leaf spread by more than 10 ps, they are grouped by 25 um squares, and each
-# group gets a buffer of its own at its centre.
+# The tree builder puts a leaf buffer at the centre of its region rather than of its registers, and
+# the mask slices' registers stand in rows along the pair channels. One leaf of a slice spanned 160 um
+# and brought its far registers over 200 ps of slew at SS. Every leaf's registers are grouped by 20 um
+# squares, and each group gets a buffer of its own at its centre.
 set latencies [register_latencies]
-set cluster_size [expr {25 * $dbu}]
+set cluster_size [expr {20 * $dbu}]
 dict for {name point} [tree_points] {
   set groups {}
-  set spread {}
   foreach iterm [[lindex $point 1] getITerms] {
     if {[dict exists $latencies [$iterm getName]]} {
       lassign [[$iterm getInst] getLocation] x y
       dict lappend groups [list [expr {$x / $cluster_size}] [expr {$y / $cluster_size}]] $iterm
-      lappend spread [dict get $latencies [$iterm getName]]
     }
   }
-  if {[dict size $groups] < 2 || [tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread] <= 10.0} {
+  if {[dict size $groups] < 2} {
     continue
   }
   dict for {square iterms} $groups {
@@ -363,6 +381,54 @@ dict for {name point} [tree_points] {
       -location [list [expr {[mean $xs] / $dbu}] [expr {[mean $ys] / $dbu}]] -buffer_name clock_cluster
   }
 }
+
+# Long wires of the top's tree
+# A gate's tree spans up to 320 um, and the router takes M2 to M4 for much of it, so no load is left
+# more than 60 um from its driver. The far loads of a net are taken by direction from the driver (east,
+# west, north or south), and each direction gets a repeater 50 um out towards the centre of its loads,
+# which then drives them all. The repeaters' own nets are checked in turn.
+set reach [expr {60 * $dbu}]
+set repeaters 0
+set queue [lmap point [dict values [tree_points]] {lindex $point 1}]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] x0 y0
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set dx [expr {$x - $x0}]
+    set dy [expr {$y - $y0}]
+    if {abs($dx) + abs($dy) <= $reach} {
+      continue
+    }
+    set direction [expr {abs($dx) >= abs($dy) ? ($dx > 0 ? "east" : "west") : ($dy > 0 ? "north" : "south")}]
+    dict lappend groups $direction $iterm
+  }
+  dict for {direction iterms} $groups {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set dx [expr {[mean $xs] - $x0}]
+    set dy [expr {[mean $ys] - $y0}]
+    set share [expr {min(1.0, 50.0 * $dbu / (abs($dx) + abs($dy)))}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [lmap iterm $iterms {sta::find_pin [$iterm getName]}] \
+      -location [list [expr {($x0 + $share * $dx) / $dbu}] [expr {($y0 + $share * $dy) / $dbu}]] \
+      -buffer_name clock_repeater
+    lappend queue [[lindex $iterms 0] getNet]
+    if {[incr repeaters] > 1000} {
+      error "over 1000 repeaters in the top's tree"
+    }
+  }
+}
+puts "top's tree: $repeaters repeaters on long wires"
 detailed_placement
 estimate_parasitics -placement
 
@@ -431,7 +497,7 @@ for {set step 0} {$step < 10} {incr step} {
     break
   }
   set count [expr {max(1, [buffer_count $late])}]
-  delay_pins [dict create {clock_trunk_l0/A} [list $count u_tile_p0_l0/clk]]
+  delay_pins [dict create {clock_trunk_1/A} [list $count u_tile_p0_l0/clk]]
 }
 
 # Every point from the root down

@@ -15,7 +15,9 @@ set_propagated_clock [all_clocks]
 # via, and the register-file buses of the pipes above already take 20 of the 29 M7 tracks in every bit
 # column over the lowest tiles. A quarter in reserve there left 6.75 of 9 M7 tracks a gcell, so the
 # broadcast and control wires could not climb out of the pair channels onto the free M6 over the tiles.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Clock nets stay on M4 to M7, near the M5 wire that the tree's balance estimates: left on M2 and M3, the
+# mask registers' long gated trees came out up to 99 ps later than the compact ones in the west strip.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.1
 

@@ -8,7 +8,7 @@ kit_settings
 
 # Detailed route up to M7
 # M8 and M9 carry only the power grid. M1 is reached for pin access only, as the guides begin at M2.
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -droute_end_iter $::env(CLUSTER_ROUTE_PASSES) \
   -output_drc $reports/6_route_drc.rpt -drc_report_iter_step 4 -verbose 1
 check_antennas -report_file $reports/6_route_antennas.txt
