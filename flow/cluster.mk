@@ -186,13 +186,22 @@ $(CLUSTER_DIR)/5_1_groute.odb: $(CLUSTER_STAMPS)/groute.sha
 	$(CLUSTER_ENV) CLUSTER_INPUT=$@ $(OPENROAD_PY) flow/cluster/layer_use.py \
 	  | tee $(CLUSTER_REPORTS)/5_1_layer_use.txt
 
+$(CLUSTER_STAMPS)/groute_hold.sha: $(CLUSTER_DIR)/5_1_groute.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_TILE_FAST_LIB) flow/common.tcl flow/cluster/groute_hold.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),)
+
+$(CLUSTER_DIR)/5_2_hold.odb: $(CLUSTER_STAMPS)/groute_hold.sha
+	rm -f $(CLUSTER_LOGS)/5_2_hold.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/5_1_groute.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=FF \
+	$(TIMED) $(CLUSTER_LOGS)/5_2_hold.log $(OPENROAD_TCL) flow/cluster/groute_hold.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/5_2_hold.log
+
 # 6 detailed route and fill into the final database, its DEF and SPEF
-$(CLUSTER_STAMPS)/route.sha: $(CLUSTER_DIR)/5_1_groute.odb FORCE
+$(CLUSTER_STAMPS)/route.sha: $(CLUSTER_DIR)/5_2_hold.odb FORCE
 	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/route.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ROUTE_PASSES)
 
 $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_STAMPS)/route.sha
 	rm -f $(CLUSTER_LOGS)/6_route.log
-	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/5_1_groute.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/5_2_hold.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
 	CLUSTER_ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES) \
 	$(TIMED) $(CLUSTER_LOGS)/6_route.log $(OPENROAD_TCL) flow/cluster/route.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/6_route.log
