@@ -10,7 +10,8 @@ foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_register_cl
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || ![string is double $arrival] || abs($arrival) > 1e6} {
+  # A pin that no clock reaches can still read an arrival of 0.
+  if {![llength [get_property $pin clocks]] || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
     lappend unclocked [get_full_name $pin]
     continue
   }

@@ -30,17 +30,40 @@ foreach name {FLAT_SDC FLAT_TOP_NETLIST FLAT_TILE_NETLIST FLAT_TOP_SPEF FLAT_TIL
   }
 }
 
+# Sequential Liberty with open clock gates
+# The kit's ICG cells give the falling GCLK edge of an open gate its own arc under the condition ENA or SE.
+# Where case analysis makes that condition 1 (shift holds scan_en at 1), OpenSTA drops the unconditional
+# CLK to GCLK arc, the only one with a rising edge, and the gate's registers lose their clock. The copy read
+# here has that arc without its condition, as in the sign-off command's own timing, so an open gate passes
+# both edges and a gate that can close still has every arc.
+proc open_gate_liberty {source target} {
+  set channel [open [need_file $source]]
+  set text [read $channel]
+  close $channel
+  set gates [regexp -all {cell \(ICG} $text]
+  set opened [regsub -all {(timing_type : combinational_fall;)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$gates == 0 || $opened != $gates} {
+    error "$source: $opened conditional GCLK arcs for $gates clock gates"
+  }
+  set channel [open $target w]
+  puts -nonewline $channel $text
+  close $channel
+  return $target
+}
+
 # Liberty of the corner, every threshold flavour
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+file mkdir $out/liberty
 foreach vt {R L SL} {
   foreach file [list \
       asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
       asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
       asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
-      asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+      asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz] {
     read_liberty [need_file $lib_dir/$file]
   }
+  set file asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  read_liberty [open_gate_liberty $lib_dir/$file $out/liberty/$file]
 }
 
 # Netlists
@@ -80,17 +103,59 @@ puts $results "parasitics: [expr {[llength $parasitics] ? [join $parasitics " an
 flush $results
 
 # Every driver must be annotated once SPEF is read, including those of nets that cross a tile's pins.
-report_parasitic_annotation > $out/annotation.txt
+# OpenSTA also lists drivers that reach no load: outputs left open (the tree's clkload cells), cells
+# whose net has no other pin, and unused input ports. They have no wire, so no SPEF can hold them. Each is
+# set apart only after its connections show that no leaf input or output port hangs on it.
+proc has_load {pin} {
+  set iterator [$pin connected_pin_iterator]
+  set found 0
+  while {!$found && [$iterator has_next]} {
+    set found [[$iterator next] is_load]
+  }
+  $iterator finish
+  return $found
+}
+
+report_parasitic_annotation -report_unannotated > $out/annotation.txt
 if {[llength $parasitics]} {
   set channel [open $out/annotation.txt]
-  set annotation [read $channel]
+  set annotation [split [read $channel] "\n"]
   close $channel
-  set unannotated 0
-  set partial 0
-  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  result flat_timing $mode/$corner/parasitics [expr {$unannotated == 0 && $partial == 0}] \
-    "$unannotated drivers without parasitics, $partial partially annotated"
+  set counts {}
+  set loaded {}
+  set loadless {}
+  set section ""
+  foreach line $annotation {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+      dict set counts $section $count
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "driver $name of the annotation report not found"
+      }
+      if {[has_load $pin]} {
+        lappend loaded $name
+      } else {
+        lappend loadless $name
+      }
+    } elseif {$section eq "" && [string trim $line] ne ""} {
+      error "unexpected line in the annotation report: $line"
+    }
+  }
+  if {![dict exists $counts unannotated] || ![dict exists $counts "partially unannotated"] ||
+      [llength $loaded] + [llength $loadless] != [dict get $counts unannotated]} {
+    error "annotation report of $out/annotation.txt not understood"
+  }
+  set partial [dict get $counts "partially unannotated"]
+  set channel [open $out/annotation.txt a]
+  puts $channel "\nUnannotated drivers with a load: [llength $loaded]"
+  puts $channel [join $loaded "\n"]
+  puts $channel "\nDrivers without a load, so without a wire: [llength $loadless]"
+  close $channel
+  result flat_timing $mode/$corner/parasitics [expr {[llength $loaded] == 0 && $partial == 0}] \
+    [format "%d drivers without parasitics%s, %d partially annotated, %d drivers without a load" \
+      [llength $loaded] [expr {[llength $loaded] ? " (first [lindex $loaded 0])" : ""}] $partial \
+      [llength $loadless]]
 }
 
 # Setup at the slow corner, hold at the fast one
@@ -153,12 +218,40 @@ foreach group [concat {all top "inside a tile" "across a boundary"} $tile_names]
 }
 close $table
 
+# Clocks at the registers
+# A register whose clock pin gets no rising or no falling edge is not timed at all, so the mode fails.
+set registers 0
+set unclocked {}
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_register_clock"] {
+  if {[get_property [get_cells -of_objects $pin] is_clock_gate]} {
+    continue
+  }
+  incr registers
+  set clocked [llength [get_property $pin clocks]]
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      set clocked 0
+    }
+  }
+  if {!$clocked} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set channel [open $out/unclocked.txt w]
+puts $channel "Registers without a clock, mode $mode, corner $corner: [llength $unclocked] of $registers"
+puts $channel [join $unclocked "\n"]
+close $channel
+set clock_text [expr {[llength $unclocked] ? \
+  ", [llength $unclocked] of $registers registers without a clock (first [lindex $unclocked 0])" : \
+  ", every one of $registers registers clocked"}]
+
 if {![dict exists $totals all]} {
-  result flat_timing $mode/$corner/$check_name 0 "no constrained endpoint"
+  result flat_timing $mode/$corner/$check_name 0 "no constrained endpoint$clock_text"
 } else {
   lassign [dict get $totals all] worst total count failing
-  result flat_timing $mode/$corner/$check_name [expr {$worst >= 0}] \
-    [format "WNS %.1f ps, TNS %.1f ps, %d of %d endpoints failing" $worst $total $failing $count]
+  result flat_timing $mode/$corner/$check_name [expr {$worst >= 0 && $registers && [llength $unclocked] == 0}] \
+    [format "WNS %.1f ps, TNS %.1f ps, %d of %d endpoints failing%s" $worst $total $failing $count $clock_text]
 }
 
 # Worst paths overall and through the tiles' pins
