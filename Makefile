@@ -47,3 +47,4 @@ clean: tile-clean
 include flow/checks.mk
 include flow/ci.mk
 include flow/signoff.mk
+include flow/handoff.mk
