@@ -23,6 +23,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 10 [get_ports iss_stall]
 
+# The tiles' timing models carry no slew limit on their pins, so repair left a pipe-5 operand reaching
+# its tile with 580 ps. The kit's own limit is set on the design, so that the top's repair and checks
+# see it at the tile pins too.
+set_max_transition 320 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay

@@ -17,6 +17,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+set_max_transition 320 [current_design]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
