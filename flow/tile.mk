@@ -187,10 +187,19 @@ $(TILE_DIR)/8_groute.odb: $(TILE_STAMPS)/groute.sha
 $(TILE_STAMPS)/route.sha: $(TILE_DIR)/8_groute.odb FORCE
 	$(call content_stamp,$< flow/common.tcl flow/tile/report.tcl flow/tile/route.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT TILE_ROUTE_PASSES)
 
-$(TILE_DIR)/6_final.odb: $(TILE_STAMPS)/route.sha
+$(TILE_DIR)/6_routed.odb: $(TILE_STAMPS)/route.sha
 	rm -f $(TILE_LOGS)/9_route.log $(TILE_LOGS)/9_route.time
 	$(TILE_ENV) $(TILE_LATE_ENV) TILE_INPUT=$(TILE_DIR)/8_groute.odb TILE_OUTPUT=$@ TILE_ROUTE_PASSES=$(TILE_ROUTE_PASSES) \
 	$(TIMED) $(TILE_LOGS)/9_route.time $(OPENROAD_TCL) -log $(TILE_LOGS)/9_route.log flow/tile/route.tcl
+
+# 10 ECO on the routed database into the final database, its DEF and SPEF
+$(TILE_STAMPS)/eco.sha: $(TILE_DIR)/6_routed.odb FORCE
+	$(call content_stamp,$< $(TILE_DIR)/6_routed.spef flow/common.tcl flow/tile/report.tcl flow/tile/eco.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS TILE_SLVT_PCT)
+
+$(TILE_DIR)/6_final.odb: $(TILE_STAMPS)/eco.sha
+	rm -f $(TILE_LOGS)/10_eco.log $(TILE_LOGS)/10_eco.time
+	$(TILE_ENV) $(TILE_LATE_ENV) TILE_INPUT=$(TILE_DIR)/6_routed.odb TILE_OUTPUT=$@ \
+	$(TIMED) $(TILE_LOGS)/10_eco.time $(OPENROAD_TCL) -log $(TILE_LOGS)/10_eco.log flow/tile/eco.tcl
 
 # GDS, streamed by KLayout from the final DEF
 $(TILE_STAMPS)/gds.sha: $(TILE_DIR)/6_final.odb FORCE
