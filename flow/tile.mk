@@ -198,7 +198,9 @@ $(TILE_STAMPS)/eco.sha: $(TILE_DIR)/6_routed.odb FORCE
 
 $(TILE_DIR)/6_final.odb: $(TILE_STAMPS)/eco.sha
 	rm -f $(TILE_LOGS)/10_eco.log $(TILE_LOGS)/10_eco.time
-	$(TILE_ENV) $(TILE_LATE_ENV) TILE_INPUT=$(TILE_DIR)/6_routed.odb TILE_OUTPUT=$@ \
+	$(TILE_ENV) $(TILE_LATE_ENV) TILE_INPUT=$(TILE_DIR)/6_routed.odb TILE_OUTPUT=$@ TILE_ECO_PHASE=plan \
+	$(TIMED) $(TILE_LOGS)/10_eco.time $(OPENROAD_TCL) -log $(TILE_LOGS)/10_eco_plan.log flow/tile/eco.tcl
+	$(TILE_ENV) $(TILE_LATE_ENV) TILE_INPUT=$(TILE_DIR)/6_routed.odb TILE_OUTPUT=$@ TILE_ECO_PHASE=apply \
 	$(TIMED) $(TILE_LOGS)/10_eco.time $(OPENROAD_TCL) -log $(TILE_LOGS)/10_eco.log flow/tile/eco.tcl
 
 # GDS, streamed by KLayout from the final DEF
