@@ -21,13 +21,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement, replacing the tie-low on scan_out"
 
-# Port budgets, derived in the functional SDC from the cluster's wires at 60 ps per 100 um of repeated M6
+# Port budgets, derived in the functional SDC from the cluster's wires at 60 ps per 100 um of repeated M6;
+# the minimum delays are the cluster's shortest paths at FF, as derived there
 
 # Operands: 445 ps of register file and up to 170 um of the cluster's wire ahead of the pin
 [[timing.port]]
 name = ["opa*", "opb*", "opc*"]
 modes = ["func"]
-input_ns = [0.0, 0.790]
+input_ns = [0.010, 0.790]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -50,15 +51,24 @@ load_ff = 4.0
 [[timing.port]]
 name = ["fwd_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.231]
+input_ns = [0.015, 0.231]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # Control word in DS from the cluster's IS register, up to 500 um
 [[timing.port]]
-name = ["ctl_*"]
+name = ["ctl_valid", "ctl_opcode*", "ctl_esize*", "ctl_imm*", "ctl_sel_*"]
 modes = ["func"]
-input_ns = [0.0, 0.740]
+input_ns = [0.040, 0.740]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# ctl_upper spreads from the centre to both element registers: 570 ps of the cluster and 320 ps of the
+# tile, each side with half of what is left
+[[timing.port]]
+name = ["ctl_upper"]
+modes = ["func"]
+input_ns = [0.040, 0.665]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -66,7 +76,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["mask_*"]
 modes = ["func"]
-input_ns = [0.0, 0.700]
+input_ns = [0.020, 0.700]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -81,7 +91,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["bcast_own*", "bcast_pair*"]
 modes = ["func"]
-input_ns = [0.0, 0.810]
+input_ns = [0.015, 0.810]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -96,7 +106,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["shift_count_own*", "shift_count_pair*"]
 modes = ["func"]
-input_ns = [0.0, 0.900]
+input_ns = [0.060, 0.900]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -112,15 +122,22 @@ load_ff = 4.0
 [[timing.port]]
 name = ["fwd_high_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.334]
+input_ns = [0.015, 0.334]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # Hold, reset and gating mode from the cluster's registers to every tile's clock gates, up to 500 um
 [[timing.port]]
-name = ["hold", "rst", "gate_en"]
+name = ["hold"]
 modes = ["func"]
-input_ns = [0.0, 0.620]
+input_ns = [0.070, 0.620]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst", "gate_en"]
+modes = ["func"]
+input_ns = [0.120, 0.620]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -134,10 +151,67 @@ load_ff = 4.0
 
 # Scan ports in functional mode, as the cluster's own
 [[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.010, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.610]
 output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Minimum input delays in scan shift as in the functional mode, since the same wires drive the pins
+[[timing.port]]
+name = ["opa*", "opb*", "opc*", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.010, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["fwd_in*", "fwd_high_in*", "bcast_own*", "bcast_pair*"]
+modes = ["shift"]
+input_ns = [0.015, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["ctl_*"]
+modes = ["shift"]
+input_ns = [0.040, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["mask_*"]
+modes = ["shift"]
+input_ns = [0.020, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["shift_count_own*", "shift_count_pair*"]
+modes = ["shift"]
+input_ns = [0.060, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["hold"]
+modes = ["shift"]
+input_ns = [0.070, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst", "gate_en"]
+modes = ["shift"]
+input_ns = [0.120, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
