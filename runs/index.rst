@@ -250,3 +250,33 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - 8,826 (router, two passes)
      - 70,332 (placement)
      - cluster_route2.rst
+   * - Closure pass tile: sized for 52% routed, pins clear of the straps, minimum budgets, scan-enable tree, threshold-swap ECO
+     - tile
+     - GDS, routed views, whole sign-off run
+     - -22.4 (sign-off, SS); -37.1 outputs
+     - -0.23 (sign-off)
+     - met at every corner (sign-off)
+     - 0
+     - 1 (router); DRC clean
+     - 3,137
+     - tile_route5.rst
+   * - Top power grid with the rails beside the tiles fed
+     - top
+     - power grid, placement
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - cluster_power_grid.rst
+   * - Closure pass top: new trunk, clock on M4 to M7, repair at global route, hold at FF on global-route parasitics
+     - top
+     - GDS, whole sign-off run
+     - -159.3 (sign-off, SS)
+     - -8.76 (sign-off)
+     - -21.6 (sign-off, FF)
+     - 0
+     - 2,310 (router, two passes)
+     - 3,212 (top cells)
+     - cluster_route3.rst
