@@ -160,3 +160,8 @@ the four-state simulation and the floorplan check (22 items) pass.
 
 Not run in this pass: a route with more passes, ECO at the top, and the hand-off views on these
 databases.
+
+.. image:: pictures/cluster_route3_layout.png
+
+The routed top of this pass: the M8 and M9 grid over the twelve tiles, the register-file buses on M7,
+and the top's logic in the west strip.
