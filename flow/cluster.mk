@@ -41,10 +41,10 @@ CLUSTER_SCAN_CHAINS := $(shell sed -n 's/.*TOP_SCAN_CHAINS = \([0-9]*\);.*/\1/p'
 CLUSTER_SCAN_MAX := 400
 
 # Detailed route
-# The passes are capped by run time. The router counts its passes from 0 to this value, so 1 gives two.
-# On 4 threads they took 32 and 38 minutes and left 20,854 and then 9,311 violations, most of them M5
-# spacing and V4 cut spacing.
-CLUSTER_ROUTE_PASSES := 1
+# The router counts its passes from 0 to this value. The closure pass stopped after two (18 and 24
+# minutes on 4 threads, 11,393 then 2,310 faults), while the tile needed 24 to reach one. From the
+# third pass on, the router works only in the windows around the faults left.
+CLUSTER_ROUTE_PASSES := 15
 
 CLUSTER_ENV = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_REPORTS=$(CLUSTER_REPORTS) \
   CLUSTER_FUNC_SDC=$(CLUSTER_FUNC_SDC) CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) \
@@ -54,7 +54,7 @@ CLUSTER_ENV = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_REPORTS=$(CLUSTER_REPORTS) \
 CLUSTER_SETTINGS := CLUSTER_DENSITY CLUSTER_TILE_VIEWS
 
 .PHONY: cluster-synth cluster-floorplan cluster-pins cluster-pdn cluster-scan cluster-place cluster-cts cluster-groute \
-  cluster-route cluster-final cluster-signoff cluster-pictures cluster-clean
+  cluster-route cluster-eco cluster-final cluster-signoff cluster-pictures cluster-clean
 cluster-synth: $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_1_floorplan.odb
 cluster-pins: $(CLUSTER_DIR)/2_2_pins.odb
@@ -63,7 +63,8 @@ cluster-scan: $(CLUSTER_DIR)/3_1_scan.odb
 cluster-place: $(CLUSTER_DIR)/3_place.odb
 cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 cluster-groute: $(CLUSTER_DIR)/5_1_groute.odb
-cluster-route: $(CLUSTER_DIR)/6_final.odb
+cluster-route: $(CLUSTER_DIR)/6_routed.odb
+cluster-eco: $(CLUSTER_DIR)/6_final.odb
 cluster-final: $(CLUSTER_DIR)/6_final.gds
 
 synth: cluster-synth
@@ -195,16 +196,34 @@ $(CLUSTER_DIR)/5_2_hold.odb: $(CLUSTER_STAMPS)/groute_hold.sha
 	$(TIMED) $(CLUSTER_LOGS)/5_2_hold.log $(OPENROAD_TCL) flow/cluster/groute_hold.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/5_2_hold.log
 
-# 6 detailed route and fill into the final database, its DEF and SPEF
+# 6 detailed route and fill into the routed database, its DEF and SPEF
 $(CLUSTER_STAMPS)/route.sha: $(CLUSTER_DIR)/5_2_hold.odb FORCE
 	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/route.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ROUTE_PASSES)
 
-$(CLUSTER_DIR)/6_final.odb: $(CLUSTER_STAMPS)/route.sha
+$(CLUSTER_DIR)/6_routed.odb: $(CLUSTER_STAMPS)/route.sha
 	rm -f $(CLUSTER_LOGS)/6_route.log
 	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/5_2_hold.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
 	CLUSTER_ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES) \
 	$(TIMED) $(CLUSTER_LOGS)/6_route.log $(OPENROAD_TCL) flow/cluster/route.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/6_route.log
+
+# 7 ECO on the routed database into the final database, its DEF and SPEF
+# The swaps may use SLVT, which the layout before it leaves out.
+CLUSTER_ECO_VTS := R L SL
+
+$(CLUSTER_STAMPS)/eco.sha: $(CLUSTER_DIR)/6_routed.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_DIR)/6_routed.spef $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/eco.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ECO_VTS)
+
+$(CLUSTER_DIR)/6_final.odb: $(CLUSTER_STAMPS)/eco.sha
+	rm -f $(CLUSTER_LOGS)/7_eco_plan.log $(CLUSTER_LOGS)/7_eco.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/6_routed.odb CLUSTER_OUTPUT=$@ CLUSTER_ECO_PHASE=plan \
+	KIT_VTS="$(CLUSTER_ECO_VTS)" KIT_CORNERS=SS \
+	$(TIMED) $(CLUSTER_LOGS)/7_eco_plan.log $(OPENROAD_TCL) flow/cluster/eco.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/7_eco_plan.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/6_routed.odb CLUSTER_OUTPUT=$@ CLUSTER_ECO_PHASE=apply \
+	KIT_VTS="$(CLUSTER_ECO_VTS)" KIT_CORNERS=SS \
+	$(TIMED) $(CLUSTER_LOGS)/7_eco.log $(OPENROAD_TCL) flow/cluster/eco.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/7_eco.log
 
 # GDS, streamed by KLayout from the final DEF and merged with the tile's own GDS
 $(CLUSTER_STAMPS)/gds.sha: $(CLUSTER_DIR)/6_final.odb FORCE

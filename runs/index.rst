@@ -280,3 +280,23 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - 2,310 (router, two passes)
      - 3,212 (top cells)
      - cluster_route3.rst
+   * - Tile ECO with moves, repair and a new route of the changed nets (held, tile unchanged)
+     - tile
+     - ECO route, flow's extraction
+     - -198.9 (flow, SS)
+     - -16.8 (flow)
+     - +3.0 (flow, FF)
+     - 0
+     - 0 (router)
+     - not read
+     - tile_eco2.rst
+   * - Top on the routed tile's views with the slew limit, router to completion, ECO of threshold swaps
+     - top
+     - GDS, whole sign-off run
+     - -57.5 (sign-off, SS); -63.6 outputs
+     - -0.74 (sign-off)
+     - -35.1 (sign-off, FF)
+     - 0
+     - 0 (router); LVS clean
+     - 3,640 (top cells)
+     - cluster_route4.rst

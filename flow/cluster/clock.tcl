@@ -164,10 +164,25 @@ foreach gate [$block getInsts] {
 # buffer every 60 um of its own wire, but on these rows of registers it still left leaves of up to
 # 160 um, which the leaf clusters and repeaters below split.
 set built_nets [join [lmap net $built_nets {$net getName}]]
+
+# The scan-enable tree is dont_touch, and odb refuses any new connection to such a net (ODB-0373). The
+# tree builder stopped on one once, at a clock gate whose SE pin hangs on a leaf of that tree, so the
+# protection is lifted around it and set again after.
+set protected_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend protected_nets $net
+    $net setDoNotTouch 0
+  }
+}
 clock_tree_synthesis -clk_nets $built_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
   -distance_between_buffers 60 -repair_clock_nets -apply_ndr none
+foreach net $protected_nets {
+  $net setDoNotTouch 1
+}
+puts "clock: [llength $protected_nets] dont_touch nets released around the tree builder"
 detailed_placement
 
 # Balance against the tiles

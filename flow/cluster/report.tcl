@@ -1,3 +1,12 @@
+# Constraints read again on the current parasitics
+# The port budgets count from the register whose clock arrival lies nearest the mean (at_mean_arrival),
+# picked when the SDC is read. Picked before any wire was estimated, it stood 10 to 20 ps from the mean
+# once the global route's parasitics were in, and the stage repaired hold against the wrong reference.
+proc read_constraints_again {} {
+  read_sdc $::env(CLUSTER_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # Setup slack of the top by path group
 
 proc report_path_groups {file} {

@@ -6,6 +6,10 @@ read_db $::env(CLUSTER_INPUT)
 read_liberty -corner SS $::env(CLUSTER_TILE_LIB)
 kit_settings
 
+# The router runs on eight threads, twice the other stages. Its result depends on the count, so the
+# count is fixed here.
+set_thread_count 8
+
 # Detailed route up to M7
 # M8 and M9 carry only the power grid. M1 is reached for pin access only, as the guides begin at M2.
 set_routing_layers -signal M2-M7 -clock M4-M7
