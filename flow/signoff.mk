@@ -33,9 +33,13 @@ endef
   signoff-run-cluster signoff-slvt signoff-scan-shift signoff-four-state signoff-floorplan
 
 # make -k runs every step that it can, and the summary counts a step that did not run as a miss.
+# Three jobs let the tile's sign-off run beside the top's layout, and the top's beside the flat sessions.
+# Their peak is about 25 GB.
+SIGNOFF_JOBS ?= 3
+
 signoff:
 	rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_DIR)/flat $(SIGNOFF_NETLISTS)
-	-$(MAKE) --no-print-directory -k signoff-steps
+	-$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps
 	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_DIR) --pending signoff/pending
 
 signoff-steps: signoff-run-tile signoff-run-cluster signoff-slvt signoff-scan-shift signoff-four-state \

@@ -123,16 +123,26 @@ foreach iterm $top_sinks {
   $iterm connect [expr {[is_clock_gate [$iterm getInst]] ? $top_gates : $top_registers}]
 }
 
+# Gated branches of one level
+# A gate's enable is checked at its clock input, which comes a whole branch's insertion before its
+# registers. The tree builder gave the counters' gates three levels below them, about 120 ps at SS, and
+# aclk_en missed their enables by 62 ps. Where a gate feeds only registers, all within 40 um of their
+# centre, it drives one buffer at that centre, which drives them all (about 85 ps in all), and the tree
+# builder leaves the net alone. A second buffer input on the same gate made its branch slower, since
+# ICGx1 is a weak driver.
+set flat_reach [expr {40 * $dbu}]
 set built_nets [list $top_registers $top_gates]
 set split 0
+set flat 0
 foreach gate [$block getInsts] {
   if {![is_clock_gate $gate]} {
     continue
   }
   set gated [[$gate findITerm GCLK] getNet]
-  lappend built_nets $gated
   set registers {}
   set gates_below 0
+  set xs {}
+  set ys {}
   foreach iterm [$gated getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -141,8 +151,28 @@ foreach gate [$block getInsts] {
       incr gates_below
     } else {
       lappend registers $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
   }
+  if {!$gates_below && [llength $registers]} {
+    set centre_x [mean $xs]
+    set centre_y [mean $ys]
+    set far 0
+    foreach x $xs y $ys {
+      set far [expr {max($far, abs($x - $centre_x) + abs($y - $centre_y))}]
+    }
+    if {$far <= $flat_reach} {
+      set leaf [add_clock_buffer clock_gated_[incr flat] [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] $gated]
+      foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      continue
+    }
+  }
+  lappend built_nets $gated
   if {$gates_below && [llength $registers]} {
     lassign [$gate getLocation] x y
     set feed [add_clock_buffer clock_registers_[incr split] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
@@ -155,7 +185,7 @@ foreach gate [$block getInsts] {
   }
 }
 
-# Only listed nets are built, so every gated net is listed, and the trunk and taps are left as they are.
+# Only listed nets are built, so every other gated net is listed, and the trunk and taps are left as they are.
 # The names go over as one plain string. As a Tcl list, a name with escaped brackets
 # (u_csr.g_counter\[0\].u_counter.clk) is wrapped in braces, which the tree builder takes as part of the
 # name, and it stops at CTS-0056.
@@ -194,8 +224,73 @@ set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints_again
 lassign [tile_insertion $::env(CLUSTER_TILE_LIB)] inside_min inside_max
 set tile_inside [expr {($inside_min + $inside_max) / 2.0}]
+
+# Core registers behind the AXI outputs
+# The readies are combinational from u_axi_slave.core_rst, a core_clk register, and are checked against
+# the AXI registers' mean with 188 ps after a core edge. On a branch of its own from the root, the
+# register shared only the root with the AXI registers, so the derates of both whole branches counted
+# and the readies missed by 88 ps. Every core_clk register that reaches an AXI output now hangs from the
+# AXI clock gate's input, through a buffer that feeds the gate and a leaf of its own, so that the tree up
+# to the gate is common to both ends of the path.
+set axi_gate [[sta::sta_to_db_pin [lindex [get_property [get_clocks axi_clk] sources] 0]] getInst]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set launch_registers {}
+foreach path [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to $axi_outputs \
+    -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  set start [get_property $path startpoint]
+  if {![$start is_top_level_port] && [get_name [get_property $path startpoint_clock]] eq "core_clk"} {
+    set inst [[sta::sta_to_db_pin $start] getInst]
+    dict set launch_registers [$inst getName] $inst
+  }
+}
+if {![dict size $launch_registers]} {
+  error "no core_clk register reaches an AXI output, so the search for them has failed"
+}
+lassign [$axi_gate getLocation] x y
+set axi_feed [add_clock_buffer clock_axi_feed [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+  [[$axi_gate findITerm CLK] getNet]]
+[$axi_gate findITerm CLK] disconnect
+[$axi_gate findITerm CLK] connect $axi_feed
+set launch_pins {}
+set launch 0
+dict for {name inst} $launch_registers {
+  lassign [$inst getLocation] x y
+  set leaf [add_clock_buffer clock_axi_launch_[incr launch] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    $axi_feed]
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  lappend launch_pins [$clock_pin getName]
+}
+puts "clock: [llength $launch_pins] core_clk registers behind the AXI outputs moved to the AXI gate's input"
+detailed_placement
+estimate_parasitics -placement
+
+# Aims
+# Registers are balanced on their latency less their aim, in ps after the tiles' mean. The path from
+# core_rst to the readies takes about 30 ps more than its 188 ps even with the common tree, so the
+# AXI registers are aimed 20 ps after the mean and the registers behind the readies 20 ps before it.
+# Both stay inside the tiles' own spread at SS (about 40 ps) and within the port skew of 5% of the
+# period from their own clock's mean. At FF the AXI registers then come nearer the tiles.
+set axi_lag 20.0
+set launch_lead 20.0
+set aims {}
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {pin corners} $pins {
+    set name [[sta::sta_to_db_pin $pin] getName]
+    if {$name in $launch_pins} {
+      dict set aims $name [expr {-$launch_lead}]
+    } elseif {$clock eq "axi_clk"} {
+      dict set aims $name $axi_lag
+    }
+  }
+}
+proc aim {name} {
+  return [expr {[dict exists $::aims $name] ? [dict get $::aims $name] : 0.0}]
+}
 
 # Mean latency in ps at SS of the tiles' registers, in one half or both
 proc tile_latency {{lanes {0 1}}} {
@@ -285,7 +380,8 @@ proc delay_pins {counts {target ""}} {
       lappend stages [expr {[pin_arrival [$last getName]/A] - [pin_arrival [$previous getName]/A]}]
     }
     incr buffers $count
-    if {$target ne "" && abs($after - $target) > abs([dict get $before $pins] - $target)} {
+    set goal [expr {$target eq "" ? "" : $target + [aim $reference]}]
+    if {$goal ne "" && abs($after - $goal) > abs([dict get $before $pins] - $goal)} {
       take_back [lindex $pins 0]
       lappend ::settled {*}$pins
       incr buffers -1
@@ -360,7 +456,8 @@ proc register_latencies {} {
   set found {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $pins {
-      dict set found [[sta::sta_to_db_pin $pin] getName] [expr {[dict get $corners SS] * 1e12}]
+      set name [[sta::sta_to_db_pin $pin] getName]
+      dict set found $name [expr {[dict get $corners SS] * 1e12 - [aim $name]}]
     }
   }
   return $found
@@ -370,10 +467,14 @@ proc register_latencies {} {
 # The tree builder puts a leaf buffer at the centre of its region rather than of its registers, and
 # the mask slices' registers stand in rows along the pair channels. One leaf of a slice spanned 160 um
 # and brought its far registers over 200 ps of slew at SS. Every leaf's registers are grouped by 20 um
-# squares, and each group gets a buffer of its own at its centre.
+# squares, and each group gets a buffer of its own at its centre. The one-level gated branches are
+# left whole.
 set latencies [register_latencies]
 set cluster_size [expr {20 * $dbu}]
 dict for {name point} [tree_points] {
+  if {[string match clock_gated_* $name]} {
+    continue
+  }
   set groups {}
   foreach iterm [[lindex $point 1] getITerms] {
     if {[dict exists $latencies [$iterm getName]]} {
@@ -567,7 +668,7 @@ for {set round 0} {$round < 4} {incr round} {
 # Spread left by the balance
 set target [tile_latency]
 set offsets [lmap value [dict values [register_latencies]] {expr {$value - $target}}]
-puts [format "top registers %.1f to %.1f ps off the tiles' mean of %.1f ps, %d delay buffers" \
+puts [format "top registers %.1f to %.1f ps off their aims about the tiles' mean of %.1f ps, %d delay buffers" \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target \
   [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clock_delay*]]]
 

@@ -30,6 +30,7 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_ite
 # capacitance and setup are repaired here and the top is routed again from its new placement. Hold was
 # repaired after the tree at the fast corner, and setup repair leaves it alone.
 estimate_parasitics -global_routing
+read_constraints_again
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

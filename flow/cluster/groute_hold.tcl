@@ -17,6 +17,7 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.1
 global_route -congestion_iterations 20 -allow_congestion
 estimate_parasitics -global_routing
+read_constraints_again
 report_worst_slack -min
 report_tns -min
 

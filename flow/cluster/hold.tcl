@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints_again
 
 # Hold repair
 # Scan enable is free, so that the chains' SI paths are fixed along with the data paths. The register

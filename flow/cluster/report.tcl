@@ -45,14 +45,15 @@ proc report_path_groups {file} {
 
 # Branches of the top's tree
 # A branch begins at the clock input of one of the top's clock gates, or of a buffer that feeds
-# registers apart from the gates beside them (clock_top_registers, clock_registers_N). The buffer
-# that feeds the gates from the root (clock_top_gates) heads the gates' shared part.
+# registers apart from the gates beside them (clock_top_registers, clock_registers_N, and the leaves
+# clock_axi_launch_N of the core registers behind the AXI outputs). The buffer that feeds the gates
+# from the root (clock_top_gates) heads the gates' shared part.
 proc clock_branch_points {} {
   set points {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
       dict set points [$inst getName] CLK
-    } elseif {[regexp {^clock_(top_registers|top_gates|registers_\d+)$} [$inst getName]]} {
+    } elseif {[regexp {^clock_(top_registers|top_gates|registers_\d+|axi_launch_\d+)$} [$inst getName]]} {
       dict set points [$inst getName] A
     }
   }
