@@ -11,13 +11,14 @@ core clock at 900 MHz, except the AXI4-Lite slave, which is clocked on every oth
 
 The cluster is not signed off. The views below come from the best routed databases, and the misses that
 stand are listed at the end. Figures name the run that made them (records in ``runs/``). The tile is the
-tile of R25 (run tile_route4), and the top is the one laid out around it (run cluster_route2, on the
-tile's interim views from its global route).
+tile of the closure pass (run tile_route5, routed and put through an ECO of threshold swaps), and the top
+is the one laid out on that routed tile's final views (run cluster_route4, routed to 0 router faults and
+put through an ECO of threshold swaps of its own).
 
 Outline and pins
 ================
 
-The macro is 562.950 x 187.650 um, with its origin at the lower left corner, and it is placed unrotated
+The macro is 582.390 x 194.130 um, with its origin at the lower left corner, and it is placed unrotated
 and unmirrored, since the south edge's pin order is the register file's. Signal pins are 0.240 um deep.
 Obstructions cover the whole outline on M1 to M7, and M8 and M9 hold only the supply straps.
 
@@ -32,24 +33,27 @@ Obstructions cover the whole outline on M1 to M7, and M8 and M9 hold only the su
    * - ``rf_pP_opa``, ``opb``, ``opc``, ``res``
      - M7
      - 6,144
-     - South edge, x = 24.5 to 557.0 um, by bit in the register file's order
+     - South edge, x = 24.5 to 577.2 um, by bit in the register file's order
    * - ``rf_pP_res_valid``, ``rf_pP_res_tag``
      - M7
      - 54
-     - South edge, x = 0.96 to 21.34 um, under the west strip, 0.384 um apart
+     - South edge, x = 0.98 to 21.33 um, under the west strip, 0.384 um apart
    * - issue, stall, AXI4-Lite, clocks, resets, scan
      - M4
      - 514
-     - West edge, y = 1.0 to 185.6 um
+     - West edge, y = 1.0 to 188.8 um
    * - ``VDD``, ``VSS``
      - M8, M9
      - 2
      - Straps over the whole die (see Power)
 
+The abstract that ``make handoff`` wrote on tile_route5 and cluster_route4 holds 6,714 pins: 6,198 on
+the south edge, 514 on the west edge and the two supplies. Positions in these notes are pin centres.
+
 On the south edge, bit b of a 256-bit bus belongs to lane b / 128, so bits 0 to 127 stand under the
-lane-0 tiles (x below 287 um) and bits 128 to 255 under the lane-1 tiles (x from 294 um). At each bit the
+lane-0 tiles (x below 297 um) and bits 128 to 255 under the lane-1 tiles (x from 305 um). At each bit the
 24 pins follow in pipe order, ``opa``, ``opb``, ``opc`` and ``res`` of pipe 0 first, one M7 track
-(0.064 um) apart, and a bit column is about 2.05 um wide. For example, ``rf_p0_opa[0]`` is centred at
+(0.064 um) apart, and a bit column is about 2.13 um wide. For example, ``rf_p0_opa[0]`` is centred at
 x = 24.528 um, ``rf_p5_res[0]`` at x = 26.000 um and ``rf_p0_opa[1]`` at x = 26.640 um. The valid and tag
 pins follow in pipe order as well, ``rf_pP_res_valid`` and then ``rf_pP_res_tag[0]`` to ``[7]``.
 
@@ -63,17 +67,17 @@ tiles that it serves are placed. Below the clock the pins are 0.432 um apart, ab
    * - y (um)
      - Pins, from south to north
    * - 1.0 to 87.4
-     - for pipes 0, 1 and 2 in turn: ``iss_pP_*`` (45 pins), the ten ``scan_in_tile`` and
+     - for pipes 0, 1 and 2 in turn: ``iss_pP_*`` (45 pins), the ten ``scan_in_tile`` and ten
        ``scan_out_tile`` pins of the pipe's two tiles, then ``scan_in_top[P]`` and ``scan_out_top[P]``
    * - 87.9 to 88.7
      - ``rst_n``, ``aclk_en``, ``scan_en``
-   * - 95.868
+   * - 99.084
      - ``clk``
-   * - 96.9 to 97.2
+   * - 100.1 to 100.4
      - ``axi_aresetn``, ``iss_stall``
-   * - 97.5 to 155.1
+   * - 100.7 to 158.3
      - pipes 3, 4 and 5, in the order of the lower pipes
-   * - 155.3 to 185.6
+   * - 158.6 to 188.8
      - the AXI4-Lite channels (106 pins)
 
 Clocks
@@ -95,9 +99,10 @@ are timed against one core cycle, which is pessimistic by a whole cycle. Note th
 carry these combinational arcs.
 
 The clock insertion delay inside the macro, from ``clk`` to the registers, is given by the models'
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``: 480.0 to 654.9 ps at SS and 274.7
-to 474.7 ps at FF, at nominal delay. Every arc of the models is counted from the clock edge at the
-``clk`` pin, so the insertion delay is already in them.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``: for the rising edge 513.4 to
+648.1 ps at SS and 299.7 to 434.9 ps at FF, at nominal delay (make handoff on tile_route5 and
+cluster_route4). Every arc of the models is counted from the clock edge at the ``clk`` pin, so the
+insertion delay is already in them.
 
 Resets
 ======
@@ -146,18 +151,22 @@ every register shifts on ``clk``. In the functional mode ``scan_en`` must be hel
      - 300 (five) and 298 (one)
      - ``scan_in_top[k]``, ``scan_out_top[k]``
 
-The lengths are those of the tile of R25 (tile_route4) and of the top around it (cluster_route2). Every
-scan port has a budget of 4 ns of the 10 ns shift period. ``scan_out_tile`` is timed in the shift mode
-only, because a tile's last flop can stand 520 um from the west edge.
+The lengths are those of tile_route5 and cluster_route4, on whose routed netlists the project's
+scan-shift simulation shifts all 66 chains end to end. Every scan port has a budget of 4 ns of the 10 ns
+shift period. ``scan_out_tile`` is timed in the shift mode only, because a tile's last flop can stand
+568 um from the west edge (chain 4 of a lane-1 tile, in cluster_route4). The setup of ``scan_in_tile``
+is also timed in the shift mode only, because the flops take their scan inputs only while ``scan_en``
+is high.
 
 Power
 =====
 
-``VDD`` and ``VSS`` are pins on the top's M8 and M9 straps. On M9 each net has 28 vertical straps,
-1.6 um wide and 20 um apart, ``VDD`` at x = 5.8 + 20k um and ``VSS`` at x = 3.2 + 20k um. On M8 each
-net has 13 horizontal straps across the die, 1.6 um and 0.6 um wide in turn. The core's grid is expected
-to land on the M9 straps at least every 40 um along each strap, as the cluster's IR-drop analysis assumes
-(feed points at y = 13.8, 53.8, 93.8, 133.8 and 173.8 um on every strap).
+``VDD`` and ``VSS`` are pins on the top's M8 and M9 straps. On M9 each net has 29 vertical straps,
+1.6 um wide and 20 um apart, ``VDD`` at x = 5.8 + 20k um and ``VSS`` at x = 3.2 + 20k um (k = 0 to
+28). On M8 each net has 13 horizontal straps across the die, 1.6 um and 0.6 um wide in turn. The core's
+grid is expected to land on the M9 straps at least every 40 um along each strap, as the cluster's
+IR-drop analysis assumes (feed points at y = 17.065, 57.065, 97.065, 137.065 and 177.065 um on every
+strap, 145 for each net).
 
 The static IR-drop limit of 3% per rail belongs to the cluster as a whole, counted from the feed points,
 and is shared out as 1% inside each tile and 2% in the top. The drop of the core's grid down to the
@@ -173,27 +182,28 @@ feed points adds to it and is not part of the cluster's share.
      - Run
    * - IR drop inside a tile
      - 1%
-     - VSS 0.25%, VDD 0.20%
-     - tile_route4 (fourth pass)
+     - VSS 0.22%, VDD 0.19%
+     - tile_route5
    * - IR drop in the top
      - 2%
-     - VDD 1.02%, VSS 53.7% (missed)
-     - cluster_route2 (fourth pass)
+     - VDD 1.14%, VSS 1.05%
+     - cluster_route4
    * - Power at TT, workload activity
      -
-     - 128.1 mW, 111.4 mW of it in the tiles
-     - cluster_route2 (fourth pass)
+     - 133.4 mW, 108.2 mW of it in the tiles (each counted at the 9.018 mW of the tile's own run)
+     - cluster_route4, tile_route5
    * - Mean supply current at 0.7 V
      -
-     - about 183 mA per rail, from that power
-     - cluster_route2 (fourth pass)
+     - about 191 mA per rail, from that power
+     - cluster_route4
 
 Port budgets
 ============
 
 Each budget is the part of the period used outside the macro, counted from the mean clock arrival at
 the cluster's registers, with 33 ps of setup and 8 ps of hold uncertainty. The SDC drives every input
-from a BUFx4 and loads every output with 4 fF, ``iss_stall`` with 10 fF.
+from a BUFx4 and loads every output with 4 fF, ``iss_stall`` with 10 fF, and it sets the kit's
+320 ps slew limit on the whole design.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +231,8 @@ from a BUFx4 and loads every output with 4 fF, ``iss_stall`` with 10 fF.
 Views and their corners
 =======================
 
-``make handoff`` builds every view from the routed databases into ``build/handoff``.
+``make handoff`` builds every view from the final databases of both levels (``6_final``, after each
+level's ECO) into ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -243,27 +254,30 @@ Views and their corners
      - the constraints of each mode
 
 The figures in this section come from the flat sessions of ``make handoff`` on the databases of
-tile_route4 and cluster_route2 named above.
+tile_route5 and cluster_route4 named above.
 
 Each timing model is written by OpenSTA in a flat session of its own, with only its corner loaded: the
 tile's netlist in all twelve tiles and the SPEF of both levels. A model built over the tile's own timing
 model would be optimistic, because the tile's input constraints are scalars, taken with a sharp edge at
-the pin. The upper pipes' operands do not arrive that way. At SS the cluster's input buffer of
-``rf_p5_opb[3]`` drives 56.5 fF of M7 and reaches the tile's pin with a 580 ps edge, and the tile's
-first buffer then takes 244 ps. The same buffer behind ``rf_p0_opa[5]`` sees a 21 ps edge and takes
-105 ps. A model over the tile's model let the operands of pipe 5 arrive up to 166 ps later than the
-flat timing allows.
+the pin. The upper pipes' operands do not arrive that way. In a flat session at SS with the same
+netlists, SPEF and SDC as those of ``make handoff`` (its own sessions write no path reports), the
+cluster's input buffer of ``rf_p5_opb[108]`` drives 24.3 fF into a buffer that drives another 33.3 fF, so the operand reaches the
+pin of ``u_tile_p5_l0`` with a 265 ps edge, and the tile's first cell, a hold buffer, then takes 162 ps.
+The same hold buffer in ``u_tile_p0_l0``, behind ``rf_p0_opb[108]``, sees an 18 ps edge and takes
+105 ps. On the R25 databases (tile_route4 and cluster_route2) a model over the tile's model let the
+operands of pipe 5 arrive up to 166 ps later than the flat timing allows. That comparison was not
+repeated on the current databases.
 
 The models are at nominal delay. write_timing_model leaves out the 5% OCV derates of the SDC, and the
 models carry no clock uncertainty and no input drivers, so the core's timing applies its own derates,
-uncertainty and drivers. With the derates the flat slacks fall by up to 84.6 ps for setup
-(``rf_p5_opb[3]``) and 120.6 ps for hold (``scan_in_tile[49]``) at SS, and by up to 56.7 ps
-(``rf_p5_opb[115]``) and 108.8 ps (``axi_wvalid``) at FF.
+uncertainty and drivers. With the derates the flat slacks fall by up to 86.9 ps for setup
+(``rf_p5_opb[108]``) and 137.5 ps for hold (``axi_wvalid``) at SS, and by up to 56.7 ps
+(``rf_p5_opb[108]``) and 110.3 ps (``axi_wvalid``) at FF.
 
 A Liberty arc has one delay for each edge, so a model's clock to output arcs give the late delay for
 hold as well. At SS the flat timing with the derates brings the earliest result to ``rf_pP_res`` up to
-270.3 ps before the model's arc, and to ``rf_pP_res_valid`` and ``rf_pP_res_tag`` up to 267.1 ps before
-it. At FF the same figures are 170.2 ps and 144.1 ps. The core's hold checks behind the result pins
+255.4 ps before the model's arc, and to ``rf_pP_res_valid`` and ``rf_pP_res_tag`` up to 290.4 ps before
+it. At FF the same figures are 161.1 ps and 133.5 ps. The core's hold checks behind the result pins
 therefore need that much more margin than the models show. ``VDD`` and ``VSS`` are not pins of the
 models.
 
@@ -280,9 +294,11 @@ held to its pin sides, supply layers and obstructions, and the GDS in KLayout ag
 outline and its twelve tiles. Each model is read in OpenSTA with each port's arrival or required time
 from the flat session of the same corner at nominal delay. Every slack at every port must then agree
 with the flat session's within 1 ps, except that a setup slack may stand up to 39 ps lower in the
-model. The models' arcs into the outputs come out later than the flat paths, by up to 34.7 ps at SS
-(``iss_stall``, with its 10 fF load) and 14.7 ps at FF, and never earlier. Hold at the outputs is
-left out, for the reason above.
+model. At each corner 23,112 figures on 6,711 ports were compared, and none fell outside. The models'
+arcs into the outputs come out later than the flat paths, by up to 34.1 ps at SS (``iss_stall``, with
+its 10 fF load) and 14.4 ps at FF, and never earlier. The AXI valid and address inputs, which reach the
+ready outputs through logic, carry up to 6.4 ps of this at SS. Hold at the outputs is left out, for the
+reason above.
 
 Stall and broadcast
 ===================
@@ -290,8 +306,8 @@ Stall and broadcast
 The freeze leaves the arbiter's register and the broadcast element leaves operand B's OP0 register in
 each pipe's lane-0 tile, and both must reach every tile that takes them in one cycle. The document
 Stall and broadcast arrivals gives the arrival and slack at every tile's pins, and at ``iss_stall``,
-for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff`` on tile_route4 and
-cluster_route2, are below (slack in ps).
+for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff`` on tile_route5 and
+cluster_route4, are below (slack in ps).
 
 .. list-table::
    :header-rows: 1
@@ -304,26 +320,28 @@ cluster_route2, are below (slack in ps).
      - Element, hold
      - ``iss_stall``, setup and hold
    * - SS
-     - -78.1 (``u_tile_p0_l1``)
-     - 271.1 (``u_tile_p3_l0``)
-     - -193.0 (``u_tile_p1_l1``)
-     - 210.6 (``u_tile_p1_l0``)
-     - 246.4 and 145.8
+     - 69.9 (``u_tile_p0_l1``)
+     - 165.1 (``u_tile_p1_l0``)
+     - -76.2 (``u_tile_p0_l1``)
+     - 170.3 (``u_tile_p3_l0``)
+     - 191.0 and 185.3
    * - TT
-     - 253.3 (``u_tile_p0_l1``)
-     - 128.3 (``u_tile_p3_l0``)
-     - 68.4 (``u_tile_p1_l1``)
-     - 137.2 (``u_tile_p1_l0``)
-     - 376.6 and 50.3
+     - 356.9 (``u_tile_p0_l1``)
+     - 69.9 (``u_tile_p1_l0``)
+     - 220.8 (``u_tile_p2_l1``)
+     - 108.7 (``u_tile_p3_l0``)
+     - 331.7 and 79.9
    * - FF
-     - 451.0 (``u_tile_p0_l1``)
-     - 45.0 (``u_tile_p3_l0``)
-     - 247.0 (``u_tile_p1_l1``)
-     - 96.5 (``u_tile_p1_l0``)
-     - 456.3 and -11.1
+     - 523.1 (``u_tile_p0_l1``)
+     - 14.0 (``u_tile_p1_l0``)
+     - 374.3 (``u_tile_p2_l1``)
+     - 72.1 (``u_tile_p3_l0``)
+     - 408.3 and 19.7
 
-At SS the freeze and the element miss setup only at the lane-1 tiles, the farthest from the west strip
-and from the lane-0 tiles, and at FF ``iss_stall`` misses hold against its budget.
+At SS the element misses setup only at the lane-1 tiles, the farthest from the lane-0 tiles that send
+it: the pipe's own element at the lane-1 tiles of pipes 0 to 4, and the pair's element at
+``u_tile_p1_l1`` (-7.6 ps) and ``u_tile_p3_l1`` (-9.0 ps). The freeze and ``iss_stall`` meet setup and
+hold at every corner, and the freeze's hold at FF, 14.0 ps, is the smallest of their margins.
 
 Rebuilding the views
 ====================
@@ -338,12 +356,13 @@ After ``make signoff``, or on any routed databases of both levels:
 
 The first form reads ``build/viu_tile`` and ``build/viu_cluster`` and writes ``build/handoff``.
 ``HANDOFF_RUN`` names the run in the stall and broadcast report (by default the two database folders),
-and ``make handoff-doc`` copies that report into ``doc/``. ``make handoff`` runs three flat sessions in
-OpenSTA one after another (SS, TT and FF), each of about 5 GB and 4 to 9 minutes. It ends with ``make
+and ``make handoff-doc`` copies that report into ``doc/``. The views above were built with the first form
+and ``HANDOFF_RUN="tile_route5 and cluster_route4"``. ``make handoff`` runs three flat sessions in
+OpenSTA one after another (SS, TT and FF), each of under 6 GB and 4 to 10 minutes. It ends with ``make
 handoff-damaged``, which moves the setup arc of ``rf_p0_opa[0]`` 20 ps earlier in a copy of the SS
 model and passes only when the model check rejects that port and nothing else. On the databases above
-the whole target took 23 minutes, and the damaged copy was rejected on that port alone (model 405.4 ps
-of setup slack against 385.4 ps flat).
+the whole target took 24 minutes, and the damaged copy was rejected on that port alone (model 366.9 ps
+of setup slack against 347.0 ps flat).
 
 Known misses
 ============
@@ -356,41 +375,50 @@ Known misses
      - Figure
      - Run
    * - Sign-off
-     - SIGNOFF FAIL at both levels in whole runs; the top around the tile of R25 has had no sign-off run
-     - tile_route4, cluster_route2
+     - tile: SIGNOFF OPEN (routing, slack and electrical open on their pending rows). Top: SIGNOFF
+       FAIL on clock slew and on the pending rows of routing and LVS, which now pass, with slack,
+       electrical, DRC and levels open
+     - tile_route5, cluster_route4
    * - Tile routing
-     - 51 router violations after twenty passes, 12 DRC markers in 2 rules, 8 LVS shorts
-     - tile_route4 (R25)
-   * - Top routing
-     - 3,638 router violations after two passes (V4 cut spacing 938, M5 spacing 169)
-     - cluster_route2 (R25)
+     - one router fault (M3 spacing between a signal and a VSS strap); no DRC marker beyond a stock
+       block's, LVS clean
+     - tile_route5
+   * - Top DRC
+     - on 236 of 1,180 windows, 82 markers of M6.W.2 (maximum vertical width of M6) and 18 of
+       V7.M7.EN.1 (enclosure of V7 by M7)
+     - cluster_route4
+   * - Clock slew at TT
+     - top: 60.7 ps against 60 ps at 4 of 1,798 clock pins, all in pipe 0's mask read register
+     - cluster_route4
    * - Setup at SS
-     - tile -201.8 ps (``ctl_upper`` to the upper half's element register); top -175.2 ps on the tile's
-       views; flat over both levels -253.9 ps
-     - tile_route4 (R25), cluster_route2 (fourth pass)
-   * - Hold at FF
-     - tile -1.4 ps; top -69.0 ps on its own registers; flat -69.0 ps
-     - tile_route4 (R25), cluster_route2 (fourth pass)
+     - tile -22.4 ps (``ctl_valid`` to a clock gate's enable), outputs -37.1 ps (``fwd_high_in[0]``
+       through the count mux); top on the tile's views -57.5 ps (pipe 2's mask register number in the
+       issue registers to the mask registers' DS read register, 26 endpoints), outputs -63.6 ps
+       (``axi_arready``); flat over both levels -99.8 ps (``iss_p0_opcode[5]`` to an event counter,
+       575 endpoints)
+     - tile_route5, cluster_route4
+   * - Hold
+     - tile met at every corner; top on the tile's views -35.1 ps at FF (``rf_p1_opc[44]`` into
+       ``u_tile_p1_l0``, 1,144 endpoints) and -9.4 ps at TT, in the shift mode -37.2 ps at FF,
+       -12.6 ps at TT and -7.3 ps at SS; flat -36.3 ps at FF (the mask bits into the tiles'
+       shifters) and -43.6 ps in the shift mode (``axi_rdata``)
+     - tile_route5, cluster_route4
    * - Clock skew over both levels
-     - 130.8 ps at SS and 135.9 ps at FF against 100 ps
-     - cluster_route2 (fourth pass)
-   * - Port budgets, top routed
-     - rf_out -95.0 ps, issue -66.0 ps, AXI out -67.9 ps
-     - cluster_route2 (fourth pass)
-   * - IR drop of the top
-     - VSS 53.7% at one cell in the pair channel of pipes 4 and 5, cause not found
-     - cluster_route2 (fourth pass)
-   * - Scan shift
-     - the top's chain 2 returns 44 of 105 checked bits wrong on the routed netlist
-     - cluster_route2 (fourth pass)
+     - 112.0 ps at SS and 133.3 ps at FF against 100 ps, over 24,862 registers (the event counters
+       earliest, the lane-0 tiles of pipes 0 and 1 latest)
+     - cluster_route4
+   * - Port budgets, top on the tile's views
+     - issue -34.5 ps (``iss_p0_opcode[5]``), AXI out -63.6 ps (``axi_arready``); the register file's
+       ports meet theirs
+     - cluster_route4
    * - Slew
-     - ``scan_en`` at the tile's clock gates, 437 ps against 320 ps; 462 pins of the top over the limit
-     - tile_route4 (R25), cluster_route2 (fourth pass)
+     - tile: 10 pins from 320 to 346 ps; top: 100 pins over 320 ps at SS, the worst at 612 ps
+     - tile_route5, cluster_route4
    * - Stall and broadcast
-     - setup at SS: the element -193.0 ps and the freeze -78.1 ps at the lane-1 tiles; ``iss_stall``
-       hold at FF -11.1 ps
-     - make handoff on tile_route4 and cluster_route2
+     - setup at SS: the element -76.2 ps at ``u_tile_p0_l1``, below zero at the lane-1 tiles of pipes
+       0 to 4
+     - make handoff on tile_route5 and cluster_route4
    * - Operands of pipe 5, flat
-     - setup at SS -80.1 ps (``rf_p5_opb[253]``), 33 inputs of pipe 5 below zero, without the SDC's
-       input drivers; a 580 ps edge at the tile's pin behind ``rf_p5_opb[3]``, against the 320 ps limit
-     - make handoff on tile_route4 and cluster_route2
+     - setup at SS -34.0 ps (``rf_p5_opb[108]``) and -30.5 ps (``rf_p5_opa[111]``), the only operands
+       below zero, without the SDC's input drivers
+     - make handoff on tile_route5 and cluster_route4

@@ -23,8 +23,9 @@ HANDOFF_REPORT_CORNERS := SS TT FF
 
 # Model check: the largest difference between a model's slack at a port and the flat session's, and
 # how much lower a setup slack may stand in the model. Inputs agree within rounding. The models' arcs
-# into outputs come out later than the flat paths, by up to 34.7 ps at SS on iss_stall and its 10 fF load
-# (tile of R25 and the top around it), so setup may stand lower by the margin, never higher.
+# into outputs come out later than the flat paths, by up to 34.1 ps at SS on iss_stall and its 10 fF load
+# (tile_route5 and cluster_route4; 34.7 ps around the tile of R25), so setup may stand lower by the
+# margin, never higher.
 HANDOFF_TOLERANCE_PS := 1
 HANDOFF_SETUP_MARGIN_PS := 39
 

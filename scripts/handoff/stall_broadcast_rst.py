@@ -77,8 +77,8 @@ for corner, annotation, rows, port in corners:
     lines += [title, "-" * len(title), ""]
     lines += [f"At the tiles the worst setup slack is {setup[0][1]:.1f} ps ({NAMES[setup[2]]} at ``{setup[1]}``) and the worst",
               f"hold slack {hold[0][3]:.1f} ps ({NAMES[hold[2]]} at ``{hold[1]}``). ``iss_stall`` has {port[1]:.1f} ps of setup slack and",
-              f"{port[3]:.1f} ps of hold slack. The session left {annotation[0]} drivers without parasitics and",
-              f"{annotation[1]} partly annotated.", ""]
+              f"{port[3]:.1f} ps of hold slack. OpenSTA listed {annotation[0]} drivers without parasitics, which",
+              f"include drivers that reach no load, and {annotation[1]} partly annotated.", ""]
     lines += [RULE, row(HEADER), RULE]
     for tile in TILES:
         for signal in SIGNALS:

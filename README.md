@@ -8,43 +8,44 @@ gangs its two pipes for one 512-bit op. The cluster is twelve copies of one hard
 (`viu_tile`) under a top level (`viu_cluster`) that holds the issue registers, the mask registers k1
 to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event counters.
 
-![Routed tile of the closure pass: 272.592 x 22.950 um, one router fault left](runs/pictures/tile_route5_layout.png)
+![Routed top of cluster_route4: 582.390 x 194.130 um, twelve tiles, 0 router faults](runs/pictures/cluster_route4_layout.png)
 
-**Status: not signed off.** The closure pass rebuilt both levels around a tile sized for 52% once routed,
-with its pins kept clear of the straps, minimum input budgets derived from the cluster, a designed
-scan-enable tree at both levels, fed rails beside the tiles and a new clock trunk in the top. Both levels
-went through a whole sign-off run from their GDS. The tile now passes DRC, LVS, IR drop, hold at every
-corner and the project's own floorplan, scan-shift and SLVT checks, and misses on one router fault, setup by 22.4 ps (37.1 ps
-on one path through the tile) and slew on 10 pins. The top misses on setup, hold at FF, slew at its tile
-pins, routing, DRC and LVS; its IR drop now passes, and skew over both levels is within 100 ps at SS and
-FF. Every miss stands in `signoff/pending` with its figure. The tile's figures come from the flow of
-commit 562e59e and the top's from commit 6600e50, in runs tile_route5 and cluster_route3 (records in
-`runs/`); the RTL is frozen at commit c178225.
+**Status: not signed off.** Both levels are routed and have had whole sign-off runs from their GDS. The
+tile (run tile_route5, flow of commit 562e59e) gives SIGNOFF OPEN: DRC, LVS, IR drop, hold at every
+corner and utilization pass, and it misses on one router fault, setup by 22.4 ps (37.1 ps on one path
+through the tile) and slew on 10 pins. The top (run cluster_route4, flow of commit b32a1ee) now routes
+to 0 faults, and its LVS, routing and IR drop pass; it gives SIGNOFF FAIL on setup (-57.5 ps), outputs
+(-63.6 ps), hold at FF (-35.1 ps), slew on 100 pins, DRC in two rules at the power grid's straps, clock
+slew at TT on 4 pins (60.7 ps against 60), and on the tile's open verdict. The project's own flat checks
+miss on skew over both levels (112.0 ps at SS, 133.3 ps at FF), flat setup and hold, and the broadcast
+element's arrival at the lane-1 tiles. Every miss stands in `signoff/pending` with its figure. Commit
+2994f26 changes the top's tree stage and the stages' reading of the SDC; it has been measured at the
+tree stage only and is not in a routed layout. The RTL is frozen at commit c178225.
 
 ## Targets against measured results
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF OPEN (routing, slack and electrical miss, each on its pending row); top: SIGNOFF FAIL (setup, hold, slew, routing, DRC, LVS and levels open; IR drop and clocks now pass, failing only on their pending rows, which are removed since) | tile_route5, cluster_route3 |
-| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile, sign-off: -22.4 ps (ctl_valid to a clock gate's enable), outputs -37.1 ps (fwd_high_in[0] through the count mux); top, sign-off on the tile's views: -159.3 ps (mask register write to the DS read register), outputs -69.1 ps (axi_awready); flat over both levels: -159.3 ps | tile_route5, cluster_route3 |
-| Hold at every corner, 8 ps uncertainty | tile, sign-off: met at SS, TT and FF in both modes; top: -21.6 ps at FF (1,412 endpoints, register file to the tiles' operand pins), -9.3 ps at TT; flat: -25.6 ps at FF | tile_route5, cluster_route3 |
-| Skew within 100 ps across tiles and top | flat on extracted parasitics over 24,862 registers: 85.5 ps at SS and 99.3 ps at FF | cluster_route3 |
+| Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF OPEN (routing, slack and electrical open, each on its pending row); top: SIGNOFF FAIL (clock slew at TT on 4 pins fails; setup, hold, slew, DRC and levels open; routing and LVS now clean and IR passes, failing only on their stale pending rows, which are removed since) | tile_route5, cluster_route4 |
+| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile, sign-off: -22.4 ps (ctl_valid to a clock gate's enable), outputs -37.1 ps (fwd_high_in[0] through the count mux); top, sign-off on the tile's views: -57.5 ps (issue registers through the mask logic, 26 endpoints), outputs -63.6 ps (core_rst to axi_arready); flat over both levels: -99.8 ps | tile_route5, cluster_route4 |
+| Hold at every corner, 8 ps uncertainty | tile, sign-off: met at SS, TT and FF in both modes; top: -35.1 ps at FF (1,144 endpoints, register file to the tiles' operand pins), -9.4 ps at TT; flat: -36.3 ps at FF | tile_route5, cluster_route4 |
+| Skew within 100 ps across tiles and top | flat on extracted parasitics over 24,862 registers: 112.0 ps at SS and 133.3 ps at FF (85.5 and 99.3 ps in cluster_route3); the routed trunk adds more to the tiles than to the top's earliest registers | cluster_route4 |
 | AXI4-Lite clock 450 MHz, divided from the core clock | clock gate on `aclk_en`, generated clock in the SDC | |
 | Port budgets: register file 445 ps, issue and stall 610 ps, AXI 890 ps | in the SDC, from the mean clock arrival; the tile's minimum input delays are the cluster's shortest paths at FF | cluster_route3 |
 | Modes: functional, 100 MHz scan shift, clock gating, synchronous reset | both modes constrained and timed at both levels and flat; 8 clock gates per tile and 68 in the top; synchronous resets | |
-| Full scan, chains of at most 400 flops | tile: 5 chains, longest 385; top: 6 chains, longest 300; on the routed netlists all 66 chains shift end to end | tile_route5, cluster_route3 |
-| Outline three times as wide as tall; die area goal at most 115,000 um² | 582.390 x 194.130 um, 3.000:1, 113,059 um² | cluster_route3 |
+| Full scan, chains of at most 400 flops | tile: 5 chains, longest 385; top: 6 chains, longest 300; on the routed netlists all 66 chains shift end to end | tile_route5, cluster_route4 |
+| Outline three times as wide as tall; die area goal at most 115,000 um² | 582.390 x 194.130 um, 3.000:1, 113,059 um² | cluster_route4 |
 | Tile utilization 52% | 51.4% of the core after routing (the tile is sized for the routed area) | tile_route5 |
-| Channels between tiles at most 12 um | 8.10 um between tiles, 8.21 um between the halves | cluster_route3 |
-| South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end | cluster_route3 |
-| West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | cluster_route3 |
-| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: 1 router fault (M3 spacing to a VSS strap), DRC and LVS clean; top: 2,310 router faults after two passes (V4 cut spacing 473, M2 1,124), DRC 366 markers in 12 rules on 236 of 1,180 windows (V4 cut spacing 109, M6 width 78), LVS 124 shorts | tile_route5, cluster_route3 |
-| Static IR drop within 3% per rail (1% tile, 2% top) | tile 0.22%; top VDD 1.02% and VSS 0.91% (VSS 53.7% in the fourth pass, on rails that had no feed) | tile_route5, cluster_route3 |
-| SLVT at most 28% of cells per level | tile 6.4%, top 0.0% (routed) | tile_route5 |
-| About 330,000 cells: tile 26,000, top 15,000 | tile 22,982 at synthesis (12% under, at the largest `FWD_DEPTH` of 3) and 27,573 routed; cluster 286,099 at synthesis | tile_route5 |
+| Channels between tiles at most 12 um | 8.10 um between tiles, 8.21 um between the halves | cluster_route4 |
+| South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end (6,198 in all) | cluster_route4 |
+| West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | cluster_route4 |
+| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: 1 router fault (M3 spacing to a VSS strap), DRC and LVS clean; top: 0 router faults after 8 passes, LVS clean, DRC 100 markers in two rules (M6.W.2 82, V7.M7.EN.1 18), all in the west strip on the grid's strap pitch | tile_route5, cluster_route4 |
+| Static IR drop within 3% per rail (1% tile, 2% top) | tile 0.22%; top VDD 1.14% and VSS 1.05% | tile_route5, cluster_route4 |
+| SLVT at most 28% of cells per level | tile 6.4%, top 1.6% (546 cells of the ECO) | tile_route5, cluster_route4 |
+| About 330,000 cells: tile 26,000, top 15,000 | tile 22,982 at synthesis (12% under, at the largest `FWD_DEPTH` of 3) and 27,573 routed; top 14,659 at synthesis and 34,814 routed; cluster 286,099 at synthesis | tile_route5, cluster_route4 |
 | Six 256-bit ops per cycle (goal 5.99) | 6.00 in the workload run, no freeze | bench |
 | Latency at most 3 cycles (add, logic, compare, min/max) and 4 (the rest) | 3 and 4 cycles, checked on every result by the bench | bench |
-| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics: broadcast setup -113.1 ps at SS at `u_tile_p1_l1`, +303.6 ps at FF, worst hold +47.3 ps at FF; the report of the R25 databases is in `doc/stall_broadcast.rst` | cluster_route3 |
+| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics, `doc/stall_broadcast.rst`: broadcast setup -76.2 ps at SS at `u_tile_p0_l1`, +374.3 ps at FF, worst hold +14.0 ps at FF | cluster_route4 |
 
 ## Building and testing
 
@@ -68,12 +69,12 @@ early run has no views of a routed tile, so it does not judge the paths into the
 then the project's own checks (flat timing across the hierarchy in OpenSTA for both modes at SS and FF,
 clock skew over every register of both levels, the stall and broadcast arrival at every tile's pins with
 slack, the SLVT share of each level, the scan-shift and four-state simulations and the floorplan check),
-and ends in a summary that names every miss. It takes hours and runs outside CI. The top's whole run
-needs more memory than the machine's 47 GB: the command's own process reached 45 GB in the fourth pass
-and was stopped twice by the kernel, so `make signoff` must run with nothing beside it and with about 64
-GB of swap space added (`fallocate`, `mkswap`, `swapon`). With that it completed in 84 minutes in the
-fourth pass. In the closure pass the whole run took 82 minutes, its own process stayed under 12 GB and
-no swap was used, with the tile's run and the flat sessions beside it (machine total 29.7 GB at most).
+and ends in a summary that names every miss. It takes hours and runs outside CI, in three jobs, so
+that the tile's sign-off runs beside the top's layout and the top's beside the flat sessions. The top's
+whole run needed more than the machine's 47 GB in the fourth pass (its process reached 45 GB), and was
+then run alone with 64 GB of swap space added (`fallocate`, `mkswap`, `swapon`). Since the closure pass
+it needs far less: in cluster_route4 it took 55 minutes on 8 cores, with the flat sessions and `make
+handoff` beside it, and the machine had at most 28 GB in use when read. Swap space is still advised.
 
 `make handoff`, after `make signoff`, writes the cluster's views for core integration into
 `build/handoff` (merged GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, the SDC of each mode,
@@ -83,9 +84,10 @@ The flow is in `flow/` under make: `make tile-place`, `tile-cts`, `tile-route` (
 ECO stage of threshold swaps), `tile-final` (GDS), `tile-views`, `tile-signoff`, and `tile-interim-views`
 (views from the tile's global route, for top runs before the tile is routed); `make cluster-place`,
 `cluster-cts`, `cluster-groute`, `cluster-route` (after hold repair at FF on global-route parasitics),
-`cluster-final` (GDS), `cluster-signoff`; `make scan-shift` and `make xcheck` for the project's own
-scan-shift and four-state checks. Each stage saves a database under `build/` and is redone only when the
-content of its inputs changes. `build/` is never committed.
+`cluster-eco` (threshold swaps on the routed top), `cluster-final` (GDS), `cluster-signoff`; `make
+scan-shift` and `make xcheck` for the project's own scan-shift and four-state checks. Each stage saves a
+database under `build/` and is redone only when the content of its inputs changes. `build/` is never
+committed.
 
 | Folder | Contents |
 |---|---|
@@ -107,12 +109,12 @@ its vectors; the RTL at full size with `FWD_DEPTH` 3, frozen; the bench (all run
 file model that has no same-cycle write-through and a trace of every legal bypass distance), with
 coverage and mutants passing their bars; the floorplans, pins and scan chains of both levels; whole
 sign-off runs of both levels from their GDS, and `runs/signoff.csv` from them; the tile's DRC, LVS, IR
-drop, hold at every corner, utilization (51.4% routed) and scan-enable slew; the top's IR drop (its rails
-beside the tiles are now fed, and its power-grid stage stops on an unfed rail); skew over both levels
-within 100 ps at SS and FF; the project's own scan-shift, four-state, floorplan, flat-timing, skew, stall
-and broadcast, and SLVT scripts, each seen to fail on a bad input. The scan-shift simulation's miss on the
-top's chain 2 was a race between zero-delay clock trees, and flat timing now times every register in the
-shift mode and annotates every loaded driver (records own_checks2 and cluster_power_grid).
+drop, hold at every corner, utilization (51.4% routed) and scan-enable slew; the top's routing (0 faults),
+LVS and IR drop (its rails beside the tiles are fed, and its power-grid stage stops on an unfed rail);
+the project's own scan-shift, four-state, floorplan, flat-timing, skew, stall and broadcast, and SLVT
+scripts, each seen to fail on a bad input; `make handoff` on the databases of tile_route5 and
+cluster_route4, with every view read back and the models held to flat timing (records own_checks2,
+cluster_power_grid, cluster_route4).
 
 Known weaknesses of the bench: mutants in fine-grain clock-gate enables survive (in CI's draw `viu_issue.sv`
 line 150 stuck at 1 and `gate_en` inverted in a tile's enable decode; in the tile's whole run `gate_en`
@@ -125,20 +127,22 @@ nothing (`u_operand.g_slice[*].far_b[*]`, loadless after synthesis).
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- The tile: one router fault (M3 spacing between a signal and a VSS strap), which a reroute of that net
-  alone left in place; setup -22.4 ps and -37.1 ps on one path through the tile after the ECO of
-  threshold swaps; 10 pins from 320 to 346 ps of slew.
-- The top's setup (-159.3 ps, the mask registers' DS read register behind an unbuffered 293 ps wire) and
-  outputs (-69.1 ps), hold at FF (-21.6 ps on the register file's operands into the tiles, against the
-  routed tile's model), and slew: the tiles' models carry no slew limit, so the top was laid out without
-  one at the tile pins (1,982 pins over 320 ps at SS, the tiles' scan inputs the worst). The cluster's
-  SDC now sets the limit on the design, after this pass's layout.
-- The top's routing (2,310 faults after two passes; the forwarding pairs still give 473 V4 faults in the
-  pair channels), DRC and LVS of its merged GDS.
-- The stall and broadcast arrival: the broadcast element reaches the lane-1 tiles with -113.1 ps at SS.
-- `make signoff` was not run end to end from a clean checkout: its steps ran one at a time on the
-  databases of this pass, and `make handoff` ran on the R25 databases only, so `doc/integration.rst`
-  and `doc/stall_broadcast.rst` still describe the R25 layout (562.950 x 187.650 um).
+- The tile: one router fault (M3 spacing between a signal and a VSS strap, where about 16 cells have pins
+  under the strap pair), setup -22.4 ps and -37.1 ps on one path through the tile after the ECO of
+  threshold swaps, and 10 pins from 320 to 346 ps of slew on two count flops' nets. A second ECO that
+  moved cells, repaired and routed the changed nets again reached 0 faults but lost 199 ps of setup on its
+  new wires, and was not taken (tile_eco2). Two attempts are recorded for these items.
+- The top's setup (-57.5 ps, issue registers through the mask logic) and outputs (-63.6 ps, `core_rst`
+  to the AXI readies), hold at FF (-35.1 ps on the register file's operands into the tiles: the hold
+  stages picked the budgets' reference register before any wire was estimated), 100 pins over the slew
+  limit (long nets in one pair channel, and pipe 3's register-file buses whose port buffers stand at the
+  tiles), clock slew at TT on 4 pins (60.7 ps), and DRC in two rules in the west strip. Commit 2994f26
+  answers the outputs, the gate enables and the reference register at the tree stage; it is not routed.
+- Skew over both levels (112.0 ps at SS, 133.3 ps at FF): the tree is balanced on placement estimates,
+  and the routed trunk then adds about 105 ps to the tiles' registers and 42 ps to the top's earliest.
+  The same skew costs the broadcast element -76.2 ps at SS into the lane-1 tiles.
+- `make signoff` has not been run end to end from a clean checkout: its steps ran one at a time on the
+  databases of tile_route5 and cluster_route4. Release 1.0 is not named.
 
 RTL freeze: declared at commit c178225, with R25. From that commit on, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and its run record.
