@@ -408,8 +408,8 @@ Known misses
        earliest, the lane-0 tiles of pipes 0 and 1 latest)
      - cluster_route4
    * - Port budgets, top on the tile's views
-     - issue -34.5 ps (``iss_p0_opcode[5]``), AXI out -63.6 ps (``axi_arready``); the register file's
-       ports meet theirs
+     - issue -34.5 ps (``iss_p0_opcode[5]``) in the flow's report after the ECO, AXI out -63.6 ps
+       (``axi_arready``) in sign-off; the register file's ports meet theirs
      - cluster_route4
    * - Slew
      - tile: 10 pins from 320 to 346 ps; top: 100 pins over 320 ps at SS, the worst at 612 ps
