@@ -300,3 +300,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - 0 (router); LVS clean
      - 3,640 (top cells)
      - cluster_route4.rst
+   * - Top tree with one-level gated branches, the AXI launch on the gate's feed, SDC read on parasitics (trial)
+     - top
+     - global route
+     - -92.7 (global route); axi_out -1.4
+     - -5.72
+     - +5.0 (tree, FF)
+     - 0
+     - not routed
+     - not read
+     - cluster_clock3.rst

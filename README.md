@@ -19,8 +19,8 @@ to 0 faults, and its LVS, routing and IR drop pass; it gives SIGNOFF FAIL on set
 slew at TT on 4 pins (60.7 ps against 60), and on the tile's open verdict. The project's own flat checks
 miss on skew over both levels (112.0 ps at SS, 133.3 ps at FF), flat setup and hold, and the broadcast
 element's arrival at the lane-1 tiles. Every miss stands in `signoff/pending` with its figure. Commit
-2994f26 changes the top's tree stage and the stages' reading of the SDC; it has been measured at the
-tree stage only and is not in a routed layout. The RTL is frozen at commit c178225.
+2994f26 changes the top's tree stage and the stages' reading of the SDC; it has been taken to global
+route only (cluster_clock3) and is not in a routed layout. The RTL is frozen at commit c178225.
 
 ## Targets against measured results
 
@@ -137,9 +137,12 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   stages picked the budgets' reference register before any wire was estimated), 100 pins over the slew
   limit (long nets in one pair channel, and pipe 3's register-file buses whose port buffers stand at the
   tiles), clock slew at TT on 4 pins (60.7 ps), and DRC in two rules in the west strip. Commit 2994f26
-  answers the outputs, the gate enables and the reference register at the tree stage; it is not routed.
+  answers the outputs, the gate enables and the reference register: taken to global route
+  (cluster_clock3), it brings the readies from -77.0 to -1.4 ps and the gate enables from -32.0 to
+  -23.3 ps, while the tile-to-tile paths stay at -92.7 ps; it is not routed.
 - Skew over both levels (112.0 ps at SS, 133.3 ps at FF): the tree is balanced on placement estimates,
-  and the routed trunk then adds about 105 ps to the tiles' registers and 42 ps to the top's earliest.
+  and the routed trunk then adds about 105 ps to the tiles' registers and 42 ps to the top's earliest,
+  and brings the lane-0 tiles' clock pins after the lane-1 tiles' (cluster_clock3).
   The same skew costs the broadcast element -76.2 ps at SS into the lane-1 tiles.
 - `make signoff` has not been run end to end from a clean checkout: its steps ran one at a time on the
   databases of tile_route5 and cluster_route4. Release 1.0 is not named.
