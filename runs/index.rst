@@ -310,3 +310,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - not routed
      - not read
      - cluster_clock3.rst
+   * - Tile ECO of small changes judged on global route, third attempt (held, tile unchanged)
+     - tile
+     - ECO route, flow's extraction
+     - -37.9 (flow, SS)
+     - not read
+     - +3.4 (flow, FF)
+     - 0
+     - 0 (router)
+     - not read
+     - tile_eco3.rst

@@ -129,9 +129,11 @@ Open, each with its figure in `signoff/pending` or `runs/`:
 
 - The tile: one router fault (M3 spacing between a signal and a VSS strap, where about 16 cells have pins
   under the strap pair), setup -22.4 ps and -37.1 ps on one path through the tile after the ECO of
-  threshold swaps, and 10 pins from 320 to 346 ps of slew on two count flops' nets. A second ECO that
-  moved cells, repaired and routed the changed nets again reached 0 faults but lost 199 ps of setup on its
-  new wires, and was not taken (tile_eco2). Two attempts are recorded for these items.
+  threshold swaps, and 10 pins from 320 to 346 ps of slew on two count flops' nets. Three different
+  attempts are recorded (tile_route5, tile_eco2, tile_eco3): ECOs that moved the cells under the straps
+  routed clean, but the long nets they routed again lost 199 ps of setup in one and brought 35 slew pins
+  in the other, so neither was taken. These items stay pending with tile_route5's figures; the next
+  attempt would keep the old wiring of those long nets and patch it.
 - The top's setup (-57.5 ps, issue registers through the mask logic) and outputs (-63.6 ps, `core_rst`
   to the AXI readies), hold at FF (-35.1 ps on the register file's operands into the tiles: the hold
   stages picked the budgets' reference register before any wire was estimated), 100 pins over the slew
