@@ -37,6 +37,9 @@ endef
 # Their peak is about 25 GB.
 SIGNOFF_JOBS ?= 3
 
+# Each level's whole run writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves the table as it is.
+SIGNOFF_RECORD ?= --record
+
 signoff:
 	rm -rf $(SIGNOFF_STEPS) $(SIGNOFF_DIR)/flat $(SIGNOFF_NETLISTS)
 	-$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps
@@ -56,10 +59,10 @@ signoff-build-cluster: signoff-build-tile
 
 # The sign-off command on each level, the tile first, since the cluster's run reads the tile's verdict
 signoff-run-tile: signoff-build-tile
-	$(call signoff_step,signoff_viu_tile,signoff run signoff/viu_tile.toml -j $(THREADS) --out $(SIGNOFF_DIR)/viu_tile)
+	$(call signoff_step,signoff_viu_tile,signoff run signoff/viu_tile.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/viu_tile)
 
 signoff-run-cluster: signoff-build-cluster | signoff-run-tile
-	$(call signoff_step,signoff_viu_cluster,signoff run signoff/viu_cluster.toml -j $(THREADS) --out $(SIGNOFF_DIR)/viu_cluster)
+	$(call signoff_step,signoff_viu_cluster,signoff run signoff/viu_cluster.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/viu_cluster)
 
 # Netlists of the final databases for flat timing
 signoff-netlists: signoff-build-tile signoff-build-cluster
