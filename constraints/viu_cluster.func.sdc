@@ -68,10 +68,11 @@ set_output_delay {*}$outside -max 610 [get_ports scan_out_*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out_*]
 
 # Tile scan ports
-# A tile's scan_out is the QN of the last flop of one of its chains, up to 520 um from the west edge.
-# Its only reader is the scan unload, which samples it while scan_en is high, at the 10 ns shift
-# clock, and the shift mode times that path against its 4 ns budget. This mode holds scan_en low,
-# where no reader exists, so its setup check is false here and only here. Its hold check stays.
+# A tile's scan_out is the QN of the last flop of one of its chains, up to 568 um from the west edge
+# in cluster_route4. Its only reader is the scan unload, which samples it while scan_en is high, at
+# the 10 ns shift clock, and the shift mode times that path against its 4 ns budget. This mode holds
+# scan_en low, where no reader exists, so its setup check is false here and only here. Its hold check
+# stays.
 set_false_path -setup -to [get_ports scan_out_tile*]
 
 # Each scan_in_tile bit drives, through buffers only, one tile's scan_in pin, which feeds the SI pin

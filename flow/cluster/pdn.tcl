@@ -63,18 +63,23 @@ if {abs($phase(0) - $phase(1)) > 0.001} {
 
 # Top grid
 # M5 stripes run only in the strips and channels, where they join the rails.
-# M8 carries a 1.6 um pair over the centre of every tile, which feeds all of the tile's M5 straps, and
-# a 0.6 um pair over every channel and strip, which feeds only the top's rows there. Every via stack
-# from M5 to M8 leaves an M6 pad as tall as the M8 strap, so the horizontal M6 tracks under an M8 strap
-# are lost. The narrow pairs keep 6.9 of the channel's 8.1 um of M6 free, against 4.9 with 1.6 um straps.
+# M8 carries 0.6 um pairs only: three over every tile, 7 um apart, which feed all of the tile's M5
+# straps, and one over every channel and strip, which feeds only the top's rows there. Every via stack
+# from M5 to M8 leaves M6 and M7 pads as tall as the M8 strap, and the kit allows M6 no taller than
+# 0.64 um (M6.W.2); under the 1.6 um pairs of cluster_route4 the pads were 1.536 um tall, and the
+# 21-cut V7 arrays lacked M7 enclosure (V7.M7.EN.1). Three 8-cut stacks a strap give each tile strap
+# 24 cuts a layer, against 20 in one stack before, and the horizontal M6 tracks under the pairs, which
+# the pads take, are 3.6 um of the tile's 21.6 against 3.2 before.
 # Straps of 1 um and wider need 1 um of spacing on M8 and M9.
 define_pdn_grid -name top -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $phase(0) -starts_with GROUND
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $pipe_pitch \
-  -offset [expr {$tile_centre - 1.3}]
+foreach tile_pair {-7.0 0.0 7.0} {
+  add_pdn_stripe -grid top -layer M8 -width 0.6 -spacing 0.5 -pitch $pipe_pitch \
+    -offset [expr {$tile_centre + $tile_pair - 0.55}]
+}
 add_pdn_stripe -grid top -layer M8 -width 0.6 -spacing 0.5 -pitch $pipe_pitch \
   -offset [expr {fmod($channel_centre - 0.55, $pipe_pitch)}]
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
