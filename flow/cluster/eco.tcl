@@ -97,7 +97,8 @@ if {$::env(CLUSTER_ECO_PHASE) eq "plan"} {
       continue
     }
     if {[regsub {_ASAP7_75t_(R|L|SL)$} $old {}] eq [regsub {_ASAP7_75t_(R|L|SL)$} $new {}]} {
-      puts $channel "[$inst getName] $old $new"
+      # As a list, so that the escaped brackets of a register's name survive the reading back
+      puts $channel [list [$inst getName] $old $new]
       incr swapped
     } else {
       incr dropped
