@@ -209,6 +209,42 @@ clock_tree_synthesis -clk_nets $built_nets -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20 \
   -distance_between_buffers 60 -repair_clock_nets -apply_ndr none
+
+# Scan enable of cloned gates
+# The tree builder clones a gate whose registers are spread, and the clone's SE stays on the leaf of
+# the original, up to 360 um away (385 ps of slew in cluster_route4). Each clone takes the nearest leaf.
+set scan_leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_en_leaf_* [$inst getName]]} {
+    lappend scan_leaves $inst
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clone_* [$inst getName]] || ![is_clock_gate $inst]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set best inf
+  foreach leaf $scan_leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  set enable [$inst findITerm SE]
+  set leaf_net [[$nearest findITerm Y] getNet]
+  if {[$enable getNet] ne $leaf_net} {
+    $enable disconnect
+    $enable connect $leaf_net
+    incr moved
+  }
+}
+puts "clock: $moved cloned clock gates moved to their nearest scan-enable leaf"
+
 foreach net $protected_nets {
   $net setDoNotTouch 1
 }

@@ -40,6 +40,20 @@ check_placement -verbose
 global_connect
 global_route -congestion_report_file $reports/5_1_congestion_repaired.rpt -congestion_iterations 20 \
   -allow_congestion -verbose
+
+# Slew repair on the final route
+# The route above moves nets between layers, and nothing checked it: in cluster_route4 long pair-channel
+# nets came out partly on M2 (46 ohm/um against 12 on M6), 77 nets over the limit, the worst 619 ps. The
+# margin covers the hold stage, which routes from scratch. Only the changed nets are routed again.
+estimate_parasitics -global_routing
+read_constraints_again
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_slew.rpt
 write_db $::env(CLUSTER_OUTPUT)
 
 # Timing at the slow corner with global-route parasitics
@@ -47,5 +61,6 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
   > $reports/5_1_groute_setup.rpt
 report_path_groups $reports/5_1_groute_groups.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/5_1_groute_electrical.rpt
 report_worst_slack -max
 report_tns -max
