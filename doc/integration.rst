@@ -163,10 +163,10 @@ Power
 
 ``VDD`` and ``VSS`` are pins on the top's M8 and M9 straps. On M9 each net has 29 vertical straps,
 1.6 um wide and 20 um apart, ``VDD`` at x = 5.8 + 20k um and ``VSS`` at x = 3.2 + 20k um (k = 0 to
-28). On M8 each net has 13 horizontal straps across the die, 1.6 um and 0.6 um wide in turn. The core's
-grid is expected to land on the M9 straps at least every 40 um along each strap, as the cluster's
-IR-drop analysis assumes (feed points at y = 17.065, 57.065, 97.065, 137.065 and 177.065 um on every
-strap, 145 for each net).
+28). On M8 each net has 25 horizontal straps across the die, all 0.6 um wide: three over every row of
+tiles and one over every channel and edge strip. The core's grid is expected to land on the M9 straps
+at least every 40 um along each strap, as the cluster's IR-drop analysis assumes (feed points at
+y = 17.065, 57.065, 97.065, 137.065 and 177.065 um on every strap, 145 for each net).
 
 The static IR-drop limit of 3% per rail belongs to the cluster as a whole, counted from the feed points,
 and is shared out as 1% inside each tile and 2% in the top. The drop of the core's grid down to the

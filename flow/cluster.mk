@@ -46,6 +46,9 @@ CLUSTER_SCAN_MAX := 400
 # third pass on, the router works only in the windows around the faults left.
 CLUSTER_ROUTE_PASSES := 15
 
+# The clock balanced again against the tiles on the first global route (runs/cluster_clock4.rst)
+CLUSTER_CLOCK_BALANCE ?= 1
+
 CLUSTER_ENV = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_REPORTS=$(CLUSTER_REPORTS) \
   CLUSTER_FUNC_SDC=$(CLUSTER_FUNC_SDC) CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) \
   CLUSTER_TILE_LIB=$(CLUSTER_TILE_LIB) CLUSTER_TILE_FAST_LIB=$(CLUSTER_TILE_FAST_LIB) \
@@ -177,18 +180,19 @@ $(CLUSTER_DIR)/4_cts.odb: $(CLUSTER_STAMPS)/hold.sha
 
 # 5 global route
 $(CLUSTER_STAMPS)/groute.sha: $(CLUSTER_DIR)/4_cts.odb FORCE
-	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/groute.tcl flow/cluster/report.tcl flow/cluster/layer_use.py $(CLUSTER_FUNC_SDC),)
+	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/groute.tcl flow/cluster/clock_balance.tcl flow/cluster/report.tcl flow/cluster/layer_use.py $(CLUSTER_FUNC_SDC),CLUSTER_CLOCK_BALANCE)
 
 $(CLUSTER_DIR)/5_1_groute.odb: $(CLUSTER_STAMPS)/groute.sha
 	rm -f $(CLUSTER_LOGS)/5_1_groute.log
 	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/4_cts.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
+	CLUSTER_CLOCK_BALANCE=$(CLUSTER_CLOCK_BALANCE) \
 	$(TIMED) $(CLUSTER_LOGS)/5_1_groute.log $(OPENROAD_TCL) flow/cluster/groute.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/5_1_groute.log
 	$(CLUSTER_ENV) CLUSTER_INPUT=$@ $(OPENROAD_PY) flow/cluster/layer_use.py \
 	  | tee $(CLUSTER_REPORTS)/5_1_layer_use.txt
 
 $(CLUSTER_STAMPS)/groute_hold.sha: $(CLUSTER_DIR)/5_1_groute.odb FORCE
-	$(call content_stamp,$< $(CLUSTER_TILE_FAST_LIB) flow/common.tcl flow/cluster/groute_hold.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),)
+	$(call content_stamp,$< $(CLUSTER_DIR)/5_1_groute.segments $(CLUSTER_TILE_FAST_LIB) flow/common.tcl flow/cluster/groute_hold.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),)
 
 $(CLUSTER_DIR)/5_2_hold.odb: $(CLUSTER_STAMPS)/groute_hold.sha
 	rm -f $(CLUSTER_LOGS)/5_2_hold.log

@@ -27,37 +27,48 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -congestion_ite
 # Repair on the global route's parasitics
 # Placement estimates missed the long wires across the die: around the tile of R25 a BUFx6f drove the
 # shift count 260 um east with 582 ps of slew at the far tile, and an INVx1 took 216 ps on another. Slew,
-# capacitance and setup are repaired here and the top is routed again from its new placement. Hold was
-# repaired after the tree at the fast corner, and setup repair leaves it alone.
+# capacitance and setup are repaired here. Hold was repaired after the tree at the fast corner, and setup
+# repair leaves it alone.
+# From here on the route is only changed, never made again: every later change is routed incrementally,
+# and the hold stage reads this route back. A fresh route of one placement moved the top's clock
+# branches by up to 20 ps and setup by 40 to 100 ps, which undid the clock balance below, and hold
+# repaired on one route missed by 54 ns in all on the next (cluster_clock4).
 estimate_parasitics -global_routing
 read_constraints_again
+if {$::env(CLUSTER_CLOCK_BALANCE)} {
+  source flow/cluster/clock_balance.tcl
+}
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -skip_pin_swap
+
+# The resizer routes its own changes incrementally, and an incremental route opened around it as well
+# corrupted the router's edge usage (GRT-0228), so only the legalisation is wrapped.
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -congestion_report_file $reports/5_1_congestion_repaired.rpt -congestion_iterations 20 \
-  -allow_congestion -verbose
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repaired.rpt -allow_congestion
 
-# Slew repair on the final route
-# The route above moves nets between layers, and nothing checked it: in cluster_route4 long pair-channel
-# nets came out partly on M2 (46 ohm/um against 12 on M6), 77 nets over the limit, the worst 619 ps. The
-# margin covers the hold stage, which routes from scratch. Only the changed nets are routed again.
+# Slew repair on the repaired route
+# The repairs above move nets between layers: in cluster_route4 long pair-channel nets came out partly
+# on M2 (46 ohm/um against 12 on M6), 77 nets over the limit, the worst 619 ps.
 estimate_parasitics -global_routing
 read_constraints_again
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_slew.rpt
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_slew.rpt -allow_congestion
 write_db $::env(CLUSTER_OUTPUT)
+grt::write_segments [file rootname $::env(CLUSTER_OUTPUT)].segments
 
 # Timing at the slow corner with global-route parasitics
 estimate_parasitics -global_routing
+read_constraints_again
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} \
   > $reports/5_1_groute_setup.rpt
 report_path_groups $reports/5_1_groute_groups.rpt

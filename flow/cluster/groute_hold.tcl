@@ -10,12 +10,12 @@ set ::clock_tree_built 1
 read_sdc $::env(CLUSTER_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# Global route as in the previous stage
-# The database keeps the guides but not the router's state, so the route is run again for parasitics.
+# Global route of the previous stage
+# The database keeps the guides but not the router's state, so the router reads its segments back.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.1
-global_route -congestion_iterations 20 -allow_congestion
+grt::read_segments [file rootname $::env(CLUSTER_INPUT)].segments
 estimate_parasitics -global_routing
 read_constraints_again
 report_worst_slack -min
@@ -28,14 +28,30 @@ report_tns -min
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 60
 set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -congestion_report_file $reports/5_2_congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion.rpt -allow_congestion
+
+# Every signal net needs guides for the detailed router
+set unguided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "$unguided signal nets have no route guides after the incremental route"
+}
 write_db $::env(CLUSTER_OUTPUT)
 
 # Hold at the fast corner with global-route parasitics
 estimate_parasitics -global_routing
+read_constraints_again
 report_checks -path_delay min -group_path_count 5 > $reports/5_2_hold.rpt
 report_worst_slack -min
 report_tns -min
