@@ -320,3 +320,33 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - 0 (router)
      - not read
      - tile_eco3.rst
+   * - Top clock balanced on the first global route; that route kept to hold repair (two trials on the tree of cluster_clock3)
+     - top
+     - hold (second trial; its detailed route was cut off)
+     - -102.7 (global route)
+     - -2.6
+     - +5.0 (global route, FF)
+     - 0
+     - not routed
+     - not read
+     - cluster_clock4.rst
+   * - Release run: make signoff from a clean checkout, commit ce989ab
+     - tile and top
+     - sign-off, both levels
+     - tile -37.1 (sign-off, outputs); top -13.5 (sign-off); flat -90.3
+     - top -0.04 (sign-off)
+     - top -14.4 (sign-off, FF); flat -14.2
+     - 0
+     - tile 1 (router); top 0 (router), DRC not finished, LVS 1 short
+     - not read
+     - release1.rst
+   * - Top clock trunk at double width and spacing (trial on release1's tree)
+     - top
+     - detailed route and ECO
+     - -69.6 (routed, before the ECO)
+     - -5.1
+     - +5.0 (global route, FF)
+     - 0
+     - 123 (router, Rect Only on M4)
+     - not read
+     - cluster_clock5.rst
