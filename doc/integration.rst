@@ -9,11 +9,11 @@ the writeback arbiter and an AXI4-Lite slave. The register file abuts its south 
 the AXI4-Lite master, the clocks, the resets and scan reach it on the west edge. Everything runs on the
 core clock at 900 MHz, except the AXI4-Lite slave, which is clocked on every other core edge.
 
-The cluster is not signed off. The views below come from the best routed databases, and the misses that
-stand are listed at the end. Figures name the run that made them (records in ``runs/``). The tile is the
-tile of the closure pass (run tile_route5, routed and put through an ECO of threshold swaps), and the top
-is the one laid out on that routed tile's final views (run cluster_route4, routed to 0 router faults and
-put through an ECO of threshold swaps of its own).
+The cluster is not signed off. The views below come from the release run of ``make signoff`` from a
+clean checkout (run release1, commit ce989ab), which rebuilt both levels from the RTL, and the misses
+that stand are listed at the end. Figures name the run that made them (records in ``runs/``); release1
+rebuilt the tile of the closure pass to the same figures as tile_route5, so figures of the tile's
+internals that name tile_route5 hold for it unchanged.
 
 Outline and pins
 ================
@@ -47,7 +47,7 @@ Obstructions cover the whole outline on M1 to M7, and M8 and M9 hold only the su
      - 2
      - Straps over the whole die (see Power)
 
-The abstract that ``make handoff`` wrote on tile_route5 and cluster_route4 holds 6,714 pins: 6,198 on
+The abstract that ``make handoff`` wrote on release1 holds 6,714 pins: 6,198 on
 the south edge, 514 on the west edge and the two supplies. Positions in these notes are pin centres.
 
 On the south edge, bit b of a 256-bit bus belongs to lane b / 128, so bits 0 to 127 stand under the
@@ -99,9 +99,8 @@ are timed against one core cycle, which is pessimistic by a whole cycle. Note th
 carry these combinational arcs.
 
 The clock insertion delay inside the macro, from ``clk`` to the registers, is given by the models'
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``: for the rising edge 513.4 to
-648.1 ps at SS and 299.7 to 434.9 ps at FF, at nominal delay (make handoff on tile_route5 and
-cluster_route4). Every arc of the models is counted from the clock edge at the ``clk`` pin, so the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``: for the rising edge 623.2 to
+728.0 ps at SS and 364.2 to 467.4 ps at FF, at nominal delay (make handoff on release1). Every arc of the models is counted from the clock edge at the ``clk`` pin, so the
 insertion delay is already in them.
 
 Resets
@@ -151,7 +150,7 @@ every register shifts on ``clk``. In the functional mode ``scan_en`` must be hel
      - 300 (five) and 298 (one)
      - ``scan_in_top[k]``, ``scan_out_top[k]``
 
-The lengths are those of tile_route5 and cluster_route4, on whose routed netlists the project's
+The lengths are those of release1 (as of tile_route5 and cluster_route4), on whose routed netlists the project's
 scan-shift simulation shifts all 66 chains end to end. Every scan port has a budget of 4 ns of the 10 ns
 shift period. ``scan_out_tile`` is timed in the shift mode only, because a tile's last flop can stand
 568 um from the west edge (chain 4 of a lane-1 tile, in cluster_route4). The setup of ``scan_in_tile``
@@ -253,8 +252,9 @@ level's ECO) into ``build/handoff``.
    * - ``viu_cluster.func.sdc``, ``viu_cluster.shift.sdc``
      - the constraints of each mode
 
-The figures in this section come from the flat sessions of ``make handoff`` on the databases of
-tile_route5 and cluster_route4 named above.
+The model check's figures below come from ``make handoff`` on release1. The figures of the input
+edges, the derates and the results' hold margins in the next four paragraphs come from the flat sessions
+of ``make handoff`` on tile_route5 and cluster_route4, and were not measured again on release1.
 
 Each timing model is written by OpenSTA in a flat session of its own, with only its corner loaded: the
 tile's netlist in all twelve tiles and the SPEF of both levels. A model built over the tile's own timing
@@ -294,10 +294,11 @@ held to its pin sides, supply layers and obstructions, and the GDS in KLayout ag
 outline and its twelve tiles. Each model is read in OpenSTA with each port's arrival or required time
 from the flat session of the same corner at nominal delay. Every slack at every port must then agree
 with the flat session's within 1 ps, except that a setup slack may stand up to 39 ps lower in the
-model. At each corner 23,112 figures on 6,711 ports were compared, and none fell outside. The models'
-arcs into the outputs come out later than the flat paths, by up to 34.1 ps at SS (``iss_stall``, with
-its 10 fF load) and 14.4 ps at FF, and never earlier. The AXI valid and address inputs, which reach the
-ready outputs through logic, carry up to 6.4 ps of this at SS. Hold at the outputs is left out, for the
+model. At each corner 23,112 figures on 6,711 ports were compared, and none fell outside (release1).
+The models' arcs into the outputs come out later than the flat paths, by up to 34.2 ps at SS
+(``iss_stall``, with its 10 fF load) and 14.5 ps at FF, and never earlier. In tile_route5 and
+cluster_route4 the AXI valid and address inputs, which reach the ready outputs through logic, carried
+up to 6.4 ps of this at SS. Hold at the outputs is left out, for the
 reason above.
 
 Stall and broadcast
@@ -306,8 +307,8 @@ Stall and broadcast
 The freeze leaves the arbiter's register and the broadcast element leaves operand B's OP0 register in
 each pipe's lane-0 tile, and both must reach every tile that takes them in one cycle. The document
 Stall and broadcast arrivals gives the arrival and slack at every tile's pins, and at ``iss_stall``,
-for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff`` on tile_route5 and
-cluster_route4, are below (slack in ps).
+for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff`` on release1, are below
+(slack in ps).
 
 .. list-table::
    :header-rows: 1
@@ -320,28 +321,30 @@ cluster_route4, are below (slack in ps).
      - Element, hold
      - ``iss_stall``, setup and hold
    * - SS
-     - 69.9 (``u_tile_p0_l1``)
-     - 165.1 (``u_tile_p1_l0``)
-     - -76.2 (``u_tile_p0_l1``)
+     - -0.8 (``u_tile_p5_l1``)
+     - 231.8 (``u_tile_p2_l0``)
+     - -90.3 (``u_tile_p2_l1``)
      - 170.3 (``u_tile_p3_l0``)
-     - 191.0 and 185.3
+     - 72.0 and 265.2
    * - TT
-     - 356.9 (``u_tile_p0_l1``)
-     - 69.9 (``u_tile_p1_l0``)
-     - 220.8 (``u_tile_p2_l1``)
+     - 320.8 (``u_tile_p5_l1``)
+     - 114.6 (``u_tile_p2_l0``)
+     - 243.1 (``u_tile_p2_l1``)
      - 108.7 (``u_tile_p3_l0``)
-     - 331.7 and 79.9
+     - 240.1 and 140.8
    * - FF
-     - 523.1 (``u_tile_p0_l1``)
-     - 14.0 (``u_tile_p1_l0``)
-     - 374.3 (``u_tile_p2_l1``)
-     - 72.1 (``u_tile_p3_l0``)
-     - 408.3 and 19.7
+     - 507.5 (``u_tile_p5_l1``)
+     - 46.6 (``u_tile_p2_l0``)
+     - 427.4 (``u_tile_p2_l1``)
+     - 71.5 (``u_tile_p3_l0``)
+     - 341.5 and 64.7
 
-At SS the element misses setup only at the lane-1 tiles, the farthest from the lane-0 tiles that send
-it: the pipe's own element at the lane-1 tiles of pipes 0 to 4, and the pair's element at
-``u_tile_p1_l1`` (-7.6 ps) and ``u_tile_p3_l1`` (-9.0 ps). The freeze and ``iss_stall`` meet setup and
-hold at every corner, and the freeze's hold at FF, 14.0 ps, is the smallest of their margins.
+At SS the element misses setup only at the lane-1 tiles of the middle pair, the farthest from the
+lane-0 tiles that send it: the pipe's own element at ``u_tile_p2_l1`` (-90.3 ps) and ``u_tile_p3_l1``
+(-18.3 ps), and the pair's element at ``u_tile_p3_l1`` (-26.5 ps). The freeze misses setup at SS by
+0.5 and 0.8 ps at the lane-1 tiles of the top pair (``u_tile_p4_l1`` and ``u_tile_p5_l1``), the
+farthest from the arbiter in the west strip. ``iss_stall`` meets setup and hold at every corner, and
+the element's and the freeze's hold at FF, 46.6 ps at the least, have room.
 
 Rebuilding the views
 ====================
@@ -357,12 +360,13 @@ After ``make signoff``, or on any routed databases of both levels:
 The first form reads ``build/viu_tile`` and ``build/viu_cluster`` and writes ``build/handoff``.
 ``HANDOFF_RUN`` names the run in the stall and broadcast report (by default the two database folders),
 and ``make handoff-doc`` copies that report into ``doc/``. The views above were built with the first form
-and ``HANDOFF_RUN="tile_route5 and cluster_route4"``. ``make handoff`` runs three flat sessions in
-OpenSTA one after another (SS, TT and FF), each of under 6 GB and 4 to 10 minutes. It ends with ``make
+and ``HANDOFF_RUN="release1 (make signoff at commit ce989ab)"``. ``make handoff`` runs three flat sessions in
+OpenSTA one after another (SS, TT and FF), each of about 6 GB (6.2 GB at most on release1) and 4 to 10 minutes alone (8 to 17 minutes on release1, beside the top's sign-off run). It ends with ``make
 handoff-damaged``, which moves the setup arc of ``rf_p0_opa[0]`` 20 ps earlier in a copy of the SS
-model and passes only when the model check rejects that port and nothing else. On the databases above
-the whole target took 24 minutes, and the damaged copy was rejected on that port alone (model 366.9 ps
-of setup slack against 347.0 ps flat).
+model and passes only when the model check rejects that port and nothing else. On release1
+the whole target took 42 minutes, beside the top's sign-off run and the flat sessions of ``make
+signoff``, and the damaged copy was rejected on that port alone (model 371.5 ps of setup slack against
+351.6 ps flat).
 
 Known misses
 ============
@@ -375,50 +379,42 @@ Known misses
      - Figure
      - Run
    * - Sign-off
-     - tile: SIGNOFF OPEN (routing, slack and electrical open on their pending rows). Top: SIGNOFF
-       FAIL on clock slew and on the pending rows of routing and LVS, which now pass, with slack,
-       electrical, DRC and levels open
-     - tile_route5, cluster_route4
+     - tile: SIGNOFF OPEN (routing, slack and electrical open on their pending rows). Top: no verdict from release1, whose whole run had not finished
+       when the session had to land; LVS fails on one short, slack and electrical open
+     - release1
    * - Tile routing
      - one router fault (M3 spacing between a signal and a VSS strap); no DRC marker beyond a stock
        block's, LVS clean
-     - tile_route5
+     - release1 (as tile_route5)
+   * - Top LVS
+     - one short: the top's net ``cmp_mask[57]`` into the inside of ``u_tile_p1_l1``, at the tile's M5
+       pin ``cmp_mask[9]``
+     - release1
    * - Top DRC
-     - on 236 of 1,180 windows, 82 markers of M6.W.2 (maximum vertical width of M6) and 18 of
-       V7.M7.EN.1 (enclosure of V7 by M7)
-     - cluster_route4
-   * - Clock slew at TT
-     - top: 60.7 ps against 60 ps at 4 of 1,798 clock pins, all in pipe 0's mask read register
-     - cluster_route4
+     - not finished in release1; cluster_route4 had 82 markers of M6.W.2 and 18 of V7.M7.EN.1 at
+       the power grid's straps, which the M8 straps of release1 are drawn to remove
+     - release1
    * - Setup at SS
      - tile -22.4 ps (``ctl_valid`` to a clock gate's enable), outputs -37.1 ps (``fwd_high_in[0]``
-       through the count mux); top on the tile's views -57.5 ps (pipe 2's mask register number in the
-       issue registers to the mask registers' DS read register, 26 endpoints), outputs -63.6 ps
-       (``axi_arready``); flat over both levels -99.8 ps (``iss_p0_opcode[5]`` to an event counter,
-       575 endpoints)
-     - tile_route5, cluster_route4
+       through the count mux); top on the tile's views -13.5 ps (a tile's shift count into the pair's
+       upper tile, 3 endpoints); flat over both levels -90.3 ps (the broadcast element into the lane-1
+       tiles, 237 endpoints)
+     - release1
    * - Hold
-     - tile met at every corner; top on the tile's views -35.1 ps at FF (``rf_p1_opc[44]`` into
-       ``u_tile_p1_l0``, 1,144 endpoints) and -9.4 ps at TT, in the shift mode -37.2 ps at FF,
-       -12.6 ps at TT and -7.3 ps at SS; flat -36.3 ps at FF (the mask bits into the tiles'
-       shifters) and -43.6 ps in the shift mode (``axi_rdata``)
-     - tile_route5, cluster_route4
+     - tile met at every corner; top on the tile's views -14.4 ps at FF (``rf_p2_opc[40]`` into
+       ``u_tile_p2_l0``, 575 endpoints) and -2.0 ps at TT, in the shift mode -66.0 ps at SS, -51.6 ps
+       at TT and -46.0 ps at FF (``axi_rready`` into the AXI slave's read-valid register); flat -14.2 ps
+       at FF, and -19.4 ps at FF in the shift mode
+     - release1
    * - Clock skew over both levels
-     - 112.0 ps at SS and 133.3 ps at FF against 100 ps, over 24,862 registers (the event counters
-       earliest, the lane-0 tiles of pipes 0 and 1 latest)
-     - cluster_route4
-   * - Port budgets, top on the tile's views
-     - issue -34.5 ps (``iss_p0_opcode[5]``) in the flow's report after the ECO, AXI out -63.6 ps
-       (``axi_arready``) in sign-off; the register file's ports meet theirs
-     - cluster_route4
+     - met: 84.2 ps at SS and 98.4 ps at FF against 100 ps, over 24,862 registers
+     - release1
    * - Slew
-     - tile: 10 pins from 320 to 346 ps; top: 100 pins over 320 ps at SS, the worst at 612 ps
-     - tile_route5, cluster_route4
+     - tile: 10 pins from 320 to 346 ps; top: 37 pins over 320 ps at SS, the worst pipe 3's result
+       output ``rf_p3_res[107]`` at 537 ps
+     - release1
    * - Stall and broadcast
-     - setup at SS: the element -76.2 ps at ``u_tile_p0_l1``, below zero at the lane-1 tiles of pipes
-       0 to 4
-     - make handoff on tile_route5 and cluster_route4
-   * - Operands of pipe 5, flat
-     - setup at SS -34.0 ps (``rf_p5_opb[108]``) and -30.5 ps (``rf_p5_opa[111]``), the only operands
-       below zero, without the SDC's input drivers
-     - make handoff on tile_route5 and cluster_route4
+     - setup at SS: the element -90.3 ps at ``u_tile_p2_l1/bcast_own`` (and below zero at
+       ``u_tile_p3_l1``), the freeze -0.8 ps at ``u_tile_p5_l1/hold``; at FF setup +427.4 ps and hold
+       +46.6 ps
+     - release1

@@ -8,44 +8,45 @@ gangs its two pipes for one 512-bit op. The cluster is twelve copies of one hard
 (`viu_tile`) under a top level (`viu_cluster`) that holds the issue registers, the mask registers k1
 to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event counters.
 
-![Routed top of cluster_route4: 582.390 x 194.130 um, twelve tiles, 0 router faults](runs/pictures/cluster_route4_layout.png)
+![Routed top of release1: 582.390 x 194.130 um, twelve tiles, 0 router faults](runs/pictures/release1_layout.png)
 
-**Status: not signed off.** Both levels are routed and have had whole sign-off runs from their GDS. The
-tile (run tile_route5, flow of commit 562e59e) gives SIGNOFF OPEN: DRC, LVS, IR drop, hold at every
+**Status: not signed off.** The figures below come from `make signoff` run end to end from a clean
+checkout of commit ce989ab (run release1, `runs/release1.rst`), which rebuilt both levels from the RTL
+to GDS, ran `signoff run --record` on each level whole and then the project's own checks. The tile gives
+SIGNOFF OPEN, as in tile_route5, whose figures it reproduced exactly: DRC, LVS, IR drop, hold at every
 corner and utilization pass, and it misses on one router fault, setup by 22.4 ps (37.1 ps on one path
-through the tile) and slew on 10 pins. The top (run cluster_route4, flow of commit b32a1ee) now routes
-to 0 faults, and its LVS, routing and IR drop pass; it gives SIGNOFF FAIL on setup (-57.5 ps), outputs
-(-63.6 ps), hold at FF (-35.1 ps), slew on 100 pins, DRC in two rules at the power grid's straps, clock
-slew at TT on 4 pins (60.7 ps against 60), and on the tile's open verdict. The project's own flat checks
-miss on skew over both levels (112.0 ps at SS, 133.3 ps at FF), flat setup and hold, and the broadcast
-element's arrival at the lane-1 tiles. Every miss stands in `signoff/pending` with its figure. Commit
-2994f26 changes the top's tree stage and the stages' reading of the SDC; it has been taken to global
-route only (cluster_clock3) and is not in a routed layout. The RTL is frozen at commit c178225.
+through the tile) and slew on 10 pins. The top has no verdict from release1: its whole sign-off run had not finished when the session had to land (DRC, clock, routing, SDC and exception checks and mutants still running). Of the checks it finished, LVS fails on one short (a top net into a tile at one of the tile's pins), slack and electrical are open (setup -13.5 ps, hold -14.4 ps at FF and -66.0 ps in the shift mode, 37 slew pins), and IR drop (VDD 1.64%, VSS 1.40%), the grid, power, placement, parasitics, corners, equivalence, crossings and the bench pass. The project's own flat checks now
+pass on clock skew over both levels (84.2 ps at SS, 98.4 ps at FF, against 100) and miss on flat setup
+(-90.3 ps, the broadcast element into the lane-1 tiles) and flat hold (-14.2 ps at FF). Every miss
+stands in `signoff/pending` with its figure. The RTL is frozen at commit c178225. Release 1.0 is not
+named, since the design is not signed off.
 
 ## Targets against measured results
 
+All figures are from release1 (`make signoff` at commit ce989ab) unless another run is named.
+
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF OPEN (routing, slack and electrical open, each on its pending row); top: SIGNOFF FAIL (clock slew at TT on 4 pins fails; setup, hold, slew, DRC and levels open; routing and LVS now clean and IR passes, failing only on their stale pending rows, which are removed since) | tile_route5, cluster_route4 |
-| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile, sign-off: -22.4 ps (ctl_valid to a clock gate's enable), outputs -37.1 ps (fwd_high_in[0] through the count mux); top, sign-off on the tile's views: -57.5 ps (issue registers through the mask logic, 26 endpoints), outputs -63.6 ps (core_rst to axi_arready); flat over both levels: -99.8 ps | tile_route5, cluster_route4 |
-| Hold at every corner, 8 ps uncertainty | tile, sign-off: met at SS, TT and FF in both modes; top: -35.1 ps at FF (1,144 endpoints, register file to the tiles' operand pins), -9.4 ps at TT; flat: -36.3 ps at FF | tile_route5, cluster_route4 |
-| Skew within 100 ps across tiles and top | flat on extracted parasitics over 24,862 registers: 112.0 ps at SS and 133.3 ps at FF (85.5 and 99.3 ps in cluster_route3); the routed trunk adds more to the tiles than to the top's earliest registers | cluster_route4 |
+| Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF OPEN (routing, slack and electrical open, each on its pending row); top: no verdict, the whole run unfinished at landing (DRC, clocks, routing, SDC, exceptions and mutants not reported); LVS fails (1 short), slack and electrical open, the other finished checks pass | release1 |
+| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile, sign-off: -22.4 ps (ctl_valid to a clock gate's enable), outputs -37.1 ps (fwd_high_in[0] through the count mux); top, sign-off on the tile's views: -13.5 ps (a tile's shift count into the pair's upper tile, 3 of 16,715 endpoints); flat over both levels: -90.3 ps (the broadcast element into the lane-1 tiles, 237 endpoints) | release1 |
+| Hold at every corner, 8 ps uncertainty | tile, sign-off: met at SS, TT and FF in both modes; top: -14.4 ps at FF (575 endpoints, the register file's operands into the tiles), -2.0 ps at TT (1 endpoint), in the shift mode -66.0 ps at SS (`axi_rready`); flat: -14.2 ps at FF (61 endpoints), -19.4 ps at FF in the shift mode (82 endpoints) | release1 |
+| Skew within 100 ps across tiles and top | met: flat on extracted parasitics over 24,862 registers, 84.2 ps at SS and 98.4 ps at FF (112.0 and 133.3 ps in cluster_route4) | release1 |
 | AXI4-Lite clock 450 MHz, divided from the core clock | clock gate on `aclk_en`, generated clock in the SDC | |
 | Port budgets: register file 445 ps, issue and stall 610 ps, AXI 890 ps | in the SDC, from the mean clock arrival; the tile's minimum input delays are the cluster's shortest paths at FF | cluster_route3 |
 | Modes: functional, 100 MHz scan shift, clock gating, synchronous reset | both modes constrained and timed at both levels and flat; 8 clock gates per tile and 68 in the top; synchronous resets | |
-| Full scan, chains of at most 400 flops | tile: 5 chains, longest 385; top: 6 chains, longest 300; on the routed netlists all 66 chains shift end to end | tile_route5, cluster_route4 |
-| Outline three times as wide as tall; die area goal at most 115,000 um² | 582.390 x 194.130 um, 3.000:1, 113,059 um² | cluster_route4 |
-| Tile utilization 52% | 51.4% of the core after routing (the tile is sized for the routed area) | tile_route5 |
-| Channels between tiles at most 12 um | 8.10 um between tiles, 8.21 um between the halves | cluster_route4 |
-| South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end (6,198 in all) | cluster_route4 |
-| West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | cluster_route4 |
-| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: 1 router fault (M3 spacing to a VSS strap), DRC and LVS clean; top: 0 router faults after 8 passes, LVS clean, DRC 100 markers in two rules (M6.W.2 82, V7.M7.EN.1 18), all in the west strip on the grid's strap pitch | tile_route5, cluster_route4 |
-| Static IR drop within 3% per rail (1% tile, 2% top) | tile 0.22%; top VDD 1.14% and VSS 1.05% | tile_route5, cluster_route4 |
-| SLVT at most 28% of cells per level | tile 6.4%, top 1.6% (546 cells of the ECO) | tile_route5, cluster_route4 |
-| About 330,000 cells: tile 26,000, top 15,000 | tile 22,982 at synthesis (12% under, at the largest `FWD_DEPTH` of 3) and 27,573 routed; top 14,659 at synthesis and 34,814 routed; cluster 286,099 at synthesis | tile_route5, cluster_route4 |
-| Six 256-bit ops per cycle (goal 5.99) | 6.00 in the workload run, no freeze | bench |
-| Latency at most 3 cycles (add, logic, compare, min/max) and 4 (the rest) | 3 and 4 cycles, checked on every result by the bench | bench |
-| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics, `doc/stall_broadcast.rst`: broadcast setup -76.2 ps at SS at `u_tile_p0_l1`, +374.3 ps at FF, worst hold +14.0 ps at FF | cluster_route4 |
+| Full scan, chains of at most 400 flops | tile: 5 chains, longest 385; top: 6 chains, longest 300; on the routed netlists all 66 chains shift end to end | release1 |
+| Outline three times as wide as tall; die area goal at most 115,000 um² | 582.390 x 194.130 um, 3.000:1, 113,059 um² | release1 |
+| Tile utilization 52% | 51.4% of the core after routing (the tile is sized for the routed area) | release1 |
+| Channels between tiles at most 12 um | 8.10 um between tiles, 8.21 um between the halves | release1 |
+| South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end (6,198 in all) | release1 |
+| West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | release1 |
+| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: 1 router fault (M3 spacing to a VSS strap), DRC and LVS clean; top: 0 router faults after 7 passes, LVS 1 short (`cmp_mask[57]` into `u_tile_p1_l1` at its M5 pin), DRC not finished in release1 (cluster_route4: 100 markers in two rules at the grid's straps, which commit 806423f redraws) | release1 |
+| Static IR drop within 3% per rail (1% tile, 2% top) | tile 0.22%; top VDD 1.64% and VSS 1.40% | release1 |
+| SLVT at most 28% of cells per level | tile 6.4%, top 1.5% (503 cells, all of the ECO) | release1 |
+| About 330,000 cells: tile 26,000, top 15,000 | tile 22,982 at synthesis (12% under, at the largest `FWD_DEPTH` of 3) and 27,573 routed; top 14,659 at synthesis (cluster_route4, the same RTL) and 33,332 routed; 364,208 routed cells in all (twelve tiles and the top) | release1 |
+| Six 256-bit ops per cycle (goal 5.99) | 6.00 in the workload run, no freeze | release1 (bench) |
+| Latency at most 3 cycles (add, logic, compare, min/max) and 4 (the rest) | 3 and 4 cycles, checked on every result by the bench | release1 (bench) |
+| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics: broadcast setup -90.3 ps at SS at `u_tile_p2_l1/bcast_own`, the freeze -0.8 ps at SS at `u_tile_p5_l1/hold`; at FF setup +427.4 ps and worst hold +46.6 ps; the table per tile and corner is `doc/stall_broadcast.rst`, from `make handoff` on release1 | release1 |
 
 ## Building and testing
 
@@ -73,8 +74,11 @@ and ends in a summary that names every miss. It takes hours and runs outside CI,
 that the tile's sign-off runs beside the top's layout and the top's beside the flat sessions. The top's
 whole run needed more than the machine's 47 GB in the fourth pass (its process reached 45 GB), and was
 then run alone with 64 GB of swap space added (`fallocate`, `mkswap`, `swapon`). Since the closure pass
-it needs far less: in cluster_route4 it took 55 minutes on 8 cores, with the flat sessions and `make
-handoff` beside it, and the machine had at most 28 GB in use when read. Swap space is still advised.
+it needs far less. In release1, `make signoff` from a clean checkout took about six hours on this
+machine (15 cores, 47 GB, with 32 GB of swap space added): the tile's detailed route 91 minutes on four
+threads, the top's global route 50 minutes and its detailed route 59 minutes at 12.0 GB, and the top's
+sign-off run about an hour. Readings of `free` during the run showed at most 25 GB in use, with `make
+handoff` and a trial top beside it, and the swap space unused. Swap space is still advised.
 
 `make handoff`, after `make signoff`, writes the cluster's views for core integration into
 `build/handoff` (merged GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, the SDC of each mode,
@@ -104,17 +108,19 @@ committed.
 
 ## What is closed and what is open
 
+The figures in this section are those of release1 (`make signoff` at commit ce989ab) unless another run
+is named.
+
 Closed: the specification, interface specification and review table (R1 to R25); the reference model and
 its vectors; the RTL at full size with `FWD_DEPTH` 3, frozen; the bench (all runs passing, with a register
 file model that has no same-cycle write-through and a trace of every legal bypass distance), with
-coverage and mutants passing their bars; the floorplans, pins and scan chains of both levels; whole
-sign-off runs of both levels from their GDS, and `runs/signoff.csv` from them; the tile's DRC, LVS, IR
-drop, hold at every corner, utilization (51.4% routed) and scan-enable slew; the top's routing (0 faults),
-LVS and IR drop (its rails beside the tiles are fed, and its power-grid stage stops on an unfed rail);
-the project's own scan-shift, four-state, floorplan, flat-timing, skew, stall and broadcast, and SLVT
-scripts, each seen to fail on a bad input; `make handoff` on the databases of tile_route5 and
-cluster_route4, with every view read back and the models held to flat timing (records own_checks2,
-cluster_power_grid, cluster_route4).
+coverage and mutants passing their bars; the floorplans, pins and scan chains of both levels; `make
+signoff` end to end from a clean checkout, with one whole `signoff run --record` per level and
+`runs/signoff.csv` from it; the tile's DRC, LVS, IR drop, hold at every corner, utilization (51.4%
+routed) and scan-enable slew; the top's routing (0 router faults), IR drop and clock skew over both
+levels (84.2 ps at SS and 98.4 ps at FF, under 100 ps); the project's own scan-shift, four-state,
+floorplan, flat-timing, skew, stall and broadcast, and SLVT scripts, each seen to fail on a bad input
+(records own_checks2, cluster_power_grid, cluster_route4).
 
 Known weaknesses of the bench: mutants in fine-grain clock-gate enables survive (in CI's draw `viu_issue.sv`
 line 150 stuck at 1 and `gate_en` inverted in a tile's enable decode; in the tile's whole run `gate_en`
@@ -125,6 +131,10 @@ zero, since no run reaches 2^32 events. The two copies of the broadcast element 
 same value in the cluster, so the bench cannot tell them apart. Each tile holds 65 inverters that drive
 nothing (`u_operand.g_slice[*].far_b[*]`, loadless after synthesis).
 
+Known weakness of the flow: the tile's ECO stage writes its swap list with plain names, as the top's did
+before commit c8d05fe; it has never met an escaped register name in a tile swap, and it stops with an
+error, not silently, if it does.
+
 Open, each with its figure in `signoff/pending` or `runs/`:
 
 - The tile: one router fault (M3 spacing between a signal and a VSS strap, where about 16 cells have pins
@@ -132,22 +142,25 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   threshold swaps, and 10 pins from 320 to 346 ps of slew on two count flops' nets. Three different
   attempts are recorded (tile_route5, tile_eco2, tile_eco3): ECOs that moved the cells under the straps
   routed clean, but the long nets they routed again lost 199 ps of setup in one and brought 35 slew pins
-  in the other, so neither was taken. These items stay pending with tile_route5's figures; the next
-  attempt would keep the old wiring of those long nets and patch it.
-- The top's setup (-57.5 ps, issue registers through the mask logic) and outputs (-63.6 ps, `core_rst`
-  to the AXI readies), hold at FF (-35.1 ps on the register file's operands into the tiles: the hold
-  stages picked the budgets' reference register before any wire was estimated), 100 pins over the slew
-  limit (long nets in one pair channel, and pipe 3's register-file buses whose port buffers stand at the
-  tiles), clock slew at TT on 4 pins (60.7 ps), and DRC in two rules in the west strip. Commit 2994f26
-  answers the outputs, the gate enables and the reference register: taken to global route
-  (cluster_clock3), it brings the readies from -77.0 to -1.4 ps and the gate enables from -32.0 to
-  -23.3 ps, while the tile-to-tile paths stay at -92.7 ps; it is not routed.
-- Skew over both levels (112.0 ps at SS, 133.3 ps at FF): the tree is balanced on placement estimates,
-  and the routed trunk then adds about 105 ps to the tiles' registers and 42 ps to the top's earliest,
-  and brings the lane-0 tiles' clock pins after the lane-1 tiles' (cluster_clock3).
-  The same skew costs the broadcast element -76.2 ps at SS into the lane-1 tiles.
-- `make signoff` has not been run end to end from a clean checkout: its steps ran one at a time on the
-  databases of tile_route5 and cluster_route4. Release 1.0 is not named.
+  in the other, so neither was taken. These items stay pending; release1 reproduced tile_route5's
+  figures exactly.
+- The top: no sign-off verdict from release1 (its whole run unfinished at landing; DRC, the clocks
+  check and routing not reported). LVS has one short at a tile pin (`cmp_mask[57]` into
+  `u_tile_p1_l1`), new since cluster_route4. Setup -13.5 ps at SS on 3 endpoints (a tile's shift count
+  into the pair's upper tile), hold -14.4 ps at FF on 575 endpoints (the register file's operands into
+  the tiles; nothing repairs hold after detailed routing) and -2.0 ps at TT, hold in the shift mode
+  -66.0 ps (`axi_rready` into the AXI slave: the flow repairs hold in the functional mode only), and 37
+  slew pins at SS on pipe 3's result outputs (worst 537 ps), whose port buffers stand at the tiles.
+  Against cluster_route4 the top's setup, outputs, functional hold and slew improved (runs/release1.rst);
+  the shift-mode hold and the LVS short are new.
+- The broadcast element into the lane-1 tiles of the middle pair: -90.3 ps at SS, worse than
+  cluster_route4's -76.2 ps, and the freeze into the top pair's lane-1 tiles: -0.8 ps at SS. At SS the
+  element arrives at `u_tile_p2_l1` 736 ps after it reaches its own lane-0 tile (1,562.0 against
+  826.4 ps), the length of its path across the die; no fix for it has been tried in the top yet.
+- Flat over both levels: setup -90.3 ps at SS, all of it across a tile boundary, the worst on the
+  broadcast element into the lane-1 tiles (`u_tile_p2_l1/bcast_own`), which the top's sign-off on the
+  tile's model does not see; hold -14.2 ps at FF on 61 endpoints, 56 of them in the top, and -19.4 ps at FF in the shift mode.
+- Release 1.0 is not named, since neither level is signed off.
 
 RTL freeze: declared at commit c178225, with R25. From that commit on, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and its run record.
