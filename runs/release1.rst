@@ -133,7 +133,8 @@ cluster_route4's) therefore do not come from release1, and `make signoff` did no
 The top's DRC was the long pole. `make signoff` runs each level's sign-off on `THREADS` (4) jobs, and
 the deck read about 1.4 windows a minute there, so its 236 windows would have needed about 2.8 hours
 beside the timing audits; the top's run could not end before about 19:50. A run of the DRC alone
-(`signoff run --only drc -j 10`, started at 17:46 on the same database) DRC_ONLY_RESULT
+(`signoff run --only drc -j 10`, started at 17:46 on the same database) had not finished either when
+the session had to land.
 
 Project's own checks (make signoff steps, all finished):
 

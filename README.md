@@ -115,8 +115,11 @@ Closed: the specification, interface specification and review table (R1 to R25);
 its vectors; the RTL at full size with `FWD_DEPTH` 3, frozen; the bench (all runs passing, with a register
 file model that has no same-cycle write-through and a trace of every legal bypass distance), with
 coverage and mutants passing their bars; the floorplans, pins and scan chains of both levels; `make
-signoff` end to end from a clean checkout, with one whole `signoff run --record` per level and
-`runs/signoff.csv` from it; the tile's DRC, LVS, IR drop, hold at every corner, utilization (51.4%
+signoff` from a clean checkout through both levels' layouts to GDS, the tile's whole `signoff run
+--record` and every one of the project's own checks (the top's whole run had not finished when the
+session had to land, so `runs/signoff.csv` holds release1's tile figures and cluster_route4's top
+figures); `make handoff` on release1's databases, with every view read back and the models held to
+flat timing; the tile's DRC, LVS, IR drop, hold at every corner, utilization (51.4%
 routed) and scan-enable slew; the top's routing (0 router faults), IR drop and clock skew over both
 levels (84.2 ps at SS and 98.4 ps at FF, under 100 ps); the project's own scan-shift, four-state,
 floorplan, flat-timing, skew, stall and broadcast, and SLVT scripts, each seen to fail on a bad input
