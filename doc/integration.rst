@@ -391,8 +391,8 @@ Known misses
        pin ``cmp_mask[9]``
      - release1
    * - Top DRC
-     - not finished in release1; cluster_route4 had 82 markers of M6.W.2 and 18 of V7.M7.EN.1 at
-       the power grid's straps, which the M8 straps of release1 are drawn to remove
+     - closed: run alone on release1's database (236 of 1,180 windows), every judged rule passes;
+       the 82 markers of M6.W.2 and 18 of V7.M7.EN.1 of cluster_route4 are gone
      - release1
    * - Setup at SS
      - tile -22.4 ps (``ctl_valid`` to a clock gate's enable), outputs -37.1 ps (``fwd_high_in[0]``

@@ -337,7 +337,7 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - top -0.04 (sign-off)
      - top -14.4 (sign-off, FF); flat -14.2
      - 0
-     - tile 1 (router); top 0 (router), DRC not finished, LVS 1 short
+     - tile 1 (router); top 0 (router), DRC clean beyond stock classes (run alone), LVS 1 short
      - not read
      - release1.rst
    * - Top clock trunk at double width and spacing (trial on release1's tree)

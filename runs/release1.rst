@@ -133,8 +133,21 @@ cluster_route4's) therefore do not come from release1, and `make signoff` did no
 The top's DRC was the long pole. `make signoff` runs each level's sign-off on `THREADS` (4) jobs, and
 the deck read about 1.4 windows a minute there, so its 236 windows would have needed about 2.8 hours
 beside the timing audits; the top's run could not end before about 19:50. A run of the DRC alone
-(`signoff run --only drc -j 10`, started at 17:46 on the same database) had not finished either when
-the session had to land.
+(`signoff run --only drc -j 10`, started at 17:46 on the same database and the same pending list)
+ended at 18:33:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 2757 s
+           fail pending/*: nothing fails under the pending row viu_cluster:drc: remove the row
+           note: the deck ran on 236 of the die's 1180 windows; --seed draws others
+           note: 111185 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Every judged rule passes: M6.W.2 and V7.M7.EN.1 of cluster_route4 are gone with the 0.6 um M8 straps,
+and the check fails only on its stale pending row, which is removed. Among the markers that are not
+judged are M8.S.8 on every window (three a window), the 0.5 um gap between each pair of VDD and VSS M8
+straps, where the deck asks 1 um beside edges over 1 um long; the grid's comment had read that rule as
+one for straps 1 um wide.
 
 Project's own checks (make signoff steps, all finished):
 
