@@ -37,6 +37,12 @@ endef
 # Their peak is about 25 GB.
 SIGNOFF_JOBS ?= 3
 
+# Jobs of each level's sign-off run. They do not change any result, only how many checks run at once.
+# The top's DRC alone is 236 windows, about 1.4 a minute at four jobs, which took the top's whole run past
+# three hours in release1; at ten jobs it took about 47 minutes.
+SIGNOFF_TILE_JOBS ?= 4
+SIGNOFF_CLUSTER_JOBS ?= 10
+
 # Each level's whole run writes its figures to runs/signoff.csv; SIGNOFF_RECORD= leaves the table as it is.
 SIGNOFF_RECORD ?= --record
 
@@ -59,10 +65,10 @@ signoff-build-cluster: signoff-build-tile
 
 # The sign-off command on each level, the tile first, since the cluster's run reads the tile's verdict
 signoff-run-tile: signoff-build-tile
-	$(call signoff_step,signoff_viu_tile,signoff run signoff/viu_tile.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/viu_tile)
+	$(call signoff_step,signoff_viu_tile,signoff run signoff/viu_tile.toml -j $(SIGNOFF_TILE_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/viu_tile)
 
 signoff-run-cluster: signoff-build-cluster | signoff-run-tile
-	$(call signoff_step,signoff_viu_cluster,signoff run signoff/viu_cluster.toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/viu_cluster)
+	$(call signoff_step,signoff_viu_cluster,signoff run signoff/viu_cluster.toml -j $(SIGNOFF_CLUSTER_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/viu_cluster)
 
 # Netlists of the final databases for flat timing
 signoff-netlists: signoff-build-tile signoff-build-cluster

@@ -48,6 +48,8 @@ if {$unguided} {
   error "$unguided signal nets have no route guides after the incremental route"
 }
 write_db $::env(CLUSTER_OUTPUT)
+# The route's state, for the repairs on the routed database to route their changes incrementally
+grt::write_segments [file rootname $::env(CLUSTER_OUTPUT)].segments
 
 # Hold at the fast corner with global-route parasitics
 estimate_parasitics -global_routing
