@@ -16,6 +16,7 @@ CLUSTER_TILE_LEF := $(CLUSTER_TILE_VIEWS)/viu_tile.lef
 CLUSTER_TILE_LIB := $(CLUSTER_TILE_VIEWS)/viu_tile_SS.lib
 CLUSTER_TILE_FAST_LIB := $(CLUSTER_TILE_VIEWS)/viu_tile_FF.lib
 CLUSTER_TILE_GDS ?= build/viu_tile/6_final.gds
+CLUSTER_TILE_DEF ?= build/viu_tile/6_final.def
 
 # Synthesis
 # The tile is a black box here and comes in at the floorplan as its abstract.
@@ -211,20 +212,37 @@ $(CLUSTER_DIR)/6_routed.odb: $(CLUSTER_STAMPS)/route.sha
 	$(TIMED) $(CLUSTER_LOGS)/6_route.log $(OPENROAD_TCL) flow/cluster/route.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/6_route.log
 
-# 7 ECO on the routed database into the final database, its DEF and SPEF
+# 7 repairs on the routed database: hold at FF and the tile-edge contacts, routed again in detail, then
+# threshold swaps at SS into the final database, its DEF and SPEF
+# The tile-edge check lists the top's shapes that touch a tile's own metal inside the tile, for the
+# repair to route again; after it, any such shape stops the stage.
+$(CLUSTER_STAMPS)/route_hold.sha: $(CLUSTER_DIR)/6_routed.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_DIR)/6_routed.spef $(CLUSTER_DIR)/6_routed.def $(CLUSTER_TILE_FAST_LIB) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) flow/common.tcl flow/cluster/route_hold.tcl flow/cluster/tile_edges.py flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ROUTE_PASSES)
+
+$(CLUSTER_DIR)/7_1_hold.odb: $(CLUSTER_STAMPS)/route_hold.sha
+	rm -f $(CLUSTER_LOGS)/7_1_hold.log
+	$(PYTHON) flow/cluster/tile_edges.py $(CLUSTER_DIR)/6_routed.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) \
+	  --out $(CLUSTER_REPORTS)/7_1_tile_contacts.txt | tee $(CLUSTER_REPORTS)/7_1_tile_edges_before.txt | tail -1
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/6_routed.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=FF \
+	CLUSTER_TILE_CONTACTS=$(CLUSTER_REPORTS)/7_1_tile_contacts.txt CLUSTER_ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES) \
+	$(TIMED) $(CLUSTER_LOGS)/7_1_hold.log $(OPENROAD_TCL) flow/cluster/route_hold.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/7_1_hold.log
+	$(PYTHON) flow/cluster/tile_edges.py $(CLUSTER_DIR)/7_1_hold.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) --check \
+	  | tee $(CLUSTER_REPORTS)/7_1_tile_edges.txt | tail -1
+
 # The swaps may use SLVT, which the layout before it leaves out.
 CLUSTER_ECO_VTS := R L SL
 
-$(CLUSTER_STAMPS)/eco.sha: $(CLUSTER_DIR)/6_routed.odb FORCE
-	$(call content_stamp,$< $(CLUSTER_DIR)/6_routed.spef $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/eco.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ECO_VTS)
+$(CLUSTER_STAMPS)/eco.sha: $(CLUSTER_DIR)/7_1_hold.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_DIR)/7_1_hold.spef $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/eco.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ECO_VTS)
 
 $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_STAMPS)/eco.sha
 	rm -f $(CLUSTER_LOGS)/7_eco_plan.log $(CLUSTER_LOGS)/7_eco.log
-	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/6_routed.odb CLUSTER_OUTPUT=$@ CLUSTER_ECO_PHASE=plan \
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/7_1_hold.odb CLUSTER_OUTPUT=$@ CLUSTER_ECO_PHASE=plan \
 	KIT_VTS="$(CLUSTER_ECO_VTS)" KIT_CORNERS=SS \
 	$(TIMED) $(CLUSTER_LOGS)/7_eco_plan.log $(OPENROAD_TCL) flow/cluster/eco.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/7_eco_plan.log
-	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/6_routed.odb CLUSTER_OUTPUT=$@ CLUSTER_ECO_PHASE=apply \
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/7_1_hold.odb CLUSTER_OUTPUT=$@ CLUSTER_ECO_PHASE=apply \
 	KIT_VTS="$(CLUSTER_ECO_VTS)" KIT_CORNERS=SS \
 	$(TIMED) $(CLUSTER_LOGS)/7_eco.log $(OPENROAD_TCL) flow/cluster/eco.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/7_eco.log
@@ -252,5 +270,5 @@ cluster-pictures: $(CLUSTER_DIR)/5_1_groute.odb $(CLUSTER_DIR)/6_final.odb
 	done
 
 cluster-clean:
-	rm -rf $(CLUSTER_DIR)/*.v $(CLUSTER_DIR)/*.odb $(CLUSTER_DIR)/*.def $(CLUSTER_DIR)/*.spef $(CLUSTER_DIR)/*.gds \
+	rm -rf $(CLUSTER_DIR)/*.v $(CLUSTER_DIR)/*.odb $(CLUSTER_DIR)/*.def $(CLUSTER_DIR)/*.spef $(CLUSTER_DIR)/*.gds $(CLUSTER_DIR)/*.segments \
 	  $(CLUSTER_LOGS) $(CLUSTER_REPORTS) $(CLUSTER_STAMPS) $(CLUSTER_DIR)/signoff
