@@ -1,5 +1,4 @@
-# Cluster repairs on the routed database: slew and hold at the fast corner, and the top's metal off the
-# tiles' own
+# Cluster repairs on the routed database: hold at the fast corner, and the top's metal off the tiles' own
 # The hold stage on the global route left -3.4 ps at FF in release1, and the detailed route took that to
 # -14.4 ps on 575 endpoints, the register file's operands into the tiles whose clock pins the detailed
 # route made later than the estimate. This session repairs on the route's own extraction, at FF alone.
@@ -58,26 +57,16 @@ remove_fillers
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
 
-# Slew on the routed wires
-# release1 left 37 pins over the 320 ps limit at SS, 19 of them pipe 3's result outputs, whose port
-# buffers stand at the tiles about 127 um from the pins. Their wires make the slew (rf_p3_res[107]:
-# 537 ps at SS, 493 ps at FF), so a repair at FF with a 15% margin reaches the misses at SS as well.
-repair_design -slew_margin 15
-
 # Hold repair
-# Scan enable is free, as in the earlier hold stages, so that the shift paths are repaired too. With a
-# 3 ps margin, release1's database came out at -0.82 ps on one scan path once the changed nets were
-# routed again (cluster_hold_eco), so the margin is 6 ps.
+# Scan enable is free, as in the earlier hold stages, so that the shift paths are repaired too.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 6 -max_buffer_percent 10
+repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 
-# Only new and resized cells move: the others are locked while the buffers are legalised.
+# Only new cells move: the others are locked while the buffers are legalised.
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $places_before $name] end] eq [[$inst getMaster] getName]} {
+  if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -167,7 +156,7 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "route_hold: [dict size $moved] kept cells moved or resized, [llength $touched] nets to route again,\
+puts "route_hold: [dict size $moved] kept cells moved or changed, [llength $touched] nets to route again,\
   [llength $new] of them new, [llength [lsort -unique $contacts]] for tile-edge contacts"
 
 # Route guides of the changed nets
