@@ -20,6 +20,15 @@ sdc = ["constraints/viu_cluster.shift.sdc"]
 [vars]
 tile_views = "build/viu_tile/views"
 
+# In shift the scan enable holds the AXI clock gate open, and the shift SDC names its output axi_clk at
+# core_clk's shift period, so that the AXI ports count from the AXI registers as in the functional mode.
+# It takes the shift mode's core_clk period and uncertainty.
+[[timing.clock]]
+name = ["axi_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
 # The hardened tile, from its own routed views
 [[macro]]
 name = "viu_tile"
