@@ -9,11 +9,13 @@ the writeback arbiter and an AXI4-Lite slave. The register file abuts its south 
 the AXI4-Lite master, the clocks, the resets and scan reach it on the west edge. Everything runs on the
 core clock at 900 MHz, except the AXI4-Lite slave, which is clocked on every other core edge.
 
-The cluster is not signed off. The views below come from the release run of ``make signoff`` from a
-clean checkout (run release1, commit ce989ab), which rebuilt both levels from the RTL, and the misses
-that stand are listed at the end. Figures name the run that made them (records in ``runs/``); release1
-rebuilt the tile of the closure pass to the same figures as tile_route5, so figures of the tile's
-internals that name tile_route5 hold for it unchanged.
+The cluster is not signed off. The views below come from the release run release2 (``make signoff``
+at commit 35ece5f, on the stage databases of release1, which rebuilt both levels from the RTL in a
+clean checkout of commit ce989ab), and the misses that stand are listed at the end. Figures name the run
+that made them (records in ``runs/``); release1 rebuilt the tile of the closure pass to the same figures
+as tile_route5, and release2 kept that tile, so figures of the tile's internals that name tile_route5
+hold for it unchanged. Against release1, release2 repairs the top's hold on the routed database and
+routes again the one net that touched a tile's own metal.
 
 Outline and pins
 ================
@@ -47,7 +49,7 @@ Obstructions cover the whole outline on M1 to M7, and M8 and M9 hold only the su
      - 2
      - Straps over the whole die (see Power)
 
-The abstract that ``make handoff`` wrote on release1 holds 6,714 pins: 6,198 on
+The abstract that ``make handoff`` wrote on release2 holds 6,714 pins: 6,198 on
 the south edge, 514 on the west edge and the two supplies. Positions in these notes are pin centres.
 
 On the south edge, bit b of a 256-bit bus belongs to lane b / 128, so bits 0 to 127 stand under the
@@ -100,7 +102,7 @@ carry these combinational arcs.
 
 The clock insertion delay inside the macro, from ``clk`` to the registers, is given by the models'
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``: for the rising edge 623.2 to
-728.0 ps at SS and 364.2 to 467.4 ps at FF, at nominal delay (make handoff on release1). Every arc of the models is counted from the clock edge at the ``clk`` pin, so the
+728.0 ps at SS and 364.2 to 467.4 ps at FF, at nominal delay (make handoff on release2, as on release1). Every arc of the models is counted from the clock edge at the ``clk`` pin, so the
 insertion delay is already in them.
 
 Resets
@@ -150,7 +152,7 @@ every register shifts on ``clk``. In the functional mode ``scan_en`` must be hel
      - 300 (five) and 298 (one)
      - ``scan_in_top[k]``, ``scan_out_top[k]``
 
-The lengths are those of release1 (as of tile_route5 and cluster_route4), on whose routed netlists the project's
+The lengths are those of release2 (as of tile_route5 and cluster_route4), on whose routed netlists the project's
 scan-shift simulation shifts all 66 chains end to end. Every scan port has a budget of 4 ns of the 10 ns
 shift period. ``scan_out_tile`` is timed in the shift mode only, because a tile's last flop can stand
 568 um from the west edge (chain 4 of a lane-1 tile, in cluster_route4). The setup of ``scan_in_tile``
@@ -223,8 +225,11 @@ from a BUFx4 and loads every output with 4 fF, ``iss_stall`` with 10 fF, and it 
    * - ``aclk_en``, ``rst_n``, ``scan_en``, ``scan_in_*``, ``scan_out_top``
      - ``core_clk``
      - 610 ps
-   * - every port in scan shift
+   * - every port but ``axi_*`` in scan shift
      - ``core_clk``
+     - 4 ns
+   * - ``axi_*`` in scan shift
+     - ``axi_clk``, the AXI gate's output, which the scan enable holds open, so at ``core_clk``'s 10 ns
      - 4 ns
 
 Views and their corners
@@ -252,9 +257,10 @@ level's ECO) into ``build/handoff``.
    * - ``viu_cluster.func.sdc``, ``viu_cluster.shift.sdc``
      - the constraints of each mode
 
-The model check's figures below come from ``make handoff`` on release1. The figures of the input
+The model check's figures below come from ``make handoff`` on release2. The figures of the input
 edges, the derates and the results' hold margins in the next four paragraphs come from the flat sessions
-of ``make handoff`` on tile_route5 and cluster_route4, and were not measured again on release1.
+of ``make handoff`` on tile_route5 and cluster_route4, and were not measured again on release1 or
+release2.
 
 Each timing model is written by OpenSTA in a flat session of its own, with only its corner loaded: the
 tile's netlist in all twelve tiles and the SPEF of both levels. A model built over the tile's own timing
@@ -294,9 +300,9 @@ held to its pin sides, supply layers and obstructions, and the GDS in KLayout ag
 outline and its twelve tiles. Each model is read in OpenSTA with each port's arrival or required time
 from the flat session of the same corner at nominal delay. Every slack at every port must then agree
 with the flat session's within 1 ps, except that a setup slack may stand up to 39 ps lower in the
-model. At each corner 23,112 figures on 6,711 ports were compared, and none fell outside (release1).
+model. At each corner 23,112 figures on 6,711 ports were compared, and none fell outside (release2).
 The models' arcs into the outputs come out later than the flat paths, by up to 34.2 ps at SS
-(``iss_stall``, with its 10 fF load) and 14.5 ps at FF, and never earlier. In tile_route5 and
+(``iss_stall``, with its 10 fF load) and 14.4 ps at FF, and never earlier (release2). In tile_route5 and
 cluster_route4 the AXI valid and address inputs, which reach the ready outputs through logic, carried
 up to 6.4 ps of this at SS. Hold at the outputs is left out, for the
 reason above.
@@ -307,7 +313,7 @@ Stall and broadcast
 The freeze leaves the arbiter's register and the broadcast element leaves operand B's OP0 register in
 each pipe's lane-0 tile, and both must reach every tile that takes them in one cycle. The document
 Stall and broadcast arrivals gives the arrival and slack at every tile's pins, and at ``iss_stall``,
-for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff`` on release1, are below
+for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff`` on release2, are below
 (slack in ps).
 
 .. list-table::
@@ -321,30 +327,30 @@ for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff``
      - Element, hold
      - ``iss_stall``, setup and hold
    * - SS
-     - -0.8 (``u_tile_p5_l1``)
-     - 231.8 (``u_tile_p2_l0``)
-     - -90.3 (``u_tile_p2_l1``)
+     - -0.4 (``u_tile_p5_l1``)
+     - 231.6 (``u_tile_p2_l0``)
+     - -90.2 (``u_tile_p2_l1``)
      - 170.3 (``u_tile_p3_l0``)
-     - 72.0 and 265.2
+     - 52.0 and 264.9
    * - TT
-     - 320.8 (``u_tile_p5_l1``)
-     - 114.6 (``u_tile_p2_l0``)
-     - 243.1 (``u_tile_p2_l1``)
+     - 321.0 (``u_tile_p5_l1``)
+     - 114.4 (``u_tile_p2_l0``)
+     - 243.2 (``u_tile_p2_l1``)
      - 108.7 (``u_tile_p3_l0``)
-     - 240.1 and 140.8
+     - 227.2 and 140.6
    * - FF
-     - 507.5 (``u_tile_p5_l1``)
-     - 46.6 (``u_tile_p2_l0``)
-     - 427.4 (``u_tile_p2_l1``)
+     - 507.6 (``u_tile_p5_l1``)
+     - 46.5 (``u_tile_p2_l0``)
+     - 427.5 (``u_tile_p2_l1``)
      - 71.5 (``u_tile_p3_l0``)
-     - 341.5 and 64.7
+     - 332.3 and 64.6
 
 At SS the element misses setup only at the lane-1 tiles of the middle pair, the farthest from the
-lane-0 tiles that send it: the pipe's own element at ``u_tile_p2_l1`` (-90.3 ps) and ``u_tile_p3_l1``
-(-18.3 ps), and the pair's element at ``u_tile_p3_l1`` (-26.5 ps). The freeze misses setup at SS by
-0.5 and 0.8 ps at the lane-1 tiles of the top pair (``u_tile_p4_l1`` and ``u_tile_p5_l1``), the
+lane-0 tiles that send it: the pipe's own element at ``u_tile_p2_l1`` (-90.2 ps) and ``u_tile_p3_l1``
+(-18.3 ps), and the pair's element at ``u_tile_p3_l1`` (-26.3 ps). The freeze misses setup at SS by
+0.1 and 0.4 ps at the lane-1 tiles of the top pair (``u_tile_p4_l1`` and ``u_tile_p5_l1``), the
 farthest from the arbiter in the west strip. ``iss_stall`` meets setup and hold at every corner, and
-the element's and the freeze's hold at FF, 46.6 ps at the least, have room.
+the element's and the freeze's hold at FF, 46.5 ps at the least, have room.
 
 Rebuilding the views
 ====================
@@ -360,13 +366,12 @@ After ``make signoff``, or on any routed databases of both levels:
 The first form reads ``build/viu_tile`` and ``build/viu_cluster`` and writes ``build/handoff``.
 ``HANDOFF_RUN`` names the run in the stall and broadcast report (by default the two database folders),
 and ``make handoff-doc`` copies that report into ``doc/``. The views above were built with the first form
-and ``HANDOFF_RUN="release1 (make signoff at commit ce989ab)"``. ``make handoff`` runs three flat sessions in
-OpenSTA one after another (SS, TT and FF), each of about 6 GB (6.2 GB at most on release1) and 4 to 10 minutes alone (8 to 17 minutes on release1, beside the top's sign-off run). It ends with ``make
+and ``HANDOFF_RUN="release2 (make signoff at commit 35ece5f)"``. ``make handoff`` runs three flat sessions in
+OpenSTA one after another (SS, TT and FF), each of about 6 GB (6.2 GB at most on release2) and 4 to 10 minutes alone (10 to 20 minutes on release2, beside the top's sign-off run). It ends with ``make
 handoff-damaged``, which moves the setup arc of ``rf_p0_opa[0]`` 20 ps earlier in a copy of the SS
-model and passes only when the model check rejects that port and nothing else. On release1
-the whole target took 42 minutes, beside the top's sign-off run and the flat sessions of ``make
-signoff``, and the damaged copy was rejected on that port alone (model 371.5 ps of setup slack against
-351.6 ps flat).
+model and passes only when the model check rejects that port and nothing else. On release2
+the whole target took 49 minutes, beside the top's sign-off run and a trial top, and the damaged copy
+was rejected on that port alone (model 371.5 ps of setup slack against 351.5 ps flat).
 
 Known misses
 ============
@@ -379,42 +384,43 @@ Known misses
      - Figure
      - Run
    * - Sign-off
-     - tile: SIGNOFF OPEN (routing, slack and electrical open on their pending rows). Top: no verdict from release1, whose whole run had not finished
-       when the session had to land; LVS fails on one short, slack and electrical open
-     - release1
+     - tile: SIGNOFF OPEN (routing, slack and electrical open on their pending rows). Top: SIGNOFF FAIL
+       on the sdc check alone (the shift mode's AXI clock was not listed in the sign-off configuration;
+       listed since), slack, clocks, electrical
+       and levels open on their pending rows
+     - release2
    * - Tile routing
      - one router fault (M3 spacing between a signal and a VSS strap); no DRC marker beyond a stock
        block's, LVS clean
-     - release1 (as tile_route5)
-   * - Top LVS
-     - one short: the top's net ``cmp_mask[57]`` into the inside of ``u_tile_p1_l1``, at the tile's M5
-       pin ``cmp_mask[9]``
-     - release1
-   * - Top DRC
-     - closed: run alone on release1's database (236 of 1,180 windows), every judged rule passes;
-       the 82 markers of M6.W.2 and 18 of V7.M7.EN.1 of cluster_route4 are gone
-     - release1
+     - release2 (as tile_route5)
+   * - Top LVS and DRC
+     - closed: LVS clean (release1's short, a top wire touching a tile's own M5 inside its pin band, routed
+       again by the repair on the routed database); DRC passes every judged rule on 236 of 1,180 windows
+     - release2
    * - Setup at SS
      - tile -22.4 ps (``ctl_valid`` to a clock gate's enable), outputs -37.1 ps (``fwd_high_in[0]``
        through the count mux); top on the tile's views -13.5 ps (a tile's shift count into the pair's
-       upper tile, 3 endpoints); flat over both levels -90.3 ps (the broadcast element into the lane-1
-       tiles, 237 endpoints)
-     - release1
+       upper tile, 3 endpoints); flat over both levels -90.2 ps (the broadcast element into the lane-1
+       tiles, 241 endpoints)
+     - release2
    * - Hold
-     - tile met at every corner; top on the tile's views -14.4 ps at FF (``rf_p2_opc[40]`` into
-       ``u_tile_p2_l0``, 575 endpoints) and -2.0 ps at TT, in the shift mode -66.0 ps at SS, -51.6 ps
-       at TT and -46.0 ps at FF (``axi_rready`` into the AXI slave's read-valid register); flat -14.2 ps
-       at FF, and -19.4 ps at FF in the shift mode
-     - release1
+     - tile met at every corner; top on the tile's views met at SS and TT in both modes, -0.82 ps at FF
+       in both modes on 1 endpoint (a scan path in the top); flat -3.7 ps at FF on 5 endpoints in both
+       modes (the mask reader into ``u_tile_p2_l0``)
+     - release2
    * - Clock skew over both levels
      - met: 84.2 ps at SS and 98.4 ps at FF against 100 ps, over 24,862 registers
-     - release1
+     - release2
+   * - Clock slew
+     - top: 27 of 1,798 clock pins over 60 ps at TT, worst 65.7 ps at a CSR counter's registers; SS and
+       FF pass
+     - release2
    * - Slew
      - tile: 10 pins from 320 to 346 ps; top: 37 pins over 320 ps at SS, the worst pipe 3's result
        output ``rf_p3_res[107]`` at 537 ps
-     - release1
+     - release2
    * - Stall and broadcast
-     - setup at SS: the element -90.3 ps at ``u_tile_p2_l1/bcast_own`` (and below zero at
-       ``u_tile_p3_l1``), the freeze -0.8 ps at ``u_tile_p5_l1/hold``; at FF setup +427.4 ps and hold
-       +46.6 ps
-     - release1
+     - setup at SS: the element -90.2 ps at ``u_tile_p2_l1/bcast_own`` (and below zero at
+       ``u_tile_p3_l1``), the freeze -0.4 ps at ``u_tile_p5_l1/hold``; at FF setup +427.5 ps and hold
+       +46.5 ps
+     - release2

@@ -350,3 +350,23 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - 123 (router, Rect Only on M4)
      - not read
      - cluster_clock5.rst
+   * - Top: hold repair on the routed database and the tile-edge contact (release1's database); a second round with slew repair stopped
+     - top
+     - repair on the routed database, routed again
+     - -13.5 (after the threshold swaps)
+     - -0.04
+     - -0.82 (extracted, FF)
+     - 0
+     - 0 (router, 3 passes); tile-edge contacts 0
+     - not read
+     - cluster_hold_eco.rst
+   * - Release run 2: make signoff at commit 35ece5f on release1's stage databases
+     - tile and top
+     - sign-off, both levels
+     - tile -37.1 (sign-off, outputs); top -13.5 (sign-off); flat -90.2
+     - top -0.04 (sign-off)
+     - top -0.82 (sign-off, FF); flat -3.7
+     - 0
+     - tile 1 (router); top 0 (router), DRC clean beyond stock classes, LVS clean
+     - not read
+     - release2.rst

@@ -149,6 +149,36 @@ judged are M8.S.8 on every window (three a window), the 0.5 um gap between each 
 straps, where the deck asks 1 um beside edges over 1 um long; the grid's comment had read that rule as
 one for straps 1 um wide.
 
+The top's whole run, finished in the following session
+------------------------------------------------------
+
+`signoff run signoff/viu_cluster.toml -j 10 --record` ran again on release1's databases in the next
+session (clone of commit de9eead, whose pending list has no DRC row, with `build/` pointing at
+release1's build; 19:10 to 20:49). It ended in 98 minutes, beside other work:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 836 s
+   OPEN  slack        24 of 30 items passed, 840 s
+   OPEN  lvs          6 of 7 items passed, 1149 s
+   PASS  mutants      2 of 2 items passed, 1151 s
+   PASS  ir           2 of 2 items passed, 1770 s
+   PASS  drc          3 of 3 items passed, 3307 s
+   PASS  routing      5 of 5 items passed, 5113 s
+   PASS  exceptions   3 of 3 items passed, 5885 s
+   OPEN  clocks       11 of 13 items passed, 5885 s
+           fail slew/func/TT: 65.727 ps (at most 60), u_csr.g_counter[3].u_counter.q[0]$_SDFF_PP0_/CLK; 27 of 1798 pins over
+           fail slew/shift/TT: 65.727 ps (at most 60), u_csr.g_counter[3].u_counter.q[0]$_SDFF_PP0_/CLK; 27 of 1798 pins over
+   PASS  constrained  19 of 19 items passed, 5888 s
+   PASS  sdc          20 of 20 items passed, 5898 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN viu_cluster (not signed off): 23 passed; open: lvs, slack, clocks, electrical, levels
+
+Every check that had not reported in this session passed but clocks, which has 27 of the top's 1,798
+clock pins over the 60 ps limit at TT (SS and FF pass). The open items were on their pending rows
+(the clocks row then held cluster_route4's text). The figures it wrote went to that clone's
+`runs/signoff.csv`; the committed table takes release2's instead.
+
 Project's own checks (make signoff steps, all finished):
 
 .. code-block:: text

@@ -8,45 +8,47 @@ gangs its two pipes for one 512-bit op. The cluster is twelve copies of one hard
 (`viu_tile`) under a top level (`viu_cluster`) that holds the issue registers, the mask registers k1
 to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event counters.
 
-![Routed top of release1: 582.390 x 194.130 um, twelve tiles, 0 router faults](runs/pictures/release1_layout.png)
+![Placement of the routed top in release2: 582.390 x 194.130 um, twelve tiles (outlined), the top's registers coloured by unit](runs/pictures/release2_layout.png)
 
-**Status: not signed off.** The figures below come from `make signoff` run end to end from a clean
-checkout of commit ce989ab (run release1, `runs/release1.rst`), which rebuilt both levels from the RTL
-to GDS, ran `signoff run --record` on each level whole and then the project's own checks. The tile gives
-SIGNOFF OPEN, as in tile_route5, whose figures it reproduced exactly: DRC, LVS, IR drop, hold at every
-corner and utilization pass, and it misses on one router fault, setup by 22.4 ps (37.1 ps on one path
-through the tile) and slew on 10 pins. The top has no verdict from release1: its whole sign-off run had not finished when the session had to land (DRC, clock, routing, SDC and exception checks and mutants still running); its DRC, run alone on the same database, passes every judged rule. Of the checks it finished, LVS fails on one short (a top net into a tile at one of the tile's pins), slack and electrical are open (setup -13.5 ps, hold -14.4 ps at FF and -66.0 ps in the shift mode, 37 slew pins), and IR drop (VDD 1.64%, VSS 1.40%), the grid, power, placement, parasitics, corners, equivalence, crossings and the bench pass. The project's own flat checks now
-pass on clock skew over both levels (84.2 ps at SS, 98.4 ps at FF, against 100) and miss on flat setup
-(-90.3 ps, the broadcast element into the lane-1 tiles) and flat hold (-14.2 ps at FF). Every miss
-stands in `signoff/pending` with its figure. The RTL is frozen at commit c178225. Release 1.0 is not
-named, since the design is not signed off.
+**Status: not signed off.** The figures below come from run release2 (`runs/release2.rst`): `make
+signoff` at commit 35ece5f, which ran `signoff run --record` on each level whole and then the project's
+own checks. Its `build/` was a copy of release1's, which `make signoff` had built from the RTL in an
+empty `build/` at commit ce989ab (`runs/release1.rst`); make redid only the stages whose inputs had
+changed, among them the top's new repair on the routed database (hold at FF and the tile-edge contact).
+The tile gives SIGNOFF OPEN, as in release1: DRC, LVS, IR drop, hold at every corner and utilization
+pass, and it misses on one router fault, setup by 22.4 ps (37.1 ps on one path through the tile) and
+slew on 10 pins. The top gives SIGNOFF FAIL on one check, sdc: the shift SDC now names the AXI gate's output as a clock (commit ac7d648), which the sign-off configuration did not list with its uncertainty; commit 012fc69 lists it, and `signoff run --only sdc` on release2's database with it, a part run and not a whole one, had not ended when this was written. Every other check passes or is open on its pending row: LVS (clean, release1's short routed again), DRC, routing, IR drop (VDD 1.65%, VSS 1.44%), the grid, power, placement, parasitics, corners, equivalence, crossings, the bench and mutants pass; slack (setup -13.5 ps on 3 endpoints, hold -0.82 ps at FF on 1), clocks (27 clock pins at up to 65.7 ps of slew at TT, against 60), electrical (37 slew pins) and levels (the tile's OPEN) are open. The project's own flat checks pass on clock skew over both levels (84.2 ps
+at SS, 98.4 ps at FF, against 100) and miss on flat setup (-90.2 ps, the broadcast element into the
+lane-1 tiles) and flat hold (-3.7 ps at FF on 5 endpoints). Every miss stands in `signoff/pending` with
+its figure. The RTL is frozen at commit c178225. Release 1.0 is not named, since the design is not
+signed off.
 
 ## Targets against measured results
 
-All figures are from release1 (`make signoff` at commit ce989ab) unless another run is named.
+All figures are from release2 (`make signoff` at commit 35ece5f) unless another run is named.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF OPEN (routing, slack and electrical open, each on its pending row); top: no verdict, the whole run unfinished at landing (clocks, routing, SDC, exceptions and mutants not reported; DRC run alone passes every judged rule); LVS fails (1 short), slack and electrical open, the other finished checks pass | release1 |
-| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile, sign-off: -22.4 ps (ctl_valid to a clock gate's enable), outputs -37.1 ps (fwd_high_in[0] through the count mux); top, sign-off on the tile's views: -13.5 ps (a tile's shift count into the pair's upper tile, 3 of 16,715 endpoints); flat over both levels: -90.3 ps (the broadcast element into the lane-1 tiles, 237 endpoints) | release1 |
-| Hold at every corner, 8 ps uncertainty | tile, sign-off: met at SS, TT and FF in both modes; top: -14.4 ps at FF (575 endpoints, the register file's operands into the tiles), -2.0 ps at TT (1 endpoint), in the shift mode -66.0 ps at SS (`axi_rready`); flat: -14.2 ps at FF (61 endpoints), -19.4 ps at FF in the shift mode (82 endpoints) | release1 |
-| Skew within 100 ps across tiles and top | met: flat on extracted parasitics over 24,862 registers, 84.2 ps at SS and 98.4 ps at FF (112.0 and 133.3 ps in cluster_route4) | release1 |
+| Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF OPEN (routing, slack and electrical open, each on its pending row); top: SIGNOFF FAIL on sdc alone (the shift mode's AXI clock was not listed in the configuration; listed after the run; `--only sdc` on the same database had not ended when this was written); slack, clocks, electrical and levels open on their pending rows; LVS, DRC, routing, IR drop and 19 other checks pass | release2 |
+| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile, sign-off: -22.4 ps (ctl_valid to a clock gate's enable), outputs -37.1 ps (fwd_high_in[0] through the count mux); top, sign-off on the tile's views: -13.5 ps (a tile's shift count into the pair's upper tile, 3 of 16,715 endpoints); flat over both levels: -90.2 ps (the broadcast element into the lane-1 tiles, 241 endpoints) | release2 |
+| Hold at every corner, 8 ps uncertainty | tile, sign-off: met at SS, TT and FF in both modes; top, sign-off: met at SS and TT in both modes, -0.82 ps at FF on 1 endpoint in both modes (a scan path in the top; release1: -14.4 ps on 575 endpoints, and -66.0 ps in the shift mode); flat: -3.7 ps at FF on 5 endpoints in both modes (the mask reader into `u_tile_p2_l0`) | release2 |
+| Skew within 100 ps across tiles and top | met: flat on extracted parasitics over 24,862 registers, 84.2 ps at SS and 98.4 ps at FF (112.0 and 133.3 ps in cluster_route4) | release2 |
 | AXI4-Lite clock 450 MHz, divided from the core clock | clock gate on `aclk_en`, generated clock in the SDC | |
 | Port budgets: register file 445 ps, issue and stall 610 ps, AXI 890 ps | in the SDC, from the mean clock arrival; the tile's minimum input delays are the cluster's shortest paths at FF | cluster_route3 |
 | Modes: functional, 100 MHz scan shift, clock gating, synchronous reset | both modes constrained and timed at both levels and flat; 8 clock gates per tile and 68 in the top; synchronous resets | |
-| Full scan, chains of at most 400 flops | tile: 5 chains, longest 385; top: 6 chains, longest 300; on the routed netlists all 66 chains shift end to end | release1 |
-| Outline three times as wide as tall; die area goal at most 115,000 um² | 582.390 x 194.130 um, 3.000:1, 113,059 um² | release1 |
-| Tile utilization 52% | 51.4% of the core after routing (the tile is sized for the routed area) | release1 |
-| Channels between tiles at most 12 um | 8.10 um between tiles, 8.21 um between the halves | release1 |
-| South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end (6,198 in all) | release1 |
-| West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | release1 |
-| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: 1 router fault (M3 spacing to a VSS strap), DRC and LVS clean; top: 0 router faults after 7 passes, LVS 1 short (`cmp_mask[57]` into `u_tile_p1_l1` at its M5 pin), DRC, run alone on release1's database (236 of 1,180 windows), passes every judged rule: the two rules of cluster_route4 at the grid's straps are gone | release1 |
-| Static IR drop within 3% per rail (1% tile, 2% top) | tile 0.22%; top VDD 1.64% and VSS 1.40% | release1 |
-| SLVT at most 28% of cells per level | tile 6.4%, top 1.5% (503 cells, all of the ECO) | release1 |
-| About 330,000 cells: tile 26,000, top 15,000 | tile 22,982 at synthesis (12% under, at the largest `FWD_DEPTH` of 3) and 27,573 routed; top 14,659 at synthesis (cluster_route4, the same RTL) and 33,332 routed; 364,208 routed cells in all (twelve tiles and the top) | release1 |
+| Full scan, chains of at most 400 flops | tile: 5 chains, longest 385; top: 6 chains, longest 300; on the routed netlists all 66 chains shift end to end | release2 |
+| Outline three times as wide as tall; die area goal at most 115,000 um² | 582.390 x 194.130 um, 3.000:1, 113,059 um² | release2 |
+| Tile utilization 52% | 51.4% of the core after routing (the tile is sized for the routed area) | release2 |
+| Channels between tiles at most 12 um | 8.10 um between tiles, 8.21 um between the halves | release2 |
+| South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end (6,198 in all) | release2 |
+| West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | release2 |
+| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: 1 router fault (M3 spacing to a VSS strap), DRC and LVS clean; top: 0 router faults (7 passes, then 3 more in the repair on the routed database), LVS clean (release1's short at `u_tile_p1_l1` routed again), DRC passes every judged rule (236 of 1,180 windows) | release2 |
+| Static IR drop within 3% per rail (1% tile, 2% top) | tile 0.22%; top VDD 1.65% and VSS 1.44% | release2 |
+| SLVT at most 28% of cells per level | tile 6.4%, top 1.4% (466 cells, all of the ECO) | release2 |
+| About 330,000 cells: tile 26,000, top 15,000 | tile 22,982 at synthesis (12% under, at the largest `FWD_DEPTH` of 3) and 27,573 routed; top 14,659 at synthesis (cluster_route4, the same RTL) and 34,201 routed (869 hold buffers more than release1); 365,077 routed cells in all (twelve tiles and the top) | release2 |
 | Six 256-bit ops per cycle (goal 5.99) | 6.00 in the workload run, no freeze | release1 (bench) |
 | Latency at most 3 cycles (add, logic, compare, min/max) and 4 (the rest) | 3 and 4 cycles, checked on every result by the bench | release1 (bench) |
-| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics: broadcast setup -90.3 ps at SS at `u_tile_p2_l1/bcast_own`, the freeze -0.8 ps at SS at `u_tile_p5_l1/hold`; at FF setup +427.4 ps and worst hold +46.6 ps; the table per tile and corner is `doc/stall_broadcast.rst`, from `make handoff` on release1 | release1 |
+| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics: broadcast setup -90.2 ps at SS at `u_tile_p2_l1/bcast_own`, the freeze -0.4 ps at SS at `u_tile_p5_l1/hold` (release1: -0.8 ps); at FF setup +427.5 ps and worst hold +46.5 ps; the table per tile and corner is `doc/stall_broadcast.rst`, from `make handoff` on release2 | release2 |
 
 ## Building and testing
 
@@ -71,14 +73,17 @@ then the project's own checks (flat timing across the hierarchy in OpenSTA for b
 clock skew over every register of both levels, the stall and broadcast arrival at every tile's pins with
 slack, the SLVT share of each level, the scan-shift and four-state simulations and the floorplan check),
 and ends in a summary that names every miss. It takes hours and runs outside CI, in three jobs, so
-that the tile's sign-off runs beside the top's layout and the top's beside the flat sessions. The top's
-whole run needed more than the machine's 47 GB in the fourth pass (its process reached 45 GB), and was
-then run alone with 64 GB of swap space added (`fallocate`, `mkswap`, `swapon`). Since the closure pass
-it needs far less. In release1, `make signoff` from a clean checkout took about six hours on this
-machine (15 cores, 47 GB, with 32 GB of swap space added): the tile's detailed route 91 minutes on four
-threads, the top's global route 50 minutes and its detailed route 59 minutes at 12.0 GB, and the top's
-sign-off run about an hour. Readings of `free` during the run showed at most 25 GB in use, with `make
-handoff` and a trial top beside it, and the swap space unused. Swap space is still advised.
+that the tile's sign-off runs beside the top's layout and the top's beside the flat sessions. Each
+level's sign-off run has jobs of its own (`SIGNOFF_TILE_JOBS`, 4, and `SIGNOFF_CLUSTER_JOBS`, 10), which
+change no result: at four jobs the top's DRC alone (236 windows) kept its run past three hours in
+release1. In release1, `make signoff` from a clean checkout took about six hours on this machine (15
+cores, 47 GB, with 32 GB of swap space added): the tile's detailed route 91 minutes on four threads, the
+top's global route 50 minutes and its detailed route 59 minutes at 12.0 GB. The top's repair on the
+routed database adds about 45 minutes (15.7 GB), and the top's whole sign-off run at ten jobs took 98
+minutes on release1's database (115 minutes in release2), beside other runs. Readings of `free` during
+release2 showed up to 43 GB in use with `make handoff` and a trial top beside it; a trial that passed
+39 GB was stopped (runs/cluster_hold_eco.rst). Swap space is advised, and the top's layout and sign-off
+want the machine to themselves.
 
 `make handoff`, after `make signoff`, writes the cluster's views for core integration into
 `build/handoff` (merged GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, the SDC of each mode,
@@ -88,7 +93,8 @@ The flow is in `flow/` under make: `make tile-place`, `tile-cts`, `tile-route` (
 ECO stage of threshold swaps), `tile-final` (GDS), `tile-views`, `tile-signoff`, and `tile-interim-views`
 (views from the tile's global route, for top runs before the tile is routed); `make cluster-place`,
 `cluster-cts`, `cluster-groute`, `cluster-route` (after hold repair at FF on global-route parasitics),
-`cluster-eco` (threshold swaps on the routed top), `cluster-final` (GDS), `cluster-signoff`; `make
+`cluster-eco` (hold repair at FF on the routed top, routed again in detail with the tile-edge check, then
+threshold swaps), `cluster-final` (GDS), `cluster-signoff`; `make
 scan-shift` and `make xcheck` for the project's own scan-shift and four-state checks. Each stage saves a
 database under `build/` and is redone only when the content of its inputs changes. `build/` is never
 committed.
@@ -108,22 +114,24 @@ committed.
 
 ## What is closed and what is open
 
-The figures in this section are those of release1 (`make signoff` at commit ce989ab) unless another run
-is named.
+The figures in this section are those of release2 (`make signoff` at commit 35ece5f, on release1's
+stage databases) unless another run is named.
 
 Closed: the specification, interface specification and review table (R1 to R25); the reference model and
 its vectors; the RTL at full size with `FWD_DEPTH` 3, frozen; the bench (all runs passing, with a register
 file model that has no same-cycle write-through and a trace of every legal bypass distance), with
 coverage and mutants passing their bars; the floorplans, pins and scan chains of both levels; `make
-signoff` from a clean checkout through both levels' layouts to GDS, the tile's whole `signoff run
---record` and every one of the project's own checks (the top's whole run had not finished when the
-session had to land, so `runs/signoff.csv` holds release1's tile figures and cluster_route4's top
-figures); `make handoff` on release1's databases, with every view read back and the models held to
-flat timing; the tile's DRC, LVS, IR drop, hold at every corner, utilization (51.4%
-routed) and scan-enable slew; the top's routing (0 router faults), DRC (run alone on release1's database, every judged rule passing), IR drop and clock skew over both
+signoff` from a clean checkout through both levels' layouts to GDS (release1) and, in release2, to its
+summary, with each level's whole `signoff run --record` (`runs/signoff.csv` holds release2's figures of
+both levels) and every one of the project's own checks; `make handoff` on release2's databases, with
+every view read back and the models held to flat timing; the tile's DRC, LVS, IR drop, hold at every
+corner, utilization (51.4% routed) and scan-enable slew; the top's routing (0 router faults), DRC
+(every judged rule), LVS (release1's short at a tile's pin band routed again by the repair on the routed
+database, and the tile-edge check that found it), IR drop, hold at SS and TT in both modes (the shift
+mode's AXI inputs now count from the AXI registers, as in the functional mode), and clock skew over both
 levels (84.2 ps at SS and 98.4 ps at FF, under 100 ps); the project's own scan-shift, four-state,
-floorplan, flat-timing, skew, stall and broadcast, and SLVT scripts, each seen to fail on a bad input
-(records own_checks2, cluster_power_grid, cluster_route4).
+floorplan, flat-timing, skew, stall and broadcast, SLVT and tile-edge scripts, each seen to fail on a bad
+input (records own_checks2, cluster_power_grid, cluster_route4, cluster_hold_eco).
 
 Known weaknesses of the bench: mutants in fine-grain clock-gate enables survive (in CI's draw `viu_issue.sv`
 line 150 stuck at 1 and `gate_en` inverted in a tile's enable decode; in the tile's whole run `gate_en`
@@ -134,9 +142,13 @@ zero, since no run reaches 2^32 events. The two copies of the broadcast element 
 same value in the cluster, so the bench cannot tell them apart. Each tile holds 65 inverters that drive
 nothing (`u_operand.g_slice[*].far_b[*]`, loadless after synthesis).
 
-Known weakness of the flow: the tile's ECO stage writes its swap list with plain names, as the top's did
-before commit c8d05fe; it has never met an escaped register name in a tile swap, and it stops with an
-error, not silently, if it does.
+Known weaknesses of the flow: the tile's ECO stage writes its swap list with plain names, as the top's
+did before commit c8d05fe; it has never met an escaped register name in a tile swap, and it stops with
+an error, not silently, if it does. The top's repair on the routed database gives a tile pin of a changed
+net the tile's whole outline as guide cells on M2 to M4, where the abstract blocks every track, and has
+no guard on the size of the guides it adds (both mended in the stopped second round, which is not in the
+flow). The global-route hold stage writes the route's segments for that repair, which cannot read them
+back on the routed database (GRT-0263), so they are unused.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
@@ -145,24 +157,29 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   threshold swaps, and 10 pins from 320 to 346 ps of slew on two count flops' nets. Three different
   attempts are recorded (tile_route5, tile_eco2, tile_eco3): ECOs that moved the cells under the straps
   routed clean, but the long nets they routed again lost 199 ps of setup in one and brought 35 slew pins
-  in the other, so neither was taken. These items stay pending; release1 reproduced tile_route5's
-  figures exactly.
-- The top: no sign-off verdict from release1 (its whole run unfinished at landing; the clocks check
-  and routing not reported; DRC, run alone on the same database, passes). LVS has one short at a tile pin (`cmp_mask[57]` into
-  `u_tile_p1_l1`), new since cluster_route4. Setup -13.5 ps at SS on 3 endpoints (a tile's shift count
-  into the pair's upper tile), hold -14.4 ps at FF on 575 endpoints (the register file's operands into
-  the tiles; nothing repairs hold after detailed routing) and -2.0 ps at TT, hold in the shift mode
-  -66.0 ps (`axi_rready` into the AXI slave: the flow repairs hold in the functional mode only), and 37
-  slew pins at SS on pipe 3's result outputs (worst 537 ps), whose port buffers stand at the tiles.
-  Against cluster_route4 the top's setup, outputs, functional hold and slew improved (runs/release1.rst);
-  the shift-mode hold and the LVS short are new.
-- The broadcast element into the lane-1 tiles of the middle pair: -90.3 ps at SS, worse than
-  cluster_route4's -76.2 ps, and the freeze into the top pair's lane-1 tiles: -0.8 ps at SS. At SS the
-  element arrives at `u_tile_p2_l1` 736 ps after it reaches its own lane-0 tile (1,562.0 against
-  826.4 ps), the length of its path across the die; no fix for it has been tried in the top yet.
-- Flat over both levels: setup -90.3 ps at SS, all of it across a tile boundary, the worst on the
+  in the other, so neither was taken. These items stay pending; release1 and release2 reproduced
+  tile_route5's figures exactly.
+- The top: SIGNOFF OPEN in release2, failing on sdc (mended after the run, see above) and open on slack, clocks, electrical and levels. Setup -13.5 ps at SS on 3 endpoints (a tile's shift
+  count into the pair's upper tile). Hold -0.82 ps at FF on 1 endpoint, a scan path in the top whose
+  capture clock moved when the repair on the routed database routed the clock nets again (the repair had
+  a 3 ps margin). 37 slew pins at SS on pipe 3's result outputs (worst 537 ps), whose port buffers stand
+  at the tiles; a second round of the repair with a slew repair was stopped, its guides first too large
+  and then its route too slow to finish beside the release run (cluster_hold_eco). 27 of the top's 1,798 clock pins are over the 60 ps clock slew limit at TT, worst 65.7 ps at a CSR counter's registers behind their clock gate (SS and FF pass), as in release1's whole run; nothing has been tried on it yet.
+- The tile-edge contact's cause is still in the floorplan: the top's M5 obstructions leave every track
+  between two tile pins open in a band along the tiles' pin edges, where the tile's own wires run, and
+  804 top shapes enter those bands without touching. The repair stage routes away any contact that the
+  check finds; obstructions of minimum effective width over those tracks would remove the cause in the
+  next full top run.
+- The broadcast element into the lane-1 tiles of the middle pair: -90.2 ps at SS, and the freeze into the
+  top pair's lane-1 tiles: -0.4 ps at SS. At SS the element arrives at `u_tile_p2_l1` 736 ps after it
+  reaches its own lane-0 tile (1,561.9 against 826.4 ps): its net in the top has a BUFx2 driving 33 fF
+  at 267 ps of slew and reaches the tile's pin at 298 ps, where the tile's input hold buffer then takes
+  172 ps, and the two tiles' clocks split early in the tree, so the 5% derate on the clock paths costs
+  about 70 ps that the common path does not give back. No fix for it has been tried in the top yet.
+- Flat over both levels: setup -90.2 ps at SS, all of it across a tile boundary, the worst on the
   broadcast element into the lane-1 tiles (`u_tile_p2_l1/bcast_own`), which the top's sign-off on the
-  tile's model does not see; hold -14.2 ps at FF on 61 endpoints, 56 of them in the top, and -19.4 ps at FF in the shift mode.
+  tile's model does not see; hold -3.7 ps at FF on 5 endpoints in both modes (the mask reader into
+  `u_tile_p2_l0`'s shifter).
 - Release 1.0 is not named, since neither level is signed off.
 
 RTL freeze: declared at commit c178225, with R25. From that commit on, an RTL change needs a reason
