@@ -159,7 +159,7 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   routed clean, but the long nets they routed again lost 199 ps of setup in one and brought 35 slew pins
   in the other, so neither was taken. These items stay pending; release1 and release2 reproduced
   tile_route5's figures exactly.
-- The top: SIGNOFF OPEN in release2, failing on sdc (mended after the run, see above) and open on slack, clocks, electrical and levels. Setup -13.5 ps at SS on 3 endpoints (a tile's shift
+- The top: SIGNOFF FAIL in release2, failing on sdc alone (mended after the run, see above) and open on slack, clocks, electrical and levels. Setup -13.5 ps at SS on 3 endpoints (a tile's shift
   count into the pair's upper tile). Hold -0.82 ps at FF on 1 endpoint, a scan path in the top whose
   capture clock moved when the repair on the routed database routed the clock nets again (the repair had
   a 3 ps margin). 37 slew pins at SS on pipe 3's result outputs (worst 537 ps), whose port buffers stand
