@@ -370,3 +370,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - tile 1 (router); top 0 (router), DRC clean beyond stock classes, LVS clean
      - not read
      - release2.rst
+   * - Release run 2b: make signoff at commit bddf522 on release2's databases (sign-off configuration mended)
+     - tile and top
+     - sign-off, both levels
+     - tile -37.1 (sign-off, outputs); top -13.5 (sign-off); flat -90.2
+     - top -0.04 (sign-off)
+     - top -0.82 (sign-off, FF); flat -3.7
+     - 0
+     - tile 1 (router); top 0 (router), DRC clean beyond stock classes, LVS clean; top sdc passes, verdict SIGNOFF OPEN
+     - not read
+     - release2b.rst

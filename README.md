@@ -10,26 +10,33 @@ to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event coun
 
 ![Placement of the routed top in release2: 582.390 x 194.130 um, twelve tiles (outlined), the top's registers coloured by unit](runs/pictures/release2_layout.png)
 
-**Status: not signed off.** The figures below come from run release2 (`runs/release2.rst`): `make
-signoff` at commit 35ece5f, which ran `signoff run --record` on each level whole and then the project's
-own checks. Its `build/` was a copy of release1's, which `make signoff` had built from the RTL in an
-empty `build/` at commit ce989ab (`runs/release1.rst`); make redid only the stages whose inputs had
-changed, among them the top's new repair on the routed database (hold at FF and the tile-edge contact).
-The tile gives SIGNOFF OPEN, as in release1: DRC, LVS, IR drop, hold at every corner and utilization
-pass, and it misses on one router fault, setup by 22.4 ps (37.1 ps on one path through the tile) and
-slew on 10 pins. The top gives SIGNOFF FAIL on one check, sdc: the shift SDC now names the AXI gate's output as a clock (commit ac7d648), which the sign-off configuration did not list with its uncertainty; commit 012fc69 lists it, and `signoff run --only sdc` on release2's database with it, a part run and not a whole one, had not ended when this was written. Every other check passes or is open on its pending row: LVS (clean, release1's short routed again), DRC, routing, IR drop (VDD 1.65%, VSS 1.44%), the grid, power, placement, parasitics, corners, equivalence, crossings, the bench and mutants pass; slack (setup -13.5 ps on 3 endpoints, hold -0.82 ps at FF on 1), clocks (27 clock pins at up to 65.7 ps of slew at TT, against 60), electrical (37 slew pins) and levels (the tile's OPEN) are open. The project's own flat checks pass on clock skew over both levels (84.2 ps
-at SS, 98.4 ps at FF, against 100) and miss on flat setup (-90.2 ps, the broadcast element into the
-lane-1 tiles) and flat hold (-3.7 ps at FF on 5 endpoints). Every miss stands in `signoff/pending` with
-its figure. The RTL is frozen at commit c178225. Release 1.0 is not named, since the design is not
-signed off.
+**Status: not signed off.** The figures below come from run release2b (`runs/release2b.rst`): `make
+signoff` at commit bddf522, which ran `signoff run --record` on each level whole and then the project's
+own checks, on release2's databases. Those were built by release2 (`runs/release2.rst`, `make signoff` at
+commit 35ece5f), whose `build/` was a copy of release1's; release1 built every stage from the RTL in an
+empty `build/` at commit ce989ab (`runs/release1.rst`), and each later run redid only the stages whose
+inputs had changed by content (release2: the top's repair on the routed database, hold at FF and the
+tile-edge contact; release2b: none, only the sign-off runs and own checks). Both levels give SIGNOFF
+OPEN. The tile passes DRC, LVS, IR drop, hold at every corner and utilization, and misses on one router
+fault, setup by 22.4 ps (37.1 ps on one path through the tile) and slew on 10 pins. The top passes LVS
+(clean), DRC, routing, IR drop (VDD 1.65%, VSS 1.44%), the SDC audit (release2's one failure, the shift
+mode's AXI clock missing from the configuration, is mended), the grid, power, placement, parasitics,
+corners, equivalence, crossings, the bench and mutants, 24 checks in all; it is open on slack (setup
+-13.5 ps on 3 endpoints, hold -0.82 ps at FF on 1), clocks (27 clock pins at up to 65.7 ps of slew at TT,
+against 60), electrical (37 slew pins) and levels (the tile's OPEN). The project's own flat checks pass on
+clock skew over both levels (84.2 ps at SS, 98.4 ps at FF, against 100) and miss on flat setup (-90.2 ps,
+the broadcast element into the lane-1 tiles) and flat hold (-3.7 ps at FF on 5 endpoints). Every miss
+stands in `signoff/pending` with its figure. The RTL is frozen at commit c178225. Release 1.0 is not
+named, since the design is not signed off.
 
 ## Targets against measured results
 
-All figures are from release2 (`make signoff` at commit 35ece5f) unless another run is named.
+All figures are from release2b (`make signoff` at commit bddf522 on release2's databases, which release2
+built at commit 35ece5f) unless another run is named. Layout figures are release2's and release2b's alike.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF OPEN (routing, slack and electrical open, each on its pending row); top: SIGNOFF FAIL on sdc alone (the shift mode's AXI clock was not listed in the configuration; listed after the run; `--only sdc` on the same database had not ended when this was written); slack, clocks, electrical and levels open on their pending rows; LVS, DRC, routing, IR drop and 19 other checks pass | release2 |
+| Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF OPEN (routing, slack and electrical open, each on its pending row); top: SIGNOFF OPEN (slack, clocks, electrical and levels open on their pending rows; LVS, DRC, routing, IR drop, SDC and 19 other checks pass) | release2b |
 | Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile, sign-off: -22.4 ps (ctl_valid to a clock gate's enable), outputs -37.1 ps (fwd_high_in[0] through the count mux); top, sign-off on the tile's views: -13.5 ps (a tile's shift count into the pair's upper tile, 3 of 16,715 endpoints); flat over both levels: -90.2 ps (the broadcast element into the lane-1 tiles, 241 endpoints) | release2 |
 | Hold at every corner, 8 ps uncertainty | tile, sign-off: met at SS, TT and FF in both modes; top, sign-off: met at SS and TT in both modes, -0.82 ps at FF on 1 endpoint in both modes (a scan path in the top; release1: -14.4 ps on 575 endpoints, and -66.0 ps in the shift mode); flat: -3.7 ps at FF on 5 endpoints in both modes (the mask reader into `u_tile_p2_l0`) | release2 |
 | Skew within 100 ps across tiles and top | met: flat on extracted parasitics over 24,862 registers, 84.2 ps at SS and 98.4 ps at FF (112.0 and 133.3 ps in cluster_route4) | release2 |
@@ -114,16 +121,17 @@ committed.
 
 ## What is closed and what is open
 
-The figures in this section are those of release2 (`make signoff` at commit 35ece5f, on release1's
-stage databases) unless another run is named.
+The figures in this section are those of release2b (`make signoff` at commit bddf522 on release2's
+databases; release2 built them at commit 35ece5f on release1's stage databases) unless another run is
+named.
 
 Closed: the specification, interface specification and review table (R1 to R25); the reference model and
 its vectors; the RTL at full size with `FWD_DEPTH` 3, frozen; the bench (all runs passing, with a register
 file model that has no same-cycle write-through and a trace of every legal bypass distance), with
 coverage and mutants passing their bars; the floorplans, pins and scan chains of both levels; `make
 signoff` from a clean checkout through both levels' layouts to GDS (release1) and, in release2, to its
-summary, with each level's whole `signoff run --record` (`runs/signoff.csv` holds release2's figures of
-both levels) and every one of the project's own checks; `make handoff` on release2's databases, with
+summary, with each level's whole `signoff run --record` (`runs/signoff.csv` holds the figures of both
+levels, release2's and release2b's alike) and every one of the project's own checks; `make handoff` on release2's databases, with
 every view read back and the models held to flat timing; the tile's DRC, LVS, IR drop, hold at every
 corner, utilization (51.4% routed) and scan-enable slew; the top's routing (0 router faults), DRC
 (every judged rule), LVS (release1's short at a tile's pin band routed again by the repair on the routed
@@ -159,12 +167,18 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   routed clean, but the long nets they routed again lost 199 ps of setup in one and brought 35 slew pins
   in the other, so neither was taken. These items stay pending; release1 and release2 reproduced
   tile_route5's figures exactly.
-- The top: SIGNOFF FAIL in release2, failing on sdc alone (mended after the run, see above) and open on slack, clocks, electrical and levels. Setup -13.5 ps at SS on 3 endpoints (a tile's shift
-  count into the pair's upper tile). Hold -0.82 ps at FF on 1 endpoint, a scan path in the top whose
-  capture clock moved when the repair on the routed database routed the clock nets again (the repair had
-  a 3 ps margin). 37 slew pins at SS on pipe 3's result outputs (worst 537 ps), whose port buffers stand
-  at the tiles; a second round of the repair with a slew repair was stopped, its guides first too large
-  and then its route too slow to finish beside the release run (cluster_hold_eco). 27 of the top's 1,798 clock pins are over the 60 ps clock slew limit at TT, worst 65.7 ps at a CSR counter's registers behind their clock gate (SS and FF pass), as in release1's whole run; nothing has been tried on it yet.
+- The top: SIGNOFF OPEN in release2b, open on slack, clocks, electrical and levels (release2's sdc
+  failure is mended). Setup -13.5 ps at SS on 3 endpoints (a tile's shift count into the pair's upper
+  tile). Hold -0.82 ps at FF on 1 endpoint, a scan path in the top whose capture clock moved when the
+  repair on the routed database routed the clock nets again (the repair had a 3 ps margin). 37 slew pins
+  at SS on pipe 3's result outputs (worst 537 ps), whose port buffers stand at the tiles; a second round
+  of the repair with a slew repair was stopped, its guides first too large and then its route too slow to
+  finish beside the release run (cluster_hold_eco). 27 of the top's 1,798 clock pins are over the 60 ps
+  clock slew limit at TT, worst 65.7 ps, all on the registers of four CSR counters, each 48 flops behind
+  one BUFx12f after its clock gate (SS and FF pass). A session on release2's database swapped those four
+  drivers: SLVT gave 63.8 ps, BUFx16f 62.8 ps, BUFx24 or an SLVT BUFx16f 61.3 ps, so no driver reaches
+  60 ps; the wire and the 48 clock pins on one net make the slew, and the fix is a split of each gated net
+  under two drivers in the top's clock stage, which needs the top's layout again from the tree.
 - The tile-edge contact's cause is still in the floorplan: the top's M5 obstructions leave every track
   between two tile pins open in a band along the tiles' pin edges, where the tile's own wires run, and
   804 top shapes enter those bands without touching. The repair stage routes away any contact that the
