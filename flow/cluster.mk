@@ -58,7 +58,7 @@ CLUSTER_ENV = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_REPORTS=$(CLUSTER_REPORTS) \
 CLUSTER_SETTINGS := CLUSTER_DENSITY CLUSTER_TILE_VIEWS
 
 .PHONY: cluster-synth cluster-floorplan cluster-pins cluster-pdn cluster-scan cluster-place cluster-cts cluster-groute \
-  cluster-route cluster-eco cluster-final cluster-signoff cluster-pictures cluster-clean
+  cluster-route cluster-route-repair cluster-eco cluster-final cluster-signoff cluster-pictures cluster-clean
 cluster-synth: $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_1_floorplan.odb
 cluster-pins: $(CLUSTER_DIR)/2_2_pins.odb
@@ -68,6 +68,7 @@ cluster-place: $(CLUSTER_DIR)/3_place.odb
 cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 cluster-groute: $(CLUSTER_DIR)/5_1_groute.odb
 cluster-route: $(CLUSTER_DIR)/6_routed.odb
+cluster-route-repair: $(CLUSTER_DIR)/7_2_repair.odb
 cluster-eco: $(CLUSTER_DIR)/6_final.odb
 cluster-final: $(CLUSTER_DIR)/6_final.gds
 
@@ -229,6 +230,32 @@ $(CLUSTER_DIR)/7_1_hold.odb: $(CLUSTER_STAMPS)/route_hold.sha
 	  2>&1 | tee -a $(CLUSTER_LOGS)/7_1_hold.log
 	$(PYTHON) flow/cluster/tile_edges.py $(CLUSTER_DIR)/7_1_hold.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) --check \
 	  | tee $(CLUSTER_REPORTS)/7_1_tile_edges.txt | tail -1
+
+# Second round on the routed database, a trial outside the chain to GDS (make cluster-route-repair):
+# slew at SS on the nets over the limit and on the pair paths between a pair's tiles (one session at
+# SS), then hold at FF again and the detailed route of the changed nets (one session at FF). Its runs so
+# far stopped in the detailed route (runs/cluster_repair2.rst), so the ECO still reads 7_1.
+$(CLUSTER_STAMPS)/route_repair.sha: $(CLUSTER_DIR)/7_1_hold.odb FORCE
+	$(call content_stamp,$< $(CLUSTER_DIR)/7_1_hold.spef $(CLUSTER_DIR)/7_1_hold.def $(CLUSTER_TILE_LIB) $(CLUSTER_TILE_FAST_LIB) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) flow/common.tcl flow/cluster/route_repair.tcl flow/cluster/route_repair_access.txt flow/cluster/tile_edges.py flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ROUTE_PASSES)
+
+$(CLUSTER_DIR)/7_2_repair.odb: $(CLUSTER_STAMPS)/route_repair.sha
+	rm -f $(CLUSTER_LOGS)/7_2_repair.log
+	$(PYTHON) flow/cluster/tile_edges.py $(CLUSTER_DIR)/7_1_hold.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) \
+	  --out $(CLUSTER_REPORTS)/7_2_tile_contacts.txt | tee $(CLUSTER_REPORTS)/7_2_tile_edges_before.txt | tail -1
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/7_1_hold.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=SS \
+	CLUSTER_REPAIR_PHASE=slew CLUSTER_REPAIR_RECORD=$(CLUSTER_DIR)/7_2_record.txt \
+	CLUSTER_REPAIR_SLEW_DB=$(CLUSTER_DIR)/7_2_slew.odb \
+	$(TIMED) $(CLUSTER_LOGS)/7_2_repair.log $(OPENROAD_TCL) flow/cluster/route_repair.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/7_2_repair.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/7_1_hold.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=FF \
+	CLUSTER_REPAIR_PHASE=route CLUSTER_REPAIR_RECORD=$(CLUSTER_DIR)/7_2_record.txt \
+	CLUSTER_REPAIR_SLEW_DB=$(CLUSTER_DIR)/7_2_slew.odb \
+	CLUSTER_TILE_CONTACTS=$(CLUSTER_REPORTS)/7_2_tile_contacts.txt CLUSTER_ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES) \
+	CLUSTER_REPAIR_ACCESS=flow/cluster/route_repair_access.txt \
+	$(TIMED) $(CLUSTER_LOGS)/7_2_repair.log $(OPENROAD_TCL) flow/cluster/route_repair.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/7_2_repair.log
+	$(PYTHON) flow/cluster/tile_edges.py $(CLUSTER_DIR)/7_2_repair.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) --check \
+	  | tee $(CLUSTER_REPORTS)/7_2_tile_edges.txt | tail -1
 
 # The swaps may use SLVT, which the layout before it leaves out.
 CLUSTER_ECO_VTS := R L SL
