@@ -380,3 +380,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - tile 1 (router); top 0 (router), DRC clean beyond stock classes, LVS clean; top sdc passes, verdict SIGNOFF OPEN
      - not read
      - release2b.rst
+   * - Top: second repair round on the routed database, slew and the pair paths (trial on release2's database, four runs)
+     - top
+     - repair on the routed database, detailed route stopped in its third pass
+     - not reached
+     - not reached
+     - -1.16 before the round's hold repair (FF, first round's route)
+     - 0
+     - 20,192 then 864 (router, run 4), stopped by DRT-1231
+     - not read
+     - cluster_repair2.rst

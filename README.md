@@ -101,7 +101,9 @@ ECO stage of threshold swaps), `tile-final` (GDS), `tile-views`, `tile-signoff`,
 (views from the tile's global route, for top runs before the tile is routed); `make cluster-place`,
 `cluster-cts`, `cluster-groute`, `cluster-route` (after hold repair at FF on global-route parasitics),
 `cluster-eco` (hold repair at FF on the routed top, routed again in detail with the tile-edge check, then
-threshold swaps), `cluster-final` (GDS), `cluster-signoff`; `make
+threshold swaps), `cluster-final` (GDS), `cluster-signoff`, and `cluster-route-repair` (a trial second
+round on the routed top, for slew and the paths between a pair's tiles, outside the chain to GDS: its
+runs stop in the detailed route, runs/cluster_repair2.rst); `make
 scan-shift` and `make xcheck` for the project's own scan-shift and four-state checks. Each stage saves a
 database under `build/` and is redone only when the content of its inputs changes. `build/` is never
 committed.
@@ -154,8 +156,8 @@ Known weaknesses of the flow: the tile's ECO stage writes its swap list with pla
 did before commit c8d05fe; it has never met an escaped register name in a tile swap, and it stops with
 an error, not silently, if it does. The top's repair on the routed database gives a tile pin of a changed
 net the tile's whole outline as guide cells on M2 to M4, where the abstract blocks every track, and has
-no guard on the size of the guides it adds (both mended in the stopped second round, which is not in the
-flow). The global-route hold stage writes the route's segments for that repair, which cannot read them
+no guard on the size of the guides it adds (both mended in the trial second round,
+`flow/cluster/route_repair.tcl`, which is not in the chain to GDS). The global-route hold stage writes the route's segments for that repair, which cannot read them
 back on the routed database (GRT-0263), so they are unused.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
@@ -171,9 +173,14 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   failure is mended). Setup -13.5 ps at SS on 3 endpoints (a tile's shift count into the pair's upper
   tile). Hold -0.82 ps at FF on 1 endpoint, a scan path in the top whose capture clock moved when the
   repair on the routed database routed the clock nets again (the repair had a 3 ps margin). 37 slew pins
-  at SS on pipe 3's result outputs (worst 537 ps), whose port buffers stand at the tiles; a second round
-  of the repair with a slew repair was stopped, its guides first too large and then its route too slow to
-  finish beside the release run (cluster_hold_eco). 27 of the top's 1,798 clock pins are over the 60 ps
+  at SS on pipe 3's result outputs (worst 537 ps), whose port buffers stand at the tiles. Three attempts
+  are recorded: the port buffers moved to the pins (rf_out lost 40 ps on the global route), a repair
+  over the whole design on the routed database (stopped, cluster_hold_eco), and a second repair round
+  limited to the nets over the limit and the pair paths (cluster_repair2), whose detailed route
+  converged to a few hundred faults in two passes and was stopped three times in its third pass by a
+  pin of `u_tile_p1_l0` without an access point (DRT-1231), cause not found. `rf_p3_res[107]` runs
+  about 220 um on M2 and M3 down the channel between the halves: its slew stays at 469 ps with the
+  strongest buffer, so it needs its route on M6 and M7 or its buffer nearer the pin. 27 of the top's 1,798 clock pins are over the 60 ps
   clock slew limit at TT, worst 65.7 ps, all on the registers of four CSR counters, each 48 flops behind
   one BUFx12f after its clock gate (SS and FF pass). A session on release2's database swapped those four
   drivers: SLVT gave 63.8 ps, BUFx16f 62.8 ps, BUFx24 or an SLVT BUFx16f 61.3 ps, so no driver reaches
@@ -189,7 +196,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   reaches its own lane-0 tile (1,561.9 against 826.4 ps): its net in the top has a BUFx2 driving 33 fF
   at 267 ps of slew and reaches the tile's pin at 298 ps, where the tile's input hold buffer then takes
   172 ps, and the two tiles' clocks split early in the tree, so the 5% derate on the clock paths costs
-  about 70 ps that the common path does not give back. No fix for it has been tried in the top yet.
+  about 70 ps that the common path does not give back. In a session on release2's database, a BUFx6f
+  and a BUFx12f in place of those two buffers took the element to the tile pin 104.6 ps earlier; the
+  trial second repair round (cluster_repair2), which repairs every stage of the pair paths to 200 ps of
+  slew, did not finish its route, so no layout has it yet.
 - Flat over both levels: setup -90.2 ps at SS, all of it across a tile boundary, the worst on the
   broadcast element into the lane-1 tiles (`u_tile_p2_l1/bcast_own`), which the top's sign-off on the
   tile's model does not see; hold -3.7 ps at FF on 5 endpoints in both modes (the mask reader into
