@@ -47,13 +47,18 @@ CLUSTER_SCAN_MAX := 400
 # third pass on, the router works only in the windows around the faults left.
 CLUSTER_ROUTE_PASSES := 15
 
+# Registers on one buffer below a clock gate, where the gate's registers stand close together; empty for
+# one buffer a gate, as in every release so far. 24 splits the CSR counters' 48 (trial cluster_clock6).
+CLUSTER_FLAT_REGISTERS ?=
+
 # The clock balanced again against the tiles on the first global route (runs/cluster_clock4.rst)
 CLUSTER_CLOCK_BALANCE ?= 1
 
 CLUSTER_ENV = CLUSTER_DIR=$(CLUSTER_DIR) CLUSTER_REPORTS=$(CLUSTER_REPORTS) \
   CLUSTER_FUNC_SDC=$(CLUSTER_FUNC_SDC) CLUSTER_TILE_LEF=$(CLUSTER_TILE_LEF) \
   CLUSTER_TILE_LIB=$(CLUSTER_TILE_LIB) CLUSTER_TILE_FAST_LIB=$(CLUSTER_TILE_FAST_LIB) \
-  CLUSTER_DENSITY=$(CLUSTER_DENSITY) CLUSTER_SCAN_CHAINS=$(CLUSTER_SCAN_CHAINS) CLUSTER_SCAN_MAX=$(CLUSTER_SCAN_MAX)
+  CLUSTER_DENSITY=$(CLUSTER_DENSITY) CLUSTER_SCAN_CHAINS=$(CLUSTER_SCAN_CHAINS) CLUSTER_SCAN_MAX=$(CLUSTER_SCAN_MAX) \
+  CLUSTER_FLAT_REGISTERS=$(CLUSTER_FLAT_REGISTERS)
 
 CLUSTER_SETTINGS := CLUSTER_DENSITY CLUSTER_TILE_VIEWS
 
@@ -163,7 +168,7 @@ $(CLUSTER_DIR)/3_place.odb: $(CLUSTER_STAMPS)/place.sha
 
 # 4 clock trunk, spines and the top's tree with setup repair at SS, then hold repair at FF alone
 $(CLUSTER_STAMPS)/cts.sha: $(CLUSTER_DIR)/3_place.odb FORCE
-	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/clock.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),)
+	$(call content_stamp,$< $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/clock.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_FLAT_REGISTERS)
 
 $(CLUSTER_DIR)/4_1_cts.odb: $(CLUSTER_STAMPS)/cts.sha
 	rm -f $(CLUSTER_LOGS)/4_1_cts.log

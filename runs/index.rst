@@ -390,3 +390,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - 20,192 then 864 (router, run 4), stopped by DRT-1231
      - not read
      - cluster_repair2.rst
+   * - Top clock: the counters' gated nets split under two buffers (trial at the tree stage on release2's placement)
+     - top
+     - clock tree
+     - -30.7 (after the stage's repair)
+     - -0.34
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - cluster_clock6.rst

@@ -131,6 +131,10 @@ foreach iterm $top_sinks {
 # builder leaves the net alone. A second buffer input on the same gate made its branch slower, since
 # ICGx1 is a weak driver.
 set flat_reach [expr {40 * $dbu}]
+set flat_registers 0
+if {[info exists ::env(CLUSTER_FLAT_REGISTERS)] && $::env(CLUSTER_FLAT_REGISTERS) ne ""} {
+  set flat_registers $::env(CLUSTER_FLAT_REGISTERS)
+}
 set built_nets [list $top_registers $top_gates]
 set split 0
 set flat 0
@@ -164,6 +168,28 @@ foreach gate [$block getInsts] {
       set far [expr {max($far, abs($x - $centre_x) + abs($y - $centre_y))}]
     }
     if {$far <= $flat_reach} {
+      # A counter's 48 registers on one BUFx12f reached 65.7 ps of clock slew at TT against 60 (release2),
+      # and stronger or faster drivers in its place 61.3 ps at best (runs/cluster_repair2.rst). With
+      # CLUSTER_FLAT_REGISTERS set, a larger group is split along x into parts of at most that many
+      # registers, each with its own buffer at its centre (trial cluster_clock6, not yet in a release).
+      if {$flat_registers > 0 && [llength $registers] > $flat_registers} {
+        set parts [expr {int(ceil([llength $registers] / double($flat_registers)))}]
+        set order [lsort -integer -indices [lmap x $xs {expr {int($x)}}]]
+        set size [expr {int(ceil([llength $registers] / double($parts)))}]
+        for {set part 0} {$part < $parts} {incr part} {
+          set members [lrange $order [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+          set part_x [mean [lmap i $members {lindex $xs $i}]]
+          set part_y [mean [lmap i $members {lindex $ys $i}]]
+          set leaf [add_clock_buffer clock_gated_[incr flat] [expr {$part_x / $dbu}] [expr {$part_y / $dbu}] \
+            $gated]
+          foreach i $members {
+            set iterm [lindex $registers $i]
+            $iterm disconnect
+            $iterm connect $leaf
+          }
+        }
+        continue
+      }
       set leaf [add_clock_buffer clock_gated_[incr flat] [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}] $gated]
       foreach iterm $registers {
         $iterm disconnect

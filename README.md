@@ -184,8 +184,10 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   clock slew limit at TT, worst 65.7 ps, all on the registers of four CSR counters, each 48 flops behind
   one BUFx12f after its clock gate (SS and FF pass). A session on release2's database swapped those four
   drivers: SLVT gave 63.8 ps, BUFx16f 62.8 ps, BUFx24 or an SLVT BUFx16f 61.3 ps, so no driver reaches
-  60 ps; the wire and the 48 clock pins on one net make the slew, and the fix is a split of each gated net
-  under two drivers in the top's clock stage, which needs the top's layout again from the tree.
+  60 ps; the wire and the 48 clock pins on one net make the slew. A second attempt splits each such net
+  under two buffers in the clock stage (`CLUSTER_FLAT_REGISTERS=24`, empty in the flow so far): at the
+  tree stage it took that pin from 53.4 to 25.9 ps at TT on placement parasitics, for 8 ps of the stage's
+  setup on a counter gate's enable (cluster_clock6); the rest of the top was not laid out with it.
 - The tile-edge contact's cause is still in the floorplan: the top's M5 obstructions leave every track
   between two tile pins open in a band along the tiles' pin edges, where the tile's own wires run, and
   804 top shapes enter those bands without touching. The repair stage routes away any contact that the
