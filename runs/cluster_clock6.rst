@@ -49,5 +49,7 @@ route (`flow/cluster/clock_balance.tcl`) is there to take up. Neither was follow
 stopped at the tree, and the rest of the top (global route, detailed route, the repairs, sign-off) needs
 about four hours on this machine.
 
-The setting stays empty in the flow, so release2b's chain is unchanged; the next full run of the top
+The setting stays empty in the flow, so release2b's chain is unchanged: the clock stage of commit
+179b497 with the setting empty, run on the same placed database (30 minutes), wrote a database equal to
+release2's `4_1_cts.odb` byte for byte, so make stops the rebuild there; the next full run of the top
 takes `CLUSTER_FLAT_REGISTERS=24` and is judged on its clocks, skew and setup after the global route.
