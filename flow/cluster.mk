@@ -48,8 +48,9 @@ CLUSTER_SCAN_MAX := 400
 CLUSTER_ROUTE_PASSES := 15
 
 # Registers on one buffer below a clock gate, where the gate's registers stand close together; empty for
-# one buffer a gate, as in every release so far. 24 splits the CSR counters' 48 (trial cluster_clock6).
-CLUSTER_FLAT_REGISTERS ?=
+# one buffer a gate, as in release2 and before. 24 splits the CSR counters' 48, whose one BUFx12f each
+# left 27 clock pins over the 60 ps limit at TT (trial cluster_clock6: 53.4 to 25.9 ps at the tree stage).
+CLUSTER_FLAT_REGISTERS ?= 24
 
 # The clock balanced again against the tiles on the first global route (runs/cluster_clock4.rst)
 CLUSTER_CLOCK_BALANCE ?= 1
@@ -198,12 +199,17 @@ $(CLUSTER_DIR)/5_1_groute.odb: $(CLUSTER_STAMPS)/groute.sha
 	$(CLUSTER_ENV) CLUSTER_INPUT=$@ $(OPENROAD_PY) flow/cluster/layer_use.py \
 	  | tee $(CLUSTER_REPORTS)/5_1_layer_use.txt
 
+# Slew at SS on the nets over the limit, the pair paths and the output-port nets, then hold at FF, one
+# session a corner, each on the global route
 $(CLUSTER_STAMPS)/groute_hold.sha: $(CLUSTER_DIR)/5_1_groute.odb FORCE
-	$(call content_stamp,$< $(CLUSTER_DIR)/5_1_groute.segments $(CLUSTER_TILE_FAST_LIB) flow/common.tcl flow/cluster/groute_hold.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),)
+	$(call content_stamp,$< $(CLUSTER_DIR)/5_1_groute.segments $(CLUSTER_TILE_LIB) $(CLUSTER_TILE_FAST_LIB) flow/common.tcl flow/cluster/groute_slew.tcl flow/cluster/groute_hold.tcl flow/cluster/repair_nets.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),)
 
 $(CLUSTER_DIR)/5_2_hold.odb: $(CLUSTER_STAMPS)/groute_hold.sha
-	rm -f $(CLUSTER_LOGS)/5_2_hold.log
-	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/5_1_groute.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=FF \
+	rm -f $(CLUSTER_LOGS)/5_2_slew.log $(CLUSTER_LOGS)/5_2_hold.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/5_1_groute.odb CLUSTER_OUTPUT=$(CLUSTER_DIR)/5_2_slew.odb KIT_CORNERS=SS \
+	$(TIMED) $(CLUSTER_LOGS)/5_2_slew.log $(OPENROAD_TCL) flow/cluster/groute_slew.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/5_2_slew.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/5_2_slew.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=FF \
 	$(TIMED) $(CLUSTER_LOGS)/5_2_hold.log $(OPENROAD_TCL) flow/cluster/groute_hold.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/5_2_hold.log
 
@@ -241,7 +247,7 @@ $(CLUSTER_DIR)/7_1_hold.odb: $(CLUSTER_STAMPS)/route_hold.sha
 # SS), then hold at FF again and the detailed route of the changed nets (one session at FF). Its runs so
 # far stopped in the detailed route (runs/cluster_repair2.rst), so the ECO still reads 7_1.
 $(CLUSTER_STAMPS)/route_repair.sha: $(CLUSTER_DIR)/7_1_hold.odb FORCE
-	$(call content_stamp,$< $(CLUSTER_DIR)/7_1_hold.spef $(CLUSTER_DIR)/7_1_hold.def $(CLUSTER_TILE_LIB) $(CLUSTER_TILE_FAST_LIB) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) flow/common.tcl flow/cluster/route_repair.tcl flow/cluster/route_repair_access.txt flow/cluster/tile_edges.py flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ROUTE_PASSES)
+	$(call content_stamp,$< $(CLUSTER_DIR)/7_1_hold.spef $(CLUSTER_DIR)/7_1_hold.def $(CLUSTER_TILE_LIB) $(CLUSTER_TILE_FAST_LIB) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) flow/common.tcl flow/cluster/route_repair.tcl flow/cluster/repair_nets.tcl flow/cluster/route_repair_access.txt flow/cluster/tile_edges.py flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ROUTE_PASSES)
 
 $(CLUSTER_DIR)/7_2_repair.odb: $(CLUSTER_STAMPS)/route_repair.sha
 	rm -f $(CLUSTER_LOGS)/7_2_repair.log

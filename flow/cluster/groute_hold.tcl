@@ -1,6 +1,8 @@
-# Cluster hold repair at the fast corner on global-route parasitics, in a session with that corner alone
+# Cluster hold repair at the fast corner on global-route parasitics, in a session with that corner alone,
+# on the database of the stage's slew session (groute_slew.tcl)
 source flow/common.tcl
 source flow/cluster/report.tcl
+source flow/cluster/repair_nets.tcl
 source /opt/signoff/sdc.tcl
 set reports $::env(CLUSTER_REPORTS)
 read_db $::env(CLUSTER_INPUT)
@@ -34,19 +36,7 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion.rpt -allow_congestion
 
-# Every signal net needs guides for the detailed router
-set unguided 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {![llength [$net getGuides]]} {
-    incr unguided
-  }
-}
-if {$unguided} {
-  error "$unguided signal nets have no route guides after the incremental route"
-}
+check_guides groute_hold
 write_db $::env(CLUSTER_OUTPUT)
 # The route's state, for the repairs on the routed database to route their changes incrementally
 grt::write_segments [file rootname $::env(CLUSTER_OUTPUT)].segments

@@ -29,6 +29,7 @@
 # router routes them again.
 source flow/common.tcl
 source flow/cluster/report.tcl
+source flow/cluster/repair_nets.tcl
 set reports $::env(CLUSTER_REPORTS)
 set phase $::env(CLUSTER_REPAIR_PHASE)
 set record $::env(CLUSTER_REPAIR_RECORD)
@@ -92,87 +93,14 @@ set channel [open $record w]
 puts $channel [list $pins_before $places_before]
 close $channel
 
-# Nets of this repair
-# The nets over the slew limit at SS
-proc slew_nets {report} {
-  set nets {}
-  set channel [open $report]
-  foreach line [split [read $channel] \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin ne ""} {
-      set net [get_nets -of_objects $pin]
-    } elseif {[get_ports -quiet $name] ne ""} {
-      set net [get_nets -quiet $name]
-    } else {
-      set net ""
-    }
-    if {$net eq ""} {
-      error "route_repair: slew report names $name, which has no net"
-    }
-    lappend nets [[sta::sta_to_db_net $net] getName]
-  }
-  close $channel
-  return $nets
-}
+# Nets of this repair: the nets over the slew limit at SS, and the pair paths (flow/cluster/repair_nets.tcl)
 set targets [slew_nets $reports/7_2_slew_before.rpt]
-set slew_count [llength [lsort -unique $targets]]
-
-# The pair paths: from each tile pin of the broadcast element and the shift count back through the
-# top's buffers and inverters to the tile that drives them
-set pair_pins [get_pins -quiet {u_tile_*/bcast_own[*] u_tile_*/bcast_pair[*] u_tile_*/shift_count_own[*] u_tile_*/shift_count_pair[*]}]
-if {![llength $pair_pins]} {
-  error "route_repair: no tile pins of the pair paths found"
-}
-set pair_nets {}
-foreach pin $pair_pins {
-  set net [get_nets -quiet -of_objects $pin]
-  while {$net ne ""} {
-    set name [[sta::sta_to_db_net $net] getName]
-    if {$name in $pair_nets} {
-      break
-    }
-    lappend pair_nets $name
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq ""} {
-      break
-    }
-    set cell [get_cells -of_objects $driver]
-    if {![regexp {^(BUF|INV)x} [get_property $cell ref_name]]} {
-      break
-    }
-    set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
-  }
-}
-puts "route_repair: [llength [lsort -unique $targets]] nets over the slew limit, [llength $pair_nets] nets on the\
+set pair_nets [pair_path_nets]
+puts "route_repair: [llength $targets] nets over the slew limit, [llength $pair_nets] nets on the\
   pair paths"
 
-# A slew repair on the named nets alone: every other signal net is held meanwhile.
-proc repair_only {names limit} {
-  set wanted [dict create]
-  foreach name $names {
-    dict set wanted $name 1
-  }
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} {
-      continue
-    }
-    if {![dict exists $wanted [$net getName]]} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  set_max_transition $limit [current_design]
-  repair_design
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-}
 # The specification's limit on the nets over it, with a 10% margin for the new wires' detours
-repair_only [lsort -unique $targets] 288
+repair_only $targets 288
 # The pair paths at 200 ps
 repair_only $pair_nets 200
 
@@ -182,7 +110,7 @@ repair_only $pair_nets 200
 # database took rf_p3_res[87] from 404 to 270 ps at SS (rf_p3_res[107], with the longest wire, only
 # from 537 to 469 ps).
 set upsized 0
-foreach name [lsort -unique $targets] {
+foreach name $targets {
   set net [$block findNet $name]
   if {$net eq "NULL" || ![llength [$net getBTerms]]} {
     continue
