@@ -7,6 +7,7 @@
 # on the hold stage's database, GRT-0263 on this one), so the changed nets get route guides here: a new
 # net takes the guides of the net that its buffer splits, every pin gets the guide cells around it, and a
 # pin apart from the others is bridged to the nearest guide.
+# Clock gates that the clock stage moved far from their scan-enable leaf move to a nearer leaf.
 # Nets listed by the tile-edge check (flow/cluster/tile_edges.py) touch a tile's own metal inside the
 # tile: their wiring is taken off, and an obstruction over the track in the tile's pin band keeps the new
 # route out of it.
@@ -56,6 +57,78 @@ proc cell_places {block} {
 remove_fillers
 set pins_before [net_pins $block]
 set places_before [cell_places $block]
+
+# Scan-enable sinks far from their leaf
+# The scan-enable tree is built at placement, on the sinks' places then. The clock stage moves clock gates
+# to their registers afterwards: in release2 the reader-4 mask gate stood 172 um (Manhattan) from its leaf
+# buffer, the only sink of 25 so far out, and its SE pin reached 342 ps of slew at SS (limit 320). A sink
+# more than the tree's reach (60 um) from its leaf moves to the nearest leaf of the tree, if that one is
+# within the reach; both nets are then routed again with the other changed nets. On release2's routed
+# database this moved 14 clock gates' SE pins, which stood 75 to 172 um from their leaves, to leaves 4 to
+# 31 um away.
+proc scan_enable_rehome {block reach_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach_um * $dbu}]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_en_leaf_[0-9]+$} [$inst getName]]} {
+      set output [$inst findITerm Y]
+      lassign [$output getAvgXY] found x y
+      if {!$found || [$output getNet] eq "NULL"} {
+        error "route_hold: scan-enable leaf [$inst getName] has no placed output on a net"
+      }
+      lappend leaves [list $x $y [$output getNet]]
+    }
+  }
+  if {![llength $leaves]} {
+    error "route_hold: no leaf buffers of the scan-enable tree found"
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf lx ly net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      if {abs($x - $lx) + abs($y - $ly) <= $reach} {
+        continue
+      }
+      set best ""
+      set best_distance inf
+      foreach other $leaves {
+        lassign $other ox oy other_net
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $other_net
+        }
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {$best_distance > $reach} {
+        puts "route_hold: scan-enable sink $name stands [expr {(abs($x - $lx) + abs($y - $ly)) / $dbu}] um from its leaf, with no leaf within reach"
+        continue
+      }
+      # odb refuses to change the connections of a dont_touch net (ODB-0372, ODB-0373).
+      set held [list [$net isDoNotTouch] [$best isDoNotTouch]]
+      $net setDoNotTouch 0
+      $best setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $best
+      $net setDoNotTouch [lindex $held 0]
+      $best setDoNotTouch [lindex $held 1]
+      puts "route_hold: scan-enable sink $name moved from [$net getName] ([expr {(abs($x - $lx) + abs($y - $ly)) / $dbu}] um) to [$best getName] ([expr {$best_distance / $dbu}] um)"
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "route_hold: [scan_enable_rehome $block 60] scan-enable sinks moved to a nearer leaf"
 
 # Hold repair
 # Scan enable is free, as in the earlier hold stages, so that the shift paths are repaired too.
