@@ -126,6 +126,30 @@ proc scan_enable_rehome {block reach_um} {
       incr moved
     }
   }
+  # A leaf left with no sinks comes out with its net, and its branch net loses the pin: the router stops on
+  # a driver with nothing to route to (DRT-0222 on scan_en_leaf_80, whose three gates all moved).
+  foreach leaf $leaves {
+    set net [lindex $leaf 2]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      continue
+    }
+    set inst [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    set branch [[$inst findITerm A] getNet]
+    set held [$branch isDoNotTouch]
+    foreach object [list $branch $net $inst] {
+      $object setDoNotTouch 0
+    }
+    puts "route_hold: scan-enable leaf [$inst getName] left with no sinks, taken out"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $branch setDoNotTouch $held
+  }
   return $moved
 }
 puts "route_hold: [scan_enable_rehome $block 60] scan-enable sinks moved to a nearer leaf"
