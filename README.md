@@ -99,9 +99,10 @@ and the stall and broadcast report) and reads each one back; `doc/integration.rs
 The flow is in `flow/` under make: `make tile-place`, `tile-cts`, `tile-route` (detailed route and the
 ECO stage of threshold swaps), `tile-final` (GDS), `tile-views`, `tile-signoff`, and `tile-interim-views`
 (views from the tile's global route, for top runs before the tile is routed); `make cluster-place`,
-`cluster-cts`, `cluster-groute`, `cluster-route` (after hold repair at FF on global-route parasitics),
-`cluster-eco` (hold repair at FF on the routed top, routed again in detail with the tile-edge check, then
-threshold swaps), `cluster-final` (GDS), `cluster-signoff`, and `cluster-route-repair` (a trial second
+`cluster-cts`, `cluster-groute`, `cluster-route` (after a slew session at SS on global-route parasitics,
+for the nets over 256 ps, the pair paths and repeaters on the output-port nets, and hold repair at FF),
+`cluster-eco` (hold repair at FF on the routed top, with clock gates moved far from their scan-enable
+leaf joined to a nearer one, routed again in detail with the tile-edge check, then threshold swaps), `cluster-final` (GDS), `cluster-signoff`, and `cluster-route-repair` (a trial second
 round on the routed top, for slew and the paths between a pair's tiles, outside the chain to GDS: its
 runs stop in the detailed route, runs/cluster_repair2.rst); `make
 scan-shift` and `make xcheck` for the project's own scan-shift and four-state checks. Each stage saves a
