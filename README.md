@@ -90,7 +90,12 @@ routed database adds about 45 minutes (15.7 GB), and the top's whole sign-off ru
 minutes on release1's database (115 minutes in release2), beside other runs. Readings of `free` during
 release2 showed up to 43 GB in use with `make handoff` and a trial top beside it; a trial that passed
 39 GB was stopped (runs/cluster_hold_eco.rst). Swap space is advised, and the top's layout and sign-off
-want the machine to themselves.
+want the machine to themselves. Release run 3 (`make signoff THREADS=8` from an empty `build/` on a new
+machine, 32 GB of swap space added) took 1 h 40 min for the tile to its views (detailed route 77 minutes
+at eight threads, 5.1 GB) and 3 h 12 min for the top to GDS (clock stage 34 minutes, global route 47,
+detailed route 48 at 11.1 GB, repair on the routed database 30 at 15.2 GB), so the top's sign-off run
+began 4 h 52 min after the start; the whole run needs about seven hours (runs/release3.rst). The tile
+gave the same figures at eight threads as at four.
 
 `make handoff`, after `make signoff`, writes the cluster's views for core integration into
 `build/handoff` (merged GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, the SDC of each mode,
