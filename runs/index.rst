@@ -400,3 +400,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - not routed
      - not read
      - cluster_clock6.rst
+   * - Release run 3: make signoff from an empty build/ at commit 8846978 (slew session, clock split at 24, scan-enable re-home), stopped in the top's sign-off
+     - tile and top
+     - GDS of both levels; tile sign-off whole; top sign-off stopped before its verdict
+     - tile -37.1 (sign-off, outputs); top -6.3 (sign-off, 1 endpoint); flat -59.3
+     - top -0.006 (sign-off)
+     - top -4.84 (sign-off, FF); flat -4.8
+     - 0
+     - tile 1 (router); top 0 (router), LVS clean, DRC not ended; top 10 slew pins at SS
+     - not read
+     - release3.rst

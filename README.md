@@ -29,6 +29,19 @@ the broadcast element into the lane-1 tiles) and flat hold (-3.7 ps at FF on 5 e
 stands in `signoff/pending` with its figure. The RTL is frozen at commit c178225. Release 1.0 is not
 named, since the design is not signed off.
 
+Release run 3 (`runs/release3.rst`: `make signoff THREADS=8` at commit 8846978, from an empty `build/`)
+rebuilt both levels from the RTL with the top's slew session on the global route, the clock split at 24
+and the scan-enable re-home. It was stopped in the top's whole sign-off run, before its verdict, so the
+table below stays release2b's. What ended: the tile's whole run, SIGNOFF OPEN with release2's figures to
+the digit; in the top's run, LVS clean and 17 other checks passing, electrical open on 10 pins at SS (1
+at TT and FF), worst 349.7 ps (release2: 37, 537 ps), and slack open on setup -6.3 ps on 1 endpoint
+(`aclk_en` into counter 3's clock gate) and hold -4.84 ps at FF on 3 and -1.9 ps at SS on 1, all scan
+paths in the top (release2: -13.5 ps and -0.82 ps); the top's DRC, IR drop, routing, clocks and SDC
+checks did not end. Of the project's own checks, flat setup -59.3 ps (release2 -90.2 ps), the broadcast
+element into the lane-1 tiles -25.2 ps (-90.2 ps), flat hold -4.8 ps at FF on 9 endpoints, flat skew
+76.4 ps at SS and 101.7 ps at FF, a new miss by 1.7 ps (release2 passed at 98.4 ps); SLVT share, scan
+shift, the four-state check and the floorplan check pass; the shift mode's flat sessions did not end.
+
 ## Targets against measured results
 
 All figures are from release2b (`make signoff` at commit bddf522 on release2's databases, which release2
