@@ -179,7 +179,7 @@ Top sign-off, stopped before its verdict
 ========================================
 
 The top's whole run (`signoff run --record`, 10 jobs) began at 19:52 UTC beside the flat sessions and
-was stopped, with `make signoff`, about 55 minutes in, before DRC, IR drop, routing, clocks, exceptions,
+was stopped, with `make signoff`, about 55 minutes in, before DRC, routing, clocks, exceptions,
 constrained, sdc, levels and goals had ended. The checks that ended (lines as the run printed them,
 cut):
 
@@ -188,6 +188,7 @@ cut):
    PASS  lock, size, design, structure, equiv, crossings, placement, rtl, bench, gatesim, coverage, grid
    PASS  lvs          7 of 7 items passed, 1025 s
    PASS  mutants, power, macros, parasitics, corners
+   PASS  ir           2 of 2 items passed, 1736 s    (VDD 1.58 %, VSS 1.49 %, at most 2; release2 1.65 and 1.44)
    OPEN  electrical   7 of 13 items passed, 1317 s
            fail slew/func/SS: 10 pins over; worst place24640/A 0.3497 ns (at most 0.32), u_tile_p3_l1/opb[3] 0.3369 ns (at most 0.32)
            fail slew/func/TT: 1 pins over; worst place24640/A 0.3367 ns (at most 0.32)
@@ -217,6 +218,8 @@ Project's own checks that ended
    flat_timing func/FF/hold: FAIL WNS -4.8 ps, TNS -24.2 ps, 9 of 53272 endpoints failing, every one of 24862 registers clocked
    clock_skew func/FF: FAIL 101.7 ps against 100 ps over 24862 registers, earliest u_csr.g_counter[3].u_increment.q[2]$_SDFF_PP0_/CLK at 382.8 ps, latest u_tile_p0_l0/u_ctl.result_from_r2[2]$_DFF_P_/CLK at 484.5 ps
    stall_broadcast_report FF: PASS worst setup slack 451.6 ps at u_tile_p2_l1/bcast_own, worst hold slack 45.5 ps at u_tile_p2_l0/hold
+   flat_timing shift/SS/setup: PASS WNS 1580.6 ps, TNS 0.0 ps, 0 of 52635 endpoints failing, every one of 24862 registers clocked
+   clock_skew shift/SS: PASS 76.4 ps against 100 ps over 24862 registers
    slvt_share viu_tile: PASS 6.4% against 28% (1769 SLVT, 3559 LVT, 22245 RVT, 0 other of 27573 cells)
    slvt_share viu_cluster: PASS 1.1% against 28% (417 SLVT, 4922 LVT, 31334 RVT, 0 other of 36673 cells)
    scan shift: SCAN SHIFT PASS on both routed netlists
@@ -224,7 +227,7 @@ Project's own checks that ended
    four-state: XCHECK PASS
 
 Every driver was annotated in both flat sessions (0 without parasitics, 0 partly annotated). The shift
-mode's flat sessions had not ended. The broadcast element into the lane-1 tiles went from -90.2 ps
+mode's FF session had not ended. The broadcast element into the lane-1 tiles went from -90.2 ps
 (release2) to -25.2 ps, now worst at `u_tile_p3_l1/bcast_own`: the slew session's repair of the pair
 paths to 200 ps. Flat setup's worst (-59.3 ps) lies across a tile boundary; inside the top it is -11.3 ps
 (`aclk_en` into counter 3's gate) and inside a tile -4.9 ps, on one endpoint in each tile. Flat skew at

@@ -36,11 +36,12 @@ table below stays release2b's. What ended: the tile's whole run, SIGNOFF OPEN wi
 the digit; in the top's run, LVS clean and 17 other checks passing, electrical open on 10 pins at SS (1
 at TT and FF), worst 349.7 ps (release2: 37, 537 ps), and slack open on setup -6.3 ps on 1 endpoint
 (`aclk_en` into counter 3's clock gate) and hold -4.84 ps at FF on 3 and -1.9 ps at SS on 1, all scan
-paths in the top (release2: -13.5 ps and -0.82 ps); the top's DRC, IR drop, routing, clocks and SDC
-checks did not end. Of the project's own checks, flat setup -59.3 ps (release2 -90.2 ps), the broadcast
+paths in the top (release2: -13.5 ps and -0.82 ps); IR drop passed (VDD 1.58%, VSS 1.49%); the top's DRC, routing, clocks and
+SDC checks did not end. Of the project's own checks, flat setup -59.3 ps (release2 -90.2 ps), the broadcast
 element into the lane-1 tiles -25.2 ps (-90.2 ps), flat hold -4.8 ps at FF on 9 endpoints, flat skew
 76.4 ps at SS and 101.7 ps at FF, a new miss by 1.7 ps (release2 passed at 98.4 ps); SLVT share, scan
-shift, the four-state check and the floorplan check pass; the shift mode's flat sessions did not end.
+shift, the four-state check, the floorplan check and flat setup in the shift mode pass; the shift mode's FF
+session did not end.
 
 ## Targets against measured results
 
