@@ -224,18 +224,27 @@ $(CLUSTER_DIR)/6_routed.odb: $(CLUSTER_STAMPS)/route.sha
 	$(TIMED) $(CLUSTER_LOGS)/6_route.log $(OPENROAD_TCL) flow/cluster/route.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/6_route.log
 
-# 7 repairs on the routed database: hold at FF and the tile-edge contacts, routed again in detail, then
+# 7 repairs on the routed database: a clock ECO, hold at SS and FF and the tile-edge contacts, routed again
+# in detail (flow/cluster/route_hold.tcl, three sessions of one corner each), then
 # threshold swaps at SS into the final database, its DEF and SPEF
 # The tile-edge check lists the top's shapes that touch a tile's own metal inside the tile, for the
 # repair to route again; after it, any such shape stops the stage.
 $(CLUSTER_STAMPS)/route_hold.sha: $(CLUSTER_DIR)/6_routed.odb FORCE
-	$(call content_stamp,$< $(CLUSTER_DIR)/6_routed.spef $(CLUSTER_DIR)/6_routed.def $(CLUSTER_TILE_FAST_LIB) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) flow/common.tcl flow/cluster/route_hold.tcl flow/cluster/tile_edges.py flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ROUTE_PASSES)
+	$(call content_stamp,$< $(CLUSTER_DIR)/6_routed.spef $(CLUSTER_DIR)/6_routed.def $(CLUSTER_TILE_LIB) $(CLUSTER_TILE_FAST_LIB) $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) flow/common.tcl flow/cluster/route_hold.tcl flow/cluster/clock_eco.tcl flow/cluster/tile_edges.py flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ROUTE_PASSES)
 
 $(CLUSTER_DIR)/7_1_hold.odb: $(CLUSTER_STAMPS)/route_hold.sha
 	rm -f $(CLUSTER_LOGS)/7_1_hold.log
 	$(PYTHON) flow/cluster/tile_edges.py $(CLUSTER_DIR)/6_routed.def $(CLUSTER_TILE_LEF) $(CLUSTER_TILE_DEF) \
 	  --out $(CLUSTER_REPORTS)/7_1_tile_contacts.txt | tee $(CLUSTER_REPORTS)/7_1_tile_edges_before.txt | tail -1
-	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/6_routed.odb CLUSTER_OUTPUT=$@ KIT_CORNERS=FF \
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/6_routed.odb CLUSTER_HOLD_PHASE=measure KIT_CORNERS=FF \
+	$(TIMED) $(CLUSTER_LOGS)/7_1_hold.log $(OPENROAD_TCL) flow/cluster/route_hold.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/7_1_hold.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/6_routed.odb CLUSTER_HOLD_PHASE=slow KIT_CORNERS=SS \
+	CLUSTER_HOLD_SLOW_DB=$(CLUSTER_DIR)/7_1_slow.odb \
+	$(TIMED) $(CLUSTER_LOGS)/7_1_hold.log $(OPENROAD_TCL) flow/cluster/route_hold.tcl \
+	  2>&1 | tee -a $(CLUSTER_LOGS)/7_1_hold.log
+	$(CLUSTER_ENV) CLUSTER_INPUT=$(CLUSTER_DIR)/6_routed.odb CLUSTER_OUTPUT=$@ CLUSTER_HOLD_PHASE=fast KIT_CORNERS=FF \
+	CLUSTER_HOLD_SLOW_DB=$(CLUSTER_DIR)/7_1_slow.odb \
 	CLUSTER_TILE_CONTACTS=$(CLUSTER_REPORTS)/7_1_tile_contacts.txt CLUSTER_ROUTE_PASSES=$(CLUSTER_ROUTE_PASSES) \
 	$(TIMED) $(CLUSTER_LOGS)/7_1_hold.log $(OPENROAD_TCL) flow/cluster/route_hold.tcl \
 	  2>&1 | tee -a $(CLUSTER_LOGS)/7_1_hold.log

@@ -1,7 +1,8 @@
-# Cluster repairs on the routed database: hold at the fast corner, and the top's metal off the tiles' own
+# Cluster repairs on the routed database: a clock ECO, hold at both corners, and the top's metal off the
+# tiles' own
 # The hold stage on the global route left -3.4 ps at FF in release1, and the detailed route took that to
 # -14.4 ps on 575 endpoints, the register file's operands into the tiles whose clock pins the detailed
-# route made later than the estimate. This session repairs on the route's own extraction, at FF alone.
+# route made later than the estimate. These sessions repair on the route's own extraction.
 # Hold buffers are placed with every other cell held, and only the nets whose pins changed are routed
 # again. The global router cannot take up the routed database (it reads the route's segments back only
 # on the hold stage's database, GRT-0263 on this one), so the changed nets get route guides here: a new
@@ -11,21 +12,34 @@
 # Nets listed by the tile-edge check (flow/cluster/tile_edges.py) touch a tile's own metal inside the
 # tile: their wiring is taken off, and an obstruction over the track in the tile's pin band keeps the new
 # route out of it.
+# The stage runs in three sessions of one corner each (CLUSTER_HOLD_PHASE), since with both corners loaded
+# the AXI clock, generated at its gate, takes the slow corner's latency at the fast corner too
+# (runs/cluster_repair2.rst):
+# - measure (FF): the clock figures at FF for the clock ECO (flow/cluster/clock_eco.tcl);
+# - slow (SS): the record of every net's pins and cell's place, the scan-enable re-home, the clock ECO,
+#   and hold at SS, into a database of its own (release3 left -1.9 ps of hold at SS on a scan path into
+#   core_rst, which a repair at FF alone does not see);
+# - fast (FF): hold at FF, then the changed nets routed again and extracted. Where hold at FF still
+#   misses on the new extraction, a second round repairs it on that extraction and routes its own
+#   changes: release3's repair left +3.0 ps on its estimates and -4.84 ps once routed (3 endpoints).
 source flow/common.tcl
 source flow/cluster/report.tcl
+source flow/cluster/clock_eco.tcl
 set reports $::env(CLUSTER_REPORTS)
-read_db $::env(CLUSTER_INPUT)
-read_liberty -corner FF $::env(CLUSTER_TILE_FAST_LIB)
+set phase $::env(CLUSTER_HOLD_PHASE)
+set record $::env(CLUSTER_DIR)/7_1_record.txt
+if {$phase ni {measure slow fast}} {
+  error "route_hold: unknown phase $phase"
+}
+read_db [expr {$phase eq "fast" ? $::env(CLUSTER_HOLD_SLOW_DB) : $::env(CLUSTER_INPUT)}]
+if {$phase eq "slow"} {
+  read_liberty -corner SS $::env(CLUSTER_TILE_LIB)
+} else {
+  read_liberty -corner FF $::env(CLUSTER_TILE_FAST_LIB)
+}
 kit_settings
-set ::clock_tree_built 1
-read_sdc $::env(CLUSTER_FUNC_SDC)
-read_spef [file rootname $::env(CLUSTER_INPUT)].spef
-read_constraints_again
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-puts "route_hold: before the repair"
-report_worst_slack -min
-report_tns -min
 
 # Each net's pins, and each cell's place
 proc net_pins {block} {
@@ -52,11 +66,6 @@ proc cell_places {block} {
   }
   return $places
 }
-
-# Fill comes out, to be placed again after the route.
-remove_fillers
-set pins_before [net_pins $block]
-set places_before [cell_places $block]
 
 # Scan-enable sinks far from their leaf
 # The scan-enable tree is built at placement, on the sinks' places then. The clock stage moves clock gates
@@ -152,279 +161,343 @@ proc scan_enable_rehome {block reach_um} {
   }
   return $moved
 }
-puts "route_hold: [scan_enable_rehome $block 60] scan-enable sinks moved to a nearer leaf"
 
-# Hold repair
+# The slow session's changes to the netlist before the timing graph is built: a session that took the
+# scan-enable leaf out after it had timed the design crashed in its next timing update.
+if {$phase eq "slow"} {
+  # Fill comes out, to be placed again after the route.
+  remove_fillers
+  set channel [open $record w]
+  puts $channel [list [net_pins $block] [cell_places $block]]
+  close $channel
+  puts "route_hold: [scan_enable_rehome $block 60] scan-enable sinks moved to a nearer leaf"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(CLUSTER_FUNC_SDC)
+# The route's extraction; in the fast session the nets that the slow session changed have none.
+read_spef [file rootname $::env(CLUSTER_INPUT)].spef
+read_constraints_again
+if {$phase eq "measure"} {
+  clock_eco_measure $reports/7_1_clock_FF.txt $::env(CLUSTER_TILE_FAST_LIB)
+  exit
+}
+puts "route_hold: $phase session, before its repair"
+report_worst_slack -min
+report_tns -min
+
+if {$phase eq "slow"} {
+  report_worst_slack -max
+  clock_eco_apply $reports/7_1_clock_FF.txt $::env(CLUSTER_TILE_LIB) $reports/7_1_clock_eco.txt
+  puts "route_hold: after the clock ECO"
+  report_worst_slack -max
+  report_worst_slack -min
+
+  # Hold at SS; scan enable is free, as in the earlier hold stages, so that the shift paths are repaired too.
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+  set_case_analysis 0 [get_ports scan_en]
+  puts "route_hold: after hold at SS"
+  report_worst_slack -max
+  report_worst_slack -min
+  write_db $::env(CLUSTER_HOLD_SLOW_DB)
+  exit
+}
+
+# Fast session: the record of the slow session
+set channel [open $record]
+lassign [read $channel] pins_before places_before
+close $channel
+
+# Hold repair at FF
 # Scan enable is free, as in the earlier hold stages, so that the shift paths are repaired too.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 
-# Only new cells move: the others are locked while the buffers are legalised.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+define_process_corner -ext_model_index 0 X
+set spef [file rootname $::env(CLUSTER_OUTPUT)].spef
+set round 1
+while {1} {
+  # Only new cells move: the others are locked while the buffers are legalised.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# The nets whose pins changed, or whose cells moved or changed, lose their wiring.
-set places_after [cell_places $block]
-set pins_after [net_pins $block]
-set moved [dict create]
-dict for {name place} $places_after {
-  if {[dict exists $places_before $name] && [dict get $places_before $name] ne $place} {
-    dict set moved $name 1
+  # The nets whose pins changed, or whose cells moved or changed, lose their wiring.
+  set places_after [cell_places $block]
+  set pins_after [net_pins $block]
+  set moved [dict create]
+  dict for {name place} $places_after {
+    if {[dict exists $places_before $name] && [dict get $places_before $name] ne $place} {
+      dict set moved $name 1
+    }
   }
-}
-set touched {}
-set new {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name]} {
-    lappend new $net
-    lappend touched $net
-    continue
-  }
-  set changed [expr {[dict get $pins_before $name] ne [dict get $pins_after $name]}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set changed 1
-        break
+  set touched {}
+  set new {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name]} {
+      lappend new $net
+      lappend touched $net
+      continue
+    }
+    set changed [expr {[dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
       }
     }
-  }
-  if {$changed} {
-    lappend touched $net
-  }
-}
-
-# Tile-edge contacts: the wiring comes off, and the track is obstructed in the tile's pin band.
-set contacts {}
-if {[info exists ::env(CLUSTER_TILE_CONTACTS)] && [file size $::env(CLUSTER_TILE_CONTACTS)]} {
-  set channel [open $::env(CLUSTER_TILE_CONTACTS)]
-  foreach line [split [string trim [read $channel]] \n] {
-    # Split on blanks, not read as a list, which would take the escapes out of the DEF's names
-    set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] != 8} {
-      error "route_hold: unread line of the tile-edge list: $line"
-    }
-    lassign $fields name layer_name x1 y1 x2 y2 tile_name other
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    set tile [$block findInst $tile_name]
-    set layer [$tech findLayer $layer_name]
-    if {$net eq "NULL" || $tile eq "NULL" || $layer eq "NULL"} {
-      error "route_hold: the tile-edge list names $name, $tile_name or $layer_name, which the database lacks"
-    }
-    set box [$tile getBBox]
-    # The band along the tile's nearer edge: twice the pin depth, as the check reads it
-    set band 384
-    if {$y1 - [$box yMin] < [$box yMax] - $y2} {
-      set oy1 [$box yMin]
-      set oy2 [expr {[$box yMin] + $band}]
-    } else {
-      set oy1 [expr {[$box yMax] - $band}]
-      set oy2 [$box yMax]
-    }
-    set obstruction [odb::dbObstruction_create $block $layer $x1 $oy1 $x2 $oy2]
-    $obstruction setEffectiveWidth [$layer getWidth]
-    if {$net ni $touched} {
+    if {$changed} {
       lappend touched $net
     }
-    lappend contacts $name
   }
-  close $channel
-}
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "route_hold: [dict size $moved] kept cells moved or changed, [llength $touched] nets to route again,\
-  [llength $new] of them new, [llength [lsort -unique $contacts]] for tile-edge contacts"
 
-# Route guides of the changed nets
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-set die [$block getDieArea]
-proc gcell_box {x1 y1 x2 y2 margin} {
-  global pitch_x pitch_y die
-  set gx1 [expr {max([$die xMin], (int($x1 / $pitch_x) - $margin) * $pitch_x)}]
-  set gy1 [expr {max([$die yMin], (int($y1 / $pitch_y) - $margin) * $pitch_y)}]
-  set gx2 [expr {min([$die xMax], (int($x2 / $pitch_x) + 1 + $margin) * $pitch_x)}]
-  set gy2 [expr {min([$die yMax], (int($y2 / $pitch_y) + 1 + $margin) * $pitch_y)}]
-  return [list $gx1 $gy1 $gx2 $gy2]
-}
-set guide_layers {}
-foreach layer_name {M2 M3 M4} {
-  lappend guide_layers [$tech findLayer $layer_name]
-}
-proc add_guides {net box} {
-  global guide_layers
-  lassign $box x1 y1 x2 y2
-  foreach layer $guide_layers {
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
-  }
-}
-proc overlaps {a b} {
-  lassign $a ax1 ay1 ax2 ay2
-  lassign $b bx1 by1 bx2 by2
-  return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
-}
-
-# The net that a new net's buffer splits
-proc origin_net {net pins_before} {
-  set seen {}
-  while {![dict exists $pins_before [$net getName]]} {
-    if {$net in $seen} {
-      return NULL
+  # Tile-edge contacts: the wiring comes off, and the track is obstructed in the tile's pin band.
+  set contacts {}
+  if {$round == 1 && [info exists ::env(CLUSTER_TILE_CONTACTS)] && [file size $::env(CLUSTER_TILE_CONTACTS)]} {
+    set channel [open $::env(CLUSTER_TILE_CONTACTS)]
+    foreach line [split [string trim [read $channel]] \n] {
+      # Split on blanks, not read as a list, which would take the escapes out of the DEF's names
+      set fields [regexp -all -inline {\S+} $line]
+      if {[llength $fields] != 8} {
+        error "route_hold: unread line of the tile-edge list: $line"
+      }
+      lassign $fields name layer_name x1 y1 x2 y2 tile_name other
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      set tile [$block findInst $tile_name]
+      set layer [$tech findLayer $layer_name]
+      if {$net eq "NULL" || $tile eq "NULL" || $layer eq "NULL"} {
+        error "route_hold: the tile-edge list names $name, $tile_name or $layer_name, which the database lacks"
+      }
+      set box [$tile getBBox]
+      # The band along the tile's nearer edge: twice the pin depth, as the check reads it
+      set band 384
+      if {$y1 - [$box yMin] < [$box yMax] - $y2} {
+        set oy1 [$box yMin]
+        set oy2 [expr {[$box yMin] + $band}]
+      } else {
+        set oy1 [expr {[$box yMax] - $band}]
+        set oy2 [$box yMax]
+      }
+      set obstruction [odb::dbObstruction_create $block $layer $x1 $oy1 $x2 $oy2]
+      $obstruction setEffectiveWidth [$layer getWidth]
+      if {$net ni $touched} {
+        lappend touched $net
+      }
+      lappend contacts $name
     }
-    lappend seen $net
-    set driver NULL
+    close $channel
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route_hold: round $round: [dict size $moved] kept cells moved or changed, [llength $touched] nets to route again,\
+    [llength $new] of them new, [llength [lsort -unique $contacts]] for tile-edge contacts"
+
+  # Route guides of the changed nets
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  set die [$block getDieArea]
+  proc gcell_box {x1 y1 x2 y2 margin} {
+    global pitch_x pitch_y die
+    set gx1 [expr {max([$die xMin], (int($x1 / $pitch_x) - $margin) * $pitch_x)}]
+    set gy1 [expr {max([$die yMin], (int($y1 / $pitch_y) - $margin) * $pitch_y)}]
+    set gx2 [expr {min([$die xMax], (int($x2 / $pitch_x) + 1 + $margin) * $pitch_x)}]
+    set gy2 [expr {min([$die yMax], (int($y2 / $pitch_y) + 1 + $margin) * $pitch_y)}]
+    return [list $gx1 $gy1 $gx2 $gy2]
+  }
+  set guide_layers {}
+  foreach layer_name {M2 M3 M4} {
+    lappend guide_layers [$tech findLayer $layer_name]
+  }
+  proc add_guides {net box} {
+    global guide_layers
+    lassign $box x1 y1 x2 y2
+    foreach layer $guide_layers {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+  }
+  proc overlaps {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+  }
+
+  # The net that a new net's buffer splits
+  proc origin_net {net pins_before} {
+    set seen {}
+    while {![dict exists $pins_before [$net getName]]} {
+      if {$net in $seen} {
+        return NULL
+      }
+      lappend seen $net
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        return NULL
+      }
+      set input NULL
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input [$iterm getNet]
+        }
+      }
+      if {$input eq "NULL"} {
+        return NULL
+      }
+      set net $input
+    }
+    return $net
+  }
+
+  set copied 0
+  set bridged 0
+  foreach net $touched {
+    if {$net in $new} {
+      set origin [origin_net $net $pins_before]
+      if {$origin ne "NULL"} {
+        foreach guide [$origin getGuides] {
+          set rect [$guide getBox]
+          odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $rect 0
+          incr copied
+        }
+      }
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+      set rect [[$iterm getInst] getBBox]
+      set box [gcell_box [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] 1]
+      set joined 0
+      set nearest ""
+      set distance inf
+      foreach other $boxes {
+        if {[overlaps $box $other]} {
+          set joined 1
+          break
+        }
+        lassign $other ox1 oy1 ox2 oy2
+        set d [expr {max(0, $ox1 - [lindex $box 2], [lindex $box 0] - $ox2) + max(0, $oy1 - [lindex $box 3], [lindex $box 1] - $oy2)}]
+        if {$d < $distance} {
+          set distance $d
+          set nearest $other
+        }
       }
-    }
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set input NULL
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input [$iterm getNet]
+      add_guides $net $box
+      if {!$joined && $nearest ne ""} {
+        lassign $box bx1 by1 bx2 by2
+        lassign $nearest ox1 oy1 ox2 oy2
+        add_guides $net [list [expr {min($bx1, $ox1)}] [expr {min($by1, $oy1)}] [expr {max($bx2, $ox2)}] [expr {max($by2, $oy2)}]]
+        incr bridged
       }
+      lappend boxes $box
     }
-    if {$input eq "NULL"} {
-      return NULL
-    }
-    set net $input
-  }
-  return $net
-}
-
-set copied 0
-set bridged 0
-foreach net $touched {
-  if {$net in $new} {
-    set origin [origin_net $net $pins_before]
-    if {$origin ne "NULL"} {
-      foreach guide [$origin getGuides] {
-        set rect [$guide getBox]
-        odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $rect 0
-        incr copied
-      }
+    foreach bterm [$net getBTerms] {
+      set rect [$bterm getBBox]
+      add_guides $net [gcell_box [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] 1]
     }
   }
-  set boxes {}
-  foreach guide [$net getGuides] {
-    set rect [$guide getBox]
-    lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-  }
-  foreach iterm [$net getITerms] {
-    set rect [[$iterm getInst] getBBox]
-    set box [gcell_box [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] 1]
-    set joined 0
-    set nearest ""
-    set distance inf
-    foreach other $boxes {
-      if {[overlaps $box $other]} {
-        set joined 1
-        break
-      }
-      lassign $other ox1 oy1 ox2 oy2
-      set d [expr {max(0, $ox1 - [lindex $box 2], [lindex $box 0] - $ox2) + max(0, $oy1 - [lindex $box 3], [lindex $box 1] - $oy2)}]
-      if {$d < $distance} {
-        set distance $d
-        set nearest $other
-      }
+  puts "route_hold: $copied guides copied from the nets that the buffers split, $bridged pins bridged"
+  global_connect
+
+  # Every signal net needs guides for the detailed router
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
     }
-    add_guides $net $box
-    if {!$joined && $nearest ne ""} {
-      lassign $box bx1 by1 bx2 by2
-      lassign $nearest ox1 oy1 ox2 oy2
-      add_guides $net [list [expr {min($bx1, $ox1)}] [expr {min($by1, $oy1)}] [expr {max($bx2, $ox2)}] [expr {max($by2, $oy2)}]]
-      incr bridged
+    if {![llength [$net getGuides]]} {
+      incr unguided
     }
-    lappend boxes $box
   }
-  foreach bterm [$net getBTerms] {
-    set rect [$bterm getBBox]
-    add_guides $net [gcell_box [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] 1]
+  if {$unguided} {
+    error "route_hold: $unguided signal nets have no route guides"
   }
-}
-puts "route_hold: $copied guides copied from the nets that the buffers split, $bridged pins bridged"
-global_connect
 
-# Every signal net needs guides for the detailed router
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {![llength [$net getGuides]]} {
-    incr unguided
-  }
-}
-if {$unguided} {
-  error "route_hold: $unguided signal nets have no route guides"
-}
+  # Detailed route of the changed nets, at the route stage's thread count
+  set_thread_count 8
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  detailed_route -droute_end_iter $::env(CLUSTER_ROUTE_PASSES) \
+    -output_drc $reports/7_1_route_drc[expr {$round == 1 ? {} : "_$round"}].rpt -drc_report_iter_step 4 -verbose 1
+  set_thread_count 4
 
-# Detailed route of the changed nets, at the route stage's thread count
-set_thread_count 8
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter $::env(CLUSTER_ROUTE_PASSES) \
-  -output_drc $reports/7_1_route_drc.rpt -drc_report_iter_step 4 -verbose 1
-set_thread_count 4
-
-# Fill as in the route stage
-set fillers {}
-foreach vt $::kit_vts {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# No net may be left without wiring
-set unwired 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
+  # Fill as in the route stage
+  set fillers {}
+  foreach vt $::kit_vts {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
   }
-  if {[$net getWire] eq "NULL"} {
-    incr unwired
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
+  # No net may be left without wiring
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr unwired
+    }
   }
-}
-if {$unwired} {
-  error "route_hold: $unwired signal nets have no wiring after the detailed route"
+  if {$unwired} {
+    error "route_hold: $unwired signal nets have no wiring after the detailed route"
+  }
+
+  # Hold at FF on the new extraction
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  read_constraints_again
+  puts "route_hold: after round $round"
+  report_worst_slack -min
+  report_tns -min
+  if {[sta::worst_slack_cmd min] >= 0 || $round == 2} {
+    break
+  }
+
+  # Second round, on the extraction of the first
+  incr round
+  remove_fillers
+  set pins_before [net_pins $block]
+  set places_before [cell_places $block]
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+  set_case_analysis 0 [get_ports scan_en]
 }
 write_db $::env(CLUSTER_OUTPUT)
 write_def [file rootname $::env(CLUSTER_OUTPUT)].def
-
-# Hold at FF on the new extraction
-set spef [file rootname $::env(CLUSTER_OUTPUT)].spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $spef
-read_spef $spef
-read_constraints_again
 report_checks -path_delay min -group_path_count 5 > $reports/7_1_hold.rpt
 puts "route_hold: after the repair"
 report_worst_slack -min
