@@ -315,7 +315,11 @@ while {1} {
   puts "route_hold: round $round: [dict size $moved] kept cells moved or changed, [llength $touched] nets to route again,\
     [llength $new] of them new, [llength [lsort -unique $contacts]] for tile-edge contacts"
 
-  # Route guides of the changed nets
+  # Route guides of the changed nets, worked out as in the trial second round (route_repair.tcl): each
+  # pin's guide cells around its own shape, not its cell's outline (a tile pin had the whole tile on M2
+  # to M4), a pin apart from its net's guides joined by a path one guide cell wide, not a bounding box,
+  # and a guard on the largest guide. With the first version, the round after release3's clock ECO
+  # passed 41 GB in the detailed router's guide preparation and was stopped by the kernel.
   set grid [$block getGCellGrid]
   set grid_x [$grid getGridX]
   set grid_y [$grid getGridY]
@@ -330,8 +334,11 @@ while {1} {
     set gy2 [expr {min([$die yMax], (int($y2 / $pitch_y) + 1 + $margin) * $pitch_y)}]
     return [list $gx1 $gy1 $gx2 $gy2]
   }
+  # The guide cells of pins and bridges stand on every routing layer of the top (M2 to M7), so that they
+  # join the guides of the net's route on whatever layer those are: on M2 to M4 alone, the detailed router
+  # found 15 nets whose pin guides met their route's M6 and M7 guides only across M5 (DRT-0218).
   set guide_layers {}
-  foreach layer_name {M2 M3 M4} {
+  foreach layer_name {M2 M3 M4 M5 M6 M7} {
     lappend guide_layers [$tech findLayer $layer_name]
   }
   proc add_guides {net box} {
@@ -378,26 +385,40 @@ while {1} {
     return $net
   }
 
+  # Guides are worked out for every changed net first and made after, so that a new net copies only the
+  # route's own guides of the net that its buffer splits. A pin whose guide cells touch none of its net's
+  # guides is joined to the nearest by a path one guide cell wide, along its row and then the guide's
+  # column: a bounding box there reached 82 x 84 um on three layers, which copies carried into hundreds of
+  # nets until the detailed router passed 39 GB.
   set copied 0
   set bridged 0
+  set plans {}
   foreach net $touched {
+    set plan {}
+    set boxes {}
+    set source $net
     if {$net in $new} {
-      set origin [origin_net $net $pins_before]
-      if {$origin ne "NULL"} {
-        foreach guide [$origin getGuides] {
-          set rect [$guide getBox]
-          odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] $rect 0
+      set source [origin_net $net $pins_before]
+    }
+    if {$source ne "NULL"} {
+      foreach guide [$source getGuides] {
+        set rect [$guide getBox]
+        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        lappend boxes $box
+        if {$source ne $net} {
+          lappend plan [list copy [$guide getLayer] [$guide getViaLayer] $box]
           incr copied
         }
       }
     }
-    set boxes {}
-    foreach guide [$net getGuides] {
-      set rect [$guide getBox]
-      lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
+    set terminals {}
     foreach iterm [$net getITerms] {
-      set rect [[$iterm getInst] getBBox]
+      lappend terminals [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terminals [$bterm getBBox]
+    }
+    foreach rect $terminals {
       set box [gcell_box [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] 1]
       set joined 0
       set nearest ""
@@ -414,19 +435,40 @@ while {1} {
           set nearest $other
         }
       }
-      add_guides $net $box
+      lappend plan [list cells $box]
       if {!$joined && $nearest ne ""} {
         lassign $box bx1 by1 bx2 by2
         lassign $nearest ox1 oy1 ox2 oy2
-        add_guides $net [list [expr {min($bx1, $ox1)}] [expr {min($by1, $oy1)}] [expr {max($bx2, $ox2)}] [expr {max($by2, $oy2)}]]
+        set cx [expr {($bx1 + $bx2) / 2}]
+        set cy [expr {($by1 + $by2) / 2}]
+        set tx [expr {min(max($cx, $ox1), $ox2 - 1)}]
+        set ty [expr {min(max($cy, $oy1), $oy2 - 1)}]
+        lappend plan [list cells [gcell_box [expr {min($cx, $tx)}] $cy [expr {max($cx, $tx)}] $cy 0]]
+        lappend plan [list cells [gcell_box $tx [expr {min($cy, $ty)}] $tx [expr {max($cy, $ty)}] 0]]
         incr bridged
       }
       lappend boxes $box
     }
-    foreach bterm [$net getBTerms] {
-      set rect [$bterm getBBox]
-      add_guides $net [gcell_box [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] 1]
+    lappend plans $net $plan
+  }
+  set largest 0
+  foreach {net plan} $plans {
+    foreach item $plan {
+      if {[lindex $item 0] eq "copy"} {
+        lassign $item kind layer via_layer box
+        lassign $box x1 y1 x2 y2
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+      } else {
+        set box [lindex $item 1]
+        lassign $box x1 y1 x2 y2
+        set largest [expr {max($largest, double($x2 - $x1) * ($y2 - $y1) / 1e6)}]
+        add_guides $net $box
+      }
     }
+  }
+  puts "route_hold: largest guide added [format %.1f $largest] um2"
+  if {$largest > 400} {
+    error "route_hold: a guide of [format %.1f $largest] um2 was added, more than a path of guide cells across the die"
   }
   puts "route_hold: $copied guides copied from the nets that the buffers split, $bridged pins bridged"
   global_connect
