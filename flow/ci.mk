@@ -15,7 +15,7 @@ check:
 	@echo "check: every step passed"
 
 check-model:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model tests/flow
 	$(PYTHON) model/gen_cases.py --check
 	$(MAKE) --no-print-directory xcheck XCHECK_DIR=$(CHECK_DIR)/xcheck
 

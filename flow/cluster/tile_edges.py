@@ -122,6 +122,32 @@ def read_def(path):
     return units, lines, read_vias(lines, units), statements
 
 
+def segment(net, layer, start, end):
+    """The rectangle of a wire between two points, with each end's extension (half the width unless given)."""
+    (x1, y1, e1), (x2, y2, e2) = start, end
+    w = HALF[layer]
+    e1 = w if e1 is None else e1
+    e2 = w if e2 is None else e2
+    if x1 == x2:
+        return [(layer, (x1 - w, min(y1, y2) - (e1 if y1 <= y2 else e2),
+                         x1 + w, max(y1, y2) + (e2 if y1 <= y2 else e1)))]
+    if y1 == y2:
+        return [(layer, (min(x1, x2) - (e1 if x1 <= x2 else e2), y1 - w,
+                         max(x1, x2) + (e2 if x1 <= x2 else e1), y1 + w))]
+    fail(f"{net}: a diagonal segment on {layer}")
+
+
+def via_layers(via, vias):
+    """The two routing layers that a via joins: from the kit's name (VIA12 to VIA89), else its shapes."""
+    found = re.fullmatch(r"VIA(\d)(\d)", via)
+    if found:
+        return (f"M{found.group(1)}", f"M{found.group(2)}")
+    metals = sorted({layer for layer in vias[via] if re.fullmatch(r"M\d", layer)})
+    if len(metals) != 2:
+        fail(f"via {via} has metal on {metals}, not on two layers")
+    return tuple(metals)
+
+
 def net_shapes(statement, vias):
     """A net's name, its connections and its rectangles on M1 to M5."""
     found = re.match(r"- (\S+)(.*?)(?:\+ ROUTED|\+ USE|\+ SOURCE|;)", statement)
@@ -142,47 +168,56 @@ def net_shapes(statement, vias):
         layer = tokens[0]
         rest = " ".join(tokens[1:])
         rest = re.sub(r"\b(TAPER|TAPERRULE \S+|STYLE \d+|MASK \d+)\b", "", rest).strip()
-        points = re.findall(r"\( (\S+) (\S+)(?: (\S+))? \)", rest)
-        after = re.sub(r"\( \S+ \S+(?: \S+)? \)", "", rest).strip()
-        xs = []
-        x = y = None
-        for px, py, ext in points:
-            x = x if px == "*" else int(px)
-            y = y if py == "*" else int(py)
-            xs.append((x, y, int(ext) if ext else None))
-        if not xs:
+        # A path runs from point to point on its layer; a via at its last point takes it to the via's
+        # other layer, where it goes on (the writer joins a wire and its vias into one path), RECT is a
+        # patch at the last point and VIRTUAL a jump to its point without a wire.
+        items = re.findall(r"\(([^()]*)\)|(\S+)", rest)
+        point = None
+        virtual = False
+        index = 0
+        while index < len(items):
+            inside, word = items[index]
+            index += 1
+            if word == "":
+                values = inside.split()
+                if len(values) not in (2, 3):
+                    fail(f"{net}: unread point ({inside}) in {part[:80]}")
+                x = point[0] if values[0] == "*" and point else None if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" and point else None if values[1] == "*" else int(values[1])
+                if x is None or y is None:
+                    fail(f"{net}: a point with * and no point before it in {part[:80]}")
+                following = (x, y, int(values[2]) if len(values) == 3 else None)
+                if point is not None and not virtual and layer in HALF:
+                    rects.extend(segment(net, layer, point, following))
+                point = following
+                virtual = False
+            elif word == "RECT":
+                if index >= len(items) or items[index][1] != "" or point is None:
+                    fail(f"{net}: unread patch in {part[:80]}")
+                values = items[index][0].split()
+                index += 1
+                if len(values) != 4:
+                    fail(f"{net}: unread patch ({' '.join(values)}) in {part[:80]}")
+                dx1, dy1, dx2, dy2 = (int(v) for v in values)
+                rects.append((layer, (point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2)))
+            elif word == "VIRTUAL":
+                virtual = True
+            else:
+                via = word
+                if via not in vias:
+                    fail(f"{net}: via {via} is not defined")
+                if vias[via] is None:
+                    fail(f"{net}: generated via {via} on a signal net, which this check does not read")
+                if point is None:
+                    fail(f"{net}: via {via} before any point in {part[:80]}")
+                for via_layer, (vx1, vy1, vx2, vy2) in vias[via].items():
+                    rects.append((via_layer, (point[0] + vx1, point[1] + vy1, point[0] + vx2, point[1] + vy2)))
+                pair = via_layers(via, vias)
+                if layer not in pair:
+                    fail(f"{net}: via {via} does not reach {layer} in {part[:80]}")
+                layer = pair[1] if layer == pair[0] else pair[0]
+        if point is None:
             fail(f"{net}: a routing statement without points: {part[:80]}")
-        if after.startswith("RECT"):
-            found_rect = re.match(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", after)
-            if not found_rect:
-                fail(f"{net}: unread patch {after[:80]}")
-            dx1, dy1, dx2, dy2 = (int(v) for v in found_rect.groups())
-            px, py = xs[0][0], xs[0][1]
-            rects.append((layer, (px + dx1, py + dy1, px + dx2, py + dy2)))
-        elif after.startswith("VIRTUAL"):
-            pass
-        elif after:
-            via = after.split()[0]
-            if via not in vias:
-                fail(f"{net}: via {via} is not defined")
-            if vias[via] is None:
-                fail(f"{net}: generated via {via} on a signal net, which this check does not read")
-            px, py = xs[-1][0], xs[-1][1]
-            for via_layer, (vx1, vy1, vx2, vy2) in vias[via].items():
-                rects.append((via_layer, (px + vx1, py + vy1, px + vx2, py + vy2)))
-        if len(xs) >= 2 and layer in HALF:
-            for (x1, y1, e1), (x2, y2, e2) in zip(xs, xs[1:]):
-                w = HALF[layer]
-                e1 = w if e1 is None else e1
-                e2 = w if e2 is None else e2
-                if x1 == x2:
-                    rects.append((layer, (x1 - w, min(y1, y2) - (e1 if y1 <= y2 else e2),
-                                          x1 + w, max(y1, y2) + (e2 if y1 <= y2 else e1))))
-                elif y1 == y2:
-                    rects.append((layer, (min(x1, x2) - (e1 if x1 <= x2 else e2), y1 - w,
-                                          max(x1, x2) + (e2 if x1 <= x2 else e1), y1 + w)))
-                else:
-                    fail(f"{net}: a diagonal segment on {layer}")
     return net, connections, [(layer, rect) for layer, rect in rects if layer in HALF]
 
 
