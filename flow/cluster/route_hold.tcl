@@ -25,6 +25,7 @@
 source flow/common.tcl
 source flow/cluster/report.tcl
 source flow/cluster/clock_eco.tcl
+source flow/cluster/repair_nets.tcl
 set reports $::env(CLUSTER_REPORTS)
 set phase $::env(CLUSTER_HOLD_PHASE)
 set record $::env(CLUSTER_DIR)/7_1_record.txt
@@ -193,6 +194,44 @@ if {$phase eq "slow"} {
   report_worst_slack -max
   report_worst_slack -min
 
+  # Slew at SS on the route's extraction
+  # Release3's sign-off found 10 pins over the 320 ps limit at SS after the ECO (worst place24640/A at
+  # 349.7 ps, a BUFx6f driving 170 um of a pair channel; then the tile inputs of pipe 3, each fed by a
+  # BUFx2 port buffer at the south edge over about 100 um, and two of pipe 3's result outputs), all under
+  # 320 ps on the global route, where the slew session repairs at 256 ps. Here the nets with a pin over
+  # 300 ps on the route's own extraction are repaired to 280 ps, every other net held, and the buffers
+  # that drive an output port over the limit take the strongest buffer of their flavour, since the
+  # repair leaves port nets as they are (runs/cluster_repair2.rst). Their nets are routed again with the
+  # hold buffers' in the fast session.
+  set_max_transition 300 [current_design]
+  report_check_types -max_slew -violators > $reports/7_1_slew_before.rpt
+  set targets [slew_nets $reports/7_1_slew_before.rpt]
+  puts "route_hold: [llength $targets] nets with a pin over 300 ps at SS"
+  repair_only $targets 280
+  set upsized 0
+  foreach name $targets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![llength [$net getBTerms]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUFx[0-9a-z]+_ASAP7_75t_(R|L|SL)$} $master -> vt] && ![$inst isDoNotTouch]} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+        incr upsized
+      }
+    }
+  }
+  puts "route_hold: $upsized output-port buffers upsized"
+  set_max_transition 320 [current_design]
+  report_check_types -max_slew -violators > $reports/7_1_slew_repaired.rpt
+  puts "route_hold: after the slew repair"
+  report_worst_slack -max
+
   # Hold at SS; scan enable is free, as in the earlier hold stages, so that the shift paths are repaired too.
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 3 -max_buffer_percent 10
@@ -219,10 +258,12 @@ define_process_corner -ext_model_index 0 X
 set spef [file rootname $::env(CLUSTER_OUTPUT)].spef
 set round 1
 while {1} {
-  # Only new cells move: the others are locked while the buffers are legalised.
+  # Only new and resized cells move: the others are locked while the buffers are legalised.
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $places_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $places_before $name] end] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
