@@ -17,11 +17,10 @@
 # (runs/cluster_repair2.rst):
 # - measure (FF): the clock figures at FF for the clock ECO (flow/cluster/clock_eco.tcl);
 # - slow (SS): the record of every net's pins and cell's place, the scan-enable re-home, the clock ECO,
-#   and hold at SS, into a database of its own (release3 left -1.9 ps of hold at SS on a scan path into
-#   core_rst, which a repair at FF alone does not see);
-# - fast (FF): hold at FF, then the changed nets routed again and extracted. Where hold at FF still
-#   misses on the new extraction, a second round repairs it on that extraction and routes its own
-#   changes: release3's repair left +3.0 ps on its estimates and -4.84 ps once routed (3 endpoints).
+#   slew at SS, and hold at SS, into a database of its own (release3 left -1.9 ps of hold at SS on a
+#   scan path into core_rst, which a repair at FF alone does not see);
+# - fast (FF): hold at FF, then the changed nets routed again, written, and extracted (release3's repair
+#   left +3.0 ps on its estimates and -4.84 ps once routed; release4's left +1.63 ps once routed).
 source flow/common.tcl
 source flow/cluster/report.tcl
 source flow/cluster/clock_eco.tcl
@@ -254,333 +253,322 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 
-define_process_corner -ext_model_index 0 X
-set spef [file rootname $::env(CLUSTER_OUTPUT)].spef
-set round 1
-while {1} {
-  # Only new and resized cells move: the others are locked while the buffers are legalised.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $places_before $name] end] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+# Only new and resized cells move: the others are locked while the buffers are legalised.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $places_before $name] end] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # The nets whose pins changed, or whose cells moved or changed, lose their wiring.
-  set places_after [cell_places $block]
-  set pins_after [net_pins $block]
-  set moved [dict create]
-  dict for {name place} $places_after {
-    if {[dict exists $places_before $name] && [dict get $places_before $name] ne $place} {
-      dict set moved $name 1
-    }
-  }
-  set touched {}
-  set new {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins_before $name]} {
-      lappend new $net
-      lappend touched $net
-      continue
-    }
-    set changed [expr {[dict get $pins_before $name] ne [dict get $pins_after $name]}]
-    if {!$changed} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $moved [[$iterm getInst] getName]]} {
-          set changed 1
-          break
-        }
-      }
-    }
-    if {$changed} {
-      lappend touched $net
-    }
-  }
-
-  # Tile-edge contacts: the wiring comes off, and the track is obstructed in the tile's pin band.
-  set contacts {}
-  if {$round == 1 && [info exists ::env(CLUSTER_TILE_CONTACTS)] && [file size $::env(CLUSTER_TILE_CONTACTS)]} {
-    set channel [open $::env(CLUSTER_TILE_CONTACTS)]
-    foreach line [split [string trim [read $channel]] \n] {
-      # Split on blanks, not read as a list, which would take the escapes out of the DEF's names
-      set fields [regexp -all -inline {\S+} $line]
-      if {[llength $fields] != 8} {
-        error "route_hold: unread line of the tile-edge list: $line"
-      }
-      lassign $fields name layer_name x1 y1 x2 y2 tile_name other
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      set tile [$block findInst $tile_name]
-      set layer [$tech findLayer $layer_name]
-      if {$net eq "NULL" || $tile eq "NULL" || $layer eq "NULL"} {
-        error "route_hold: the tile-edge list names $name, $tile_name or $layer_name, which the database lacks"
-      }
-      set box [$tile getBBox]
-      # The band along the tile's nearer edge: twice the pin depth, as the check reads it
-      set band 384
-      if {$y1 - [$box yMin] < [$box yMax] - $y2} {
-        set oy1 [$box yMin]
-        set oy2 [expr {[$box yMin] + $band}]
-      } else {
-        set oy1 [expr {[$box yMax] - $band}]
-        set oy2 [$box yMax]
-      }
-      set obstruction [odb::dbObstruction_create $block $layer $x1 $oy1 $x2 $oy2]
-      $obstruction setEffectiveWidth [$layer getWidth]
-      if {$net ni $touched} {
-        lappend touched $net
-      }
-      lappend contacts $name
-    }
-    close $channel
-  }
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "route_hold: round $round: [dict size $moved] kept cells moved or changed, [llength $touched] nets to route again,\
-    [llength $new] of them new, [llength [lsort -unique $contacts]] for tile-edge contacts"
-
-  # Route guides of the changed nets, worked out as in the trial second round (route_repair.tcl): each
-  # pin's guide cells around its own shape, not its cell's outline (a tile pin had the whole tile on M2
-  # to M4), a pin apart from its net's guides joined by a path one guide cell wide, not a bounding box,
-  # and a guard on the largest guide. With the first version, the round after release3's clock ECO
-  # passed 41 GB in the detailed router's guide preparation and was stopped by the kernel.
-  set grid [$block getGCellGrid]
-  set grid_x [$grid getGridX]
-  set grid_y [$grid getGridY]
-  set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-  set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
-  set die [$block getDieArea]
-  proc gcell_box {x1 y1 x2 y2 margin} {
-    global pitch_x pitch_y die
-    set gx1 [expr {max([$die xMin], (int($x1 / $pitch_x) - $margin) * $pitch_x)}]
-    set gy1 [expr {max([$die yMin], (int($y1 / $pitch_y) - $margin) * $pitch_y)}]
-    set gx2 [expr {min([$die xMax], (int($x2 / $pitch_x) + 1 + $margin) * $pitch_x)}]
-    set gy2 [expr {min([$die yMax], (int($y2 / $pitch_y) + 1 + $margin) * $pitch_y)}]
-    return [list $gx1 $gy1 $gx2 $gy2]
-  }
-  # The guide cells of pins and bridges stand on every routing layer of the top (M2 to M7), so that they
-  # join the guides of the net's route on whatever layer those are: on M2 to M4 alone, the detailed router
-  # found 15 nets whose pin guides met their route's M6 and M7 guides only across M5 (DRT-0218).
-  set guide_layers {}
-  foreach layer_name {M2 M3 M4 M5 M6 M7} {
-    lappend guide_layers [$tech findLayer $layer_name]
-  }
-  proc add_guides {net box} {
-    global guide_layers
-    lassign $box x1 y1 x2 y2
-    foreach layer $guide_layers {
-      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
-    }
-  }
-  proc overlaps {a b} {
-    lassign $a ax1 ay1 ax2 ay2
-    lassign $b bx1 by1 bx2 by2
-    return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
-  }
-
-  # The net that a new net's buffer splits
-  proc origin_net {net pins_before} {
-    set seen {}
-    while {![dict exists $pins_before [$net getName]]} {
-      if {$net in $seen} {
-        return NULL
-      }
-      lappend seen $net
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq "NULL"} {
-        return NULL
-      }
-      set input NULL
-      foreach iterm [[$driver getInst] getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set input [$iterm getNet]
-        }
-      }
-      if {$input eq "NULL"} {
-        return NULL
-      }
-      set net $input
-    }
-    return $net
-  }
-
-  # Guides are worked out for every changed net first and made after, so that a new net copies only the
-  # route's own guides of the net that its buffer splits. A pin whose guide cells touch none of its net's
-  # guides is joined to the nearest by a path one guide cell wide, along its row and then the guide's
-  # column: a bounding box there reached 82 x 84 um on three layers, which copies carried into hundreds of
-  # nets until the detailed router passed 39 GB.
-  set copied 0
-  set bridged 0
-  set plans {}
-  foreach net $touched {
-    set plan {}
-    set boxes {}
-    set source $net
-    if {$net in $new} {
-      set source [origin_net $net $pins_before]
-    }
-    if {$source ne "NULL"} {
-      foreach guide [$source getGuides] {
-        set rect [$guide getBox]
-        set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-        lappend boxes $box
-        if {$source ne $net} {
-          lappend plan [list copy [$guide getLayer] [$guide getViaLayer] $box]
-          incr copied
-        }
-      }
-    }
-    set terminals {}
-    foreach iterm [$net getITerms] {
-      lappend terminals [$iterm getBBox]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend terminals [$bterm getBBox]
-    }
-    foreach rect $terminals {
-      set box [gcell_box [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] 1]
-      set joined 0
-      set nearest ""
-      set distance inf
-      foreach other $boxes {
-        if {[overlaps $box $other]} {
-          set joined 1
-          break
-        }
-        lassign $other ox1 oy1 ox2 oy2
-        set d [expr {max(0, $ox1 - [lindex $box 2], [lindex $box 0] - $ox2) + max(0, $oy1 - [lindex $box 3], [lindex $box 1] - $oy2)}]
-        if {$d < $distance} {
-          set distance $d
-          set nearest $other
-        }
-      }
-      lappend plan [list cells $box]
-      if {!$joined && $nearest ne ""} {
-        lassign $box bx1 by1 bx2 by2
-        lassign $nearest ox1 oy1 ox2 oy2
-        set cx [expr {($bx1 + $bx2) / 2}]
-        set cy [expr {($by1 + $by2) / 2}]
-        set tx [expr {min(max($cx, $ox1), $ox2 - 1)}]
-        set ty [expr {min(max($cy, $oy1), $oy2 - 1)}]
-        lappend plan [list cells [gcell_box [expr {min($cx, $tx)}] $cy [expr {max($cx, $tx)}] $cy 0]]
-        lappend plan [list cells [gcell_box $tx [expr {min($cy, $ty)}] $tx [expr {max($cy, $ty)}] 0]]
-        incr bridged
-      }
-      lappend boxes $box
-    }
-    lappend plans $net $plan
-  }
-  set largest 0
-  foreach {net plan} $plans {
-    foreach item $plan {
-      if {[lindex $item 0] eq "copy"} {
-        lassign $item kind layer via_layer box
-        lassign $box x1 y1 x2 y2
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
-      } else {
-        set box [lindex $item 1]
-        lassign $box x1 y1 x2 y2
-        set largest [expr {max($largest, double($x2 - $x1) * ($y2 - $y1) / 1e6)}]
-        add_guides $net $box
-      }
-    }
-  }
-  puts "route_hold: largest guide added [format %.1f $largest] um2"
-  if {$largest > 400} {
-    error "route_hold: a guide of [format %.1f $largest] um2 was added, more than a path of guide cells across the die"
-  }
-  puts "route_hold: $copied guides copied from the nets that the buffers split, $bridged pins bridged"
-  global_connect
-
-  # Every signal net needs guides for the detailed router
-  set unguided 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {![llength [$net getGuides]]} {
-      incr unguided
-    }
-  }
-  if {$unguided} {
-    error "route_hold: $unguided signal nets have no route guides"
-  }
-
-  # Detailed route of the changed nets, at the route stage's thread count
-  set_thread_count 8
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  detailed_route -droute_end_iter $::env(CLUSTER_ROUTE_PASSES) \
-    -output_drc $reports/7_1_route_drc[expr {$round == 1 ? {} : "_$round"}].rpt -drc_report_iter_step 4 -verbose 1
-  set_thread_count 4
-
-  # Fill as in the route stage
-  set fillers {}
-  foreach vt $::kit_vts {
-    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-  }
-  filler_placement $fillers
-  global_connect
-  check_placement -verbose
-
-  # No net may be left without wiring
-  set unwired 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      incr unwired
-    }
-  }
-  if {$unwired} {
-    error "route_hold: $unwired signal nets have no wiring after the detailed route"
-  }
-
-  # Hold at FF on the new extraction
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-  read_constraints_again
-  puts "route_hold: after round $round"
-  report_worst_slack -min
-  report_tns -min
-  if {[sta::worst_slack_cmd min] >= 0 || $round == 2} {
-    break
-  }
-
-  # Second round, on the extraction of the first
-  incr round
-  remove_fillers
-  set pins_before [net_pins $block]
-  set places_before [cell_places $block]
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 10
-  set_case_analysis 0 [get_ports scan_en]
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets whose pins changed, or whose cells moved or changed, lose their wiring.
+set places_after [cell_places $block]
+set pins_after [net_pins $block]
+set moved [dict create]
+dict for {name place} $places_after {
+  if {[dict exists $places_before $name] && [dict get $places_before $name] ne $place} {
+    dict set moved $name 1
+  }
+}
+set touched {}
+set new {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name]} {
+    lappend new $net
+    lappend touched $net
+    continue
+  }
+  set changed [expr {[dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    lappend touched $net
+  }
+}
+
+# Tile-edge contacts: the wiring comes off, and the track is obstructed in the tile's pin band.
+set contacts {}
+if {[info exists ::env(CLUSTER_TILE_CONTACTS)] && [file size $::env(CLUSTER_TILE_CONTACTS)]} {
+  set channel [open $::env(CLUSTER_TILE_CONTACTS)]
+  foreach line [split [string trim [read $channel]] \n] {
+    # Split on blanks, not read as a list, which would take the escapes out of the DEF's names
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 8} {
+      error "route_hold: unread line of the tile-edge list: $line"
+    }
+    lassign $fields name layer_name x1 y1 x2 y2 tile_name other
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    set tile [$block findInst $tile_name]
+    set layer [$tech findLayer $layer_name]
+    if {$net eq "NULL" || $tile eq "NULL" || $layer eq "NULL"} {
+      error "route_hold: the tile-edge list names $name, $tile_name or $layer_name, which the database lacks"
+    }
+    set box [$tile getBBox]
+    # The band along the tile's nearer edge: twice the pin depth, as the check reads it
+    set band 384
+    if {$y1 - [$box yMin] < [$box yMax] - $y2} {
+      set oy1 [$box yMin]
+      set oy2 [expr {[$box yMin] + $band}]
+    } else {
+      set oy1 [expr {[$box yMax] - $band}]
+      set oy2 [$box yMax]
+    }
+    set obstruction [odb::dbObstruction_create $block $layer $x1 $oy1 $x2 $oy2]
+    $obstruction setEffectiveWidth [$layer getWidth]
+    if {$net ni $touched} {
+      lappend touched $net
+    }
+    lappend contacts $name
+  }
+  close $channel
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route_hold: [dict size $moved] kept cells moved or changed, [llength $touched] nets to route again,\
+  [llength $new] of them new, [llength [lsort -unique $contacts]] for tile-edge contacts"
+
+# Route guides of the changed nets, worked out as in the trial second round (route_repair.tcl): each
+# pin's guide cells around its own shape, not its cell's outline (a tile pin had the whole tile on M2
+# to M4), a pin apart from its net's guides joined by a path one guide cell wide, not a bounding box,
+# and a guard on the largest guide. With the first version, the round after release3's clock ECO
+# passed 41 GB in the detailed router's guide preparation and was stopped by the kernel.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set die [$block getDieArea]
+proc gcell_box {x1 y1 x2 y2 margin} {
+  global pitch_x pitch_y die
+  set gx1 [expr {max([$die xMin], (int($x1 / $pitch_x) - $margin) * $pitch_x)}]
+  set gy1 [expr {max([$die yMin], (int($y1 / $pitch_y) - $margin) * $pitch_y)}]
+  set gx2 [expr {min([$die xMax], (int($x2 / $pitch_x) + 1 + $margin) * $pitch_x)}]
+  set gy2 [expr {min([$die yMax], (int($y2 / $pitch_y) + 1 + $margin) * $pitch_y)}]
+  return [list $gx1 $gy1 $gx2 $gy2]
+}
+# The guide cells of pins and bridges stand on every routing layer of the top (M2 to M7), so that they
+# join the guides of the net's route on whatever layer those are: on M2 to M4 alone, the detailed router
+# found 15 nets whose pin guides met their route's M6 and M7 guides only across M5 (DRT-0218).
+set guide_layers {}
+foreach layer_name {M2 M3 M4 M5 M6 M7} {
+  lappend guide_layers [$tech findLayer $layer_name]
+}
+proc add_guides {net box} {
+  global guide_layers
+  lassign $box x1 y1 x2 y2
+  foreach layer $guide_layers {
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+  }
+}
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}]
+}
+
+# The net that a new net's buffer splits
+proc origin_net {net pins_before} {
+  set seen {}
+  while {![dict exists $pins_before [$net getName]]} {
+    if {$net in $seen} {
+      return NULL
+    }
+    lappend seen $net
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set input NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net $input
+  }
+  return $net
+}
+
+# Guides are worked out for every changed net first and made after, so that a new net copies only the
+# route's own guides of the net that its buffer splits. A pin whose guide cells touch none of its net's
+# guides is joined to the nearest by a path one guide cell wide, along its row and then the guide's
+# column: a bounding box there reached 82 x 84 um on three layers, which copies carried into hundreds of
+# nets until the detailed router passed 39 GB.
+set copied 0
+set bridged 0
+set plans {}
+foreach net $touched {
+  set plan {}
+  set boxes {}
+  set source $net
+  if {$net in $new} {
+    set source [origin_net $net $pins_before]
+  }
+  if {$source ne "NULL"} {
+    foreach guide [$source getGuides] {
+      set rect [$guide getBox]
+      set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      lappend boxes $box
+      if {$source ne $net} {
+        lappend plan [list copy [$guide getLayer] [$guide getViaLayer] $box]
+        incr copied
+      }
+    }
+  }
+  set terminals {}
+  foreach iterm [$net getITerms] {
+    lappend terminals [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terminals [$bterm getBBox]
+  }
+  foreach rect $terminals {
+    set box [gcell_box [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] 1]
+    set joined 0
+    set nearest ""
+    set distance inf
+    foreach other $boxes {
+      if {[overlaps $box $other]} {
+        set joined 1
+        break
+      }
+      lassign $other ox1 oy1 ox2 oy2
+      set d [expr {max(0, $ox1 - [lindex $box 2], [lindex $box 0] - $ox2) + max(0, $oy1 - [lindex $box 3], [lindex $box 1] - $oy2)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest $other
+      }
+    }
+    lappend plan [list cells $box]
+    if {!$joined && $nearest ne ""} {
+      lassign $box bx1 by1 bx2 by2
+      lassign $nearest ox1 oy1 ox2 oy2
+      set cx [expr {($bx1 + $bx2) / 2}]
+      set cy [expr {($by1 + $by2) / 2}]
+      set tx [expr {min(max($cx, $ox1), $ox2 - 1)}]
+      set ty [expr {min(max($cy, $oy1), $oy2 - 1)}]
+      lappend plan [list cells [gcell_box [expr {min($cx, $tx)}] $cy [expr {max($cx, $tx)}] $cy 0]]
+      lappend plan [list cells [gcell_box $tx [expr {min($cy, $ty)}] $tx [expr {max($cy, $ty)}] 0]]
+      incr bridged
+    }
+    lappend boxes $box
+  }
+  lappend plans $net $plan
+}
+set largest 0
+foreach {net plan} $plans {
+  foreach item $plan {
+    if {[lindex $item 0] eq "copy"} {
+      lassign $item kind layer via_layer box
+      lassign $box x1 y1 x2 y2
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    } else {
+      set box [lindex $item 1]
+      lassign $box x1 y1 x2 y2
+      set largest [expr {max($largest, double($x2 - $x1) * ($y2 - $y1) / 1e6)}]
+      add_guides $net $box
+    }
+  }
+}
+puts "route_hold: largest guide added [format %.1f $largest] um2"
+if {$largest > 400} {
+  error "route_hold: a guide of [format %.1f $largest] um2 was added, more than a path of guide cells across the die"
+}
+puts "route_hold: $copied guides copied from the nets that the buffers split, $bridged pins bridged"
+global_connect
+
+# Every signal net needs guides for the detailed router
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {![llength [$net getGuides]]} {
+    incr unguided
+  }
+}
+if {$unguided} {
+  error "route_hold: $unguided signal nets have no route guides"
+}
+
+# Detailed route of the changed nets, at the route stage's thread count
+set_thread_count 8
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -droute_end_iter $::env(CLUSTER_ROUTE_PASSES) \
+  -output_drc $reports/7_1_route_drc.rpt -drc_report_iter_step 4 -verbose 1
+set_thread_count 4
+
+# Fill as in the route stage
+set fillers {}
+foreach vt $::kit_vts {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# No net may be left without wiring
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unwired
+  }
+}
+if {$unwired} {
+  error "route_hold: $unwired signal nets have no wiring after the detailed route"
+}
+
+
+# The database and its DEF are written before the extraction: the extractor orders each net's wires
+# again for its own use, and a database written after it lost the router's patches (on release3's
+# routed top, 34,800 of 46,910 nets wrote other shapes, the M2 patches among them missing), which
+# sign-off's DRC read as 22,395 V1 enclosures and 2,646 corner spacings on M2 and M3 (release4). For the
+# same reason no second hold round follows in this session: it would route and write on those wires.
 write_db $::env(CLUSTER_OUTPUT)
 write_def [file rootname $::env(CLUSTER_OUTPUT)].def
+
+# Hold at FF on the new extraction
+set spef [file rootname $::env(CLUSTER_OUTPUT)].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+read_constraints_again
 report_checks -path_delay min -group_path_count 5 > $reports/7_1_hold.rpt
 puts "route_hold: after the repair"
 report_worst_slack -min
