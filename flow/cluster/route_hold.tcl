@@ -206,6 +206,22 @@ if {$phase eq "slow"} {
   report_check_types -max_slew -violators > $reports/7_1_slew_before.rpt
   set targets [slew_nets $reports/7_1_slew_before.rpt]
   puts "route_hold: [llength $targets] nets with a pin over 300 ps at SS"
+  # The pair paths (the broadcast element and the shift counts between a pair's tiles) are left to the
+  # slew session on the global route unless a pin is over the limit itself: in release4 this repair took
+  # the element's net into u_tile_p2_l1/bcast_own[64], at 301.5 ps, to 280 ps with a buffer, and the
+  # element reached that pin 46 ps later (flat setup at the pin -62.8 ps, against -21.6 in release3b).
+  set_max_transition 320 [current_design]
+  report_check_types -max_slew -violators > $reports/7_1_slew_over.rpt
+  set over [slew_nets $reports/7_1_slew_over.rpt]
+  set pair_nets [pair_path_nets]
+  set kept {}
+  foreach name $targets {
+    if {$name in $pair_nets && $name ni $over} {
+      lappend kept $name
+    }
+  }
+  set targets [lmap name $targets {expr {$name in $kept ? [continue] : $name}}]
+  puts "route_hold: [llength $kept] of them on the pair paths and under 320 ps left as they are"
   repair_only $targets 280
   set upsized 0
   foreach name $targets {
