@@ -410,3 +410,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - tile 1 (router); top 0 (router), LVS clean, DRC not ended; top 10 slew pins at SS
      - not read
      - release3.rst
+   * - Release run 3b: make signoff again on release3's databases at commit acfcf85 (no layout stage redone), both whole runs and every own check
+     - tile and top
+     - sign-off of both levels, summary
+     - tile -37.1 (sign-off, outputs); top -6.3 (sign-off, 1 endpoint); flat -59.3
+     - top -0.006 (sign-off)
+     - top -4.84 (sign-off, FF); flat -4.8
+     - 0
+     - tile 1 (router); top 0 (router), DRC, LVS and routing pass; clocks pass every item (53.4 ps at TT), its pending row stale; top 10 slew pins at SS; flat skew 101.7 ps at FF
+     - top 3,866.3
+     - release3b.rst
