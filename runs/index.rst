@@ -420,3 +420,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - tile 1 (router); top 0 (router), DRC, LVS and routing pass; clocks pass every item (53.4 ps at TT), its pending row stale; top 10 slew pins at SS; flat skew 101.7 ps at FF
      - top 3,866.3
      - release3b.rst
+   * - Release run 4: the top's repair on the routed database redone at commit b4cbc91 on release3's route (clock ECO, slew and hold at SS, hold at FF), the top's whole sign-off run and every own check
+     - top
+     - GDS; top sign-off whole; own checks
+     - top +0.2 (sign-off, every item met); flat -62.8
+     - 0
+     - top +1.63 (sign-off); flat -4.1
+     - 0
+     - top DRC 2 rules on M2 and M3 and V1 (22,395 enclosures) and routing (Min_Area, Corner_Spacing) fail: database written after the extraction; LVS clean; 1 slew pin; flat skew 91.3 ps at FF
+     - top 3,846.4
+     - release4.rst
