@@ -430,3 +430,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - top DRC 2 rules on M2 and M3 and V1 (22,395 enclosures) and routing (Min_Area, Corner_Spacing) fail: database written after the extraction; LVS clean; 1 slew pin; flat skew 91.3 ps at FF
      - top 3,846.4
      - release4.rst
+   * - Release run 4b: the same repair at commit 59cd499 (database written before the extraction, pair paths left to the slew session), partial top sign-off and the functional flat sessions
+     - top
+     - GDS; top sign-off partial (clocks not ended)
+     - top met (sign-off, every item); flat -59.4
+     - 0
+     - top met (sign-off); flat -4.1
+     - 0
+     - top DRC and routing pass, LVS clean; 1 slew pin (343.3 ps); flat skew 91.3 ps at FF; broadcast -26.7 ps
+     - not read
+     - release4b.rst
