@@ -281,7 +281,7 @@ $(CLUSTER_DIR)/7_2_repair.odb: $(CLUSTER_STAMPS)/route_repair.sha
 CLUSTER_ECO_VTS := R L SL
 
 $(CLUSTER_STAMPS)/eco.sha: $(CLUSTER_DIR)/7_1_hold.odb FORCE
-	$(call content_stamp,$< $(CLUSTER_DIR)/7_1_hold.spef $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/eco.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ECO_VTS)
+	$(call content_stamp,$< $(CLUSTER_DIR)/7_1_hold.spef $(CLUSTER_TILE_LIB) flow/common.tcl flow/cluster/eco.tcl flow/cluster/repair_nets.tcl flow/cluster/report.tcl $(CLUSTER_FUNC_SDC),CLUSTER_ECO_VTS)
 
 $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_STAMPS)/eco.sha
 	rm -f $(CLUSTER_LOGS)/7_eco_plan.log $(CLUSTER_LOGS)/7_eco.log

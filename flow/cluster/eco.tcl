@@ -3,6 +3,7 @@
 # database, since the resizer takes the wiring off every net of a cell that it changes.
 source flow/common.tcl
 source flow/cluster/report.tcl
+source flow/cluster/repair_nets.tcl
 set reports $::env(CLUSTER_REPORTS)
 set swaps_file $reports/7_eco_swaps.txt
 read_db $::env(CLUSTER_INPUT)
@@ -48,7 +49,15 @@ if {$::env(CLUSTER_ECO_PHASE) eq "plan"} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  # The paths into the tiles are repaired with 40 ps more setup uncertainty at the tiles' clock pins.
+  # Flat timing over both levels reads them later than the tiles' models do: in release4c every setup
+  # item of the top's slack check passed on the models, while flat timing at SS missed paths from the
+  # top's registers into the tiles' by up to 27.7 ps (u_issue.g_pipe[3].opcode_q[0] into u_tile_p3_l1's
+  # alu_carry_in[0]: the top's launch clock late-derated over 685 ps, the tile's capture clock
+  # early-derated over its own tree, 4.3 ps of reconvergence credit).
+  set_clock_uncertainty -setup 73 [get_pins u_tile_*/clk]
   repair_timing -setup -setup_margin 0 -sequence vt_swap -match_cell_footprint -skip_pin_swap
+  unset_clock_uncertainty -setup [get_pins u_tile_*/clk]
 
   # Slew by threshold swaps
   set report $reports/7_eco_slew_plan.txt
@@ -86,6 +95,32 @@ if {$::env(CLUSTER_ECO_PHASE) eq "plan"} {
     }
   }
   puts "eco: [llength $drivers] drivers of nets over the slew limit"
+
+  # The pair paths in SLVT
+  # The broadcast element and the shift count leave one tile, cross the top and end in the other tile of
+  # the pair within one cycle. The top's timing on the tiles' models passes them (release4b: every item of
+  # the top's slack check), while flat timing over both levels misses them: in release4b the shift count
+  # from u_tile_p0_l0's element register into u_tile_p0_l1's count register by -59.4 ps at SS, 230 ps of
+  # it in the top's two buffers between the tiles, and the broadcast element by -26.7 ps at
+  # u_tile_p3_l1. The models cannot show that miss to the repair above, so every buffer and inverter of
+  # the top on these paths takes SLVT, which keeps its footprint and wiring.
+  set pair_swaps 0
+  foreach name [pair_path_nets] {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_(R|L)$} $master]} {
+        continue
+      }
+      swap_flavour $inst [[ord::get_db] findMaster [regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL}]]
+      incr pair_swaps
+    }
+  }
+  puts "eco: $pair_swaps buffers and inverters of the pair paths in SLVT"
 
   set channel [open $swaps_file w]
   set swapped 0
