@@ -430,13 +430,43 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - top DRC 2 rules on M2 and M3 and V1 (22,395 enclosures) and routing (Min_Area, Corner_Spacing) fail: database written after the extraction; LVS clean; 1 slew pin; flat skew 91.3 ps at FF
      - top 3,846.4
      - release4.rst
-   * - Release run 4b: the same repair at commit 59cd499 (database written before the extraction, pair paths left to the slew session), partial top sign-off and the functional flat sessions
+   * - Release run 4b: the same repair at commit 59cd499 (database written before the extraction, pair paths left to the slew session), the top's whole sign-off run and the functional flat sessions
      - top
-     - GDS; top sign-off partial (clocks not ended)
-     - top met (sign-off, every item); flat -59.4
+     - GDS; top sign-off whole: SIGNOFF OPEN on electrical and levels alone, 27 checks pass
+     - top +0.15 (sign-off, every item); flat -59.4
      - 0
-     - top met (sign-off); flat -4.1
+     - top +1.83 (sign-off); flat -4.1
      - 0
-     - top DRC and routing pass, LVS clean; 1 slew pin (343.3 ps); flat skew 91.3 ps at FF; broadcast -26.7 ps
-     - not read
+     - top DRC, routing, clocks (53.3 ps at TT) and IR (1.52/1.47%) pass, LVS clean; 1 slew pin (343.3 ps); flat skew 91.3 ps at FF; broadcast -26.7 ps
+     - top 3,846.2
      - release4b.rst
+   * - Trial 4c: 10 ps of hold margin at the tiles' inputs at FF, the slew repair on M2's estimate, the pair paths in SLVT by the ECO (release3's route)
+     - top
+     - GDS; top sign-off whole; flat sessions
+     - top +0.02 (ECO, on the models); flat -36.5
+     - 0
+     - top -4.25 (sign-off, FF, a scan path of the mask registers); flat -4.2
+     - 0
+     - 2,739 hold buffers (943 in 4b); slack FAILS on hold; 1 slew pin (u_tile_p4_l0/opb[110], 386.9 ps); broadcast passes; not taken
+     - not read
+     - release4c.rst
+   * - Trial 4d: 4c without the hold margin, and the ECO's swaps into the tiles with 40 ps more setup uncertainty (release3's route)
+     - top
+     - GDS; top sign-off (slack and electrical read); flat sessions
+     - top +0.02 (ECO, on the models; sign-off slack passes every item); flat -36.6 (55 endpoints)
+     - flat -0.365
+     - top +1.30 (7_1, FF); flat -4.4
+     - 0
+     - 1 slew pin (u_tile_p4_l0/opb[110], 386.9 ps, from M2's estimate); broadcast passes at SS and FF; the ECO taken (e3cc862), M2's estimate not
+     - not read
+     - release4d.rst
+   * - Release run 5: make signoff THREADS=8 from an empty build/, begun at 83887a7, at e3cc862 from the top's global route on; stopped at the landing
+     - tile and top
+     - tile: whole sign-off run; top: see the record
+     - tile -44.7 (sign-off, outputs), -7.9 (inside)
+     - tile -0.350
+     - tile +1.8 (sign-off)
+     - 0
+     - tile: 0 router faults, DRC and LVS clean, 5 slew pins (335.8 ps); SIGNOFF FAIL on the stale routing row, taken out
+     - tile 3,137.3
+     - release5.rst

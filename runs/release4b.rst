@@ -13,7 +13,7 @@ as release4 did, at commit 59cd499, which adds two mends to release4's stage (ru
   into `u_tile_p2_l1` and the element came 46 ps later.
 
 It ran in a third clone of the project whose `build/` was a copy of release3's, beside release4's whole
-sign-off run. The top's sign-off run here is partial (`signoff run --only
+sign-off run. The top's first sign-off run here was partial (`signoff run --only
 drc,lvs,routing,slack,electrical,clocks`, 10 jobs, into a folder of its own, begun at 01:36 UTC), with the
 pending list of commit 72616b3 (without the stale slack and clocks rows) and release3b's tile verdict as
 in release4; of the project's own checks only the functional mode's flat sessions ran.
@@ -72,3 +72,38 @@ release3b's figure and the worst flat setup is again a lane-0 tile's shift count
 (-59.4 ps; release3b -59.3); the flat skew and hold are release4's. The shift mode's flat sessions, the
 scan-shift, SLVT, floorplan and four-state checks and the rest of the sign-off run did not run on this
 layout.
+
+Whole top sign-off run
+======================
+
+In the next working window the top's whole run was made on the same databases (`signoff run
+signoff/viu_cluster.toml -j 6 --record`, 03:19 to 04:54 UTC, 94.7 minutes beside the tile's layout of
+release run 5 and the trials release4c and release4d), at commit 83887a7, whose pending list has the
+rows for electrical, levels, flat_timing and stall_broadcast_report at the top. The tile's verdict in
+`build/signoff/viu_tile` was release3b's.
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 1748 s
+           fail slew/func/SS: 1 pins over; worst place24640/A 0.3433 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst place24640/A 0.3433 ns (at most 0.32)
+   PASS  corners      11 of 11 items passed, 1748 s
+   PASS  slack        30 of 30 items passed, 1749 s
+   PASS  mutants      2 of 2 items passed, 3623 s
+   PASS  drc          3 of 3 items passed, 4797 s
+   PASS  ir           2 of 2 items passed, 4974 s
+   PASS  routing      5 of 5 items passed, 5116 s
+   PASS  exceptions   3 of 3 items passed, 5646 s
+   PASS  clocks       16 of 16 items passed, 5647 s
+   PASS  constrained  19 of 19 items passed, 5649 s
+   PASS  sdc          20 of 20 items passed, 5662 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail viu_tile: build/signoff/viu_tile/report.json says OPEN
+   SIGNOFF OPEN viu_cluster (not signed off): 27 passed; open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of the run: setup +0.15 ps and hold +1.83 ps at worst over every mode and corner; clock slew
+53.3 ps at TT (`u_mask_regs.g_reader[0].bits_q[25]`); port skew of `core_clk` 41.3 ps at SS (limit
+55.6) and of `axi_clk` 12.4 ps (limit 111.1); IR drop VDD 1.52% (10.7 mV at `hold36170`), VSS 1.47%;
+cell area 3,846.2 um2, power 137.3 mW. Every check other than the two open ones passes, with no pending
+row under it: this is the first whole run of the top whose only misses are the slew pin and the tile's
+verdict. `runs/signoff.csv` holds this run's top figures.

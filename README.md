@@ -8,55 +8,51 @@ gangs its two pipes for one 512-bit op. The cluster is twelve copies of one hard
 (`viu_tile`) under a top level (`viu_cluster`) that holds the issue registers, the mask registers k1
 to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event counters.
 
-![Placement of the routed top in release4: 582.390 x 194.130 um, twelve tiles (outlined), the top's registers coloured by unit](runs/pictures/release4_layout.png)
+![Placement of the routed top in release4b: 582.390 x 194.130 um, twelve tiles (outlined), the top's registers coloured by unit](runs/pictures/release4b_layout.png)
 
-**Status: not signed off.** The figures below come from three runs on the layout that release run 3
-built from the RTL in an empty `build/` (`make signoff THREADS=8` at commit 8846978,
-`runs/release3.rst`):
+**Status: not signed off.** The figures below come from these runs (records in `runs/`):
 
-- release3b (`runs/release3b.rst`): `make signoff` at commit acfcf85 on release3's databases, with no
-  layout stage redone: both levels' whole `signoff run --record`, every one of the project's own checks
-  and the summary. The tile: SIGNOFF OPEN on routing (1 router fault), slack (setup -22.4 ps, -37.1 ps
-  on one path through the tile) and electrical (10 slew pins), each with three attempts. The top:
-  SIGNOFF FAIL on one check, clocks, whose every item passed (53.4 ps of clock slew at TT, against 60:
-  the clock split at 24 closed it) while its pending row had become stale; the row is taken out. Open
-  on slack (setup -6.3 ps on `aclk_en` into counter 3's gate enable, hold -4.84 ps at FF and -1.9 ps at
-  SS on scan paths), electrical (10 pins at SS) and levels. DRC, LVS, routing, IR drop (VDD 1.58%, VSS
-  1.49%), SDC and 20 other checks pass. Own checks: flat skew 101.7 ps at FF (miss by 1.7 ps), flat
-  setup -59.3 ps, flat hold -4.8 ps, the broadcast element -25.2 ps at SS.
-- release4 (`runs/release4.rst`): the top's repair on the routed database redone at commit b4cbc91
-  (a clock ECO, slew and hold at SS, hold at FF), the ECO and the GDS, then the top's whole `signoff
-  run --record` (the tile's verdict is release3b's, on the same tile databases) and every own check.
-  Every item of the top's slack check passes: setup and hold at SS, TT and FF in both modes (the slack
-  and clocks pending rows, stale, made those two checks fail and are taken out); electrical is open on
-  1 pin at SS (`place24640/A`, 344.7 ps; TT and FF pass); 23 checks pass, among them LVS (clean), IR
-  drop (VDD 1.52%, VSS 1.47%) and the SDC audit. DRC and routing failed (22,395 V1 enclosures and 2,646
-  corner spacings on M2 and M3; 17,872 minimum areas on M2 among the routing check's rules): the repair
-  had written its database after the extraction, which drops the router's patches, as the command's own
-  note says; commit b99b2dd writes it before. Own checks: flat skew
-  passes (78.8 ps at SS, 91.3 ps at FF), flat hold -4.1 ps at FF on 6 endpoints (the mask reader into
-  two tiles' shifters), flat setup -62.8 ps and the broadcast element -62.8 ps at SS, worse than
-  release3b because the slew repair buffered the element's net into `u_tile_p2_l1` (mended in commit
-  59cd499).
-- release4b (`runs/release4b.rst`): the same repair at commit 59cd499 with both mends. Its partial top sign-off run (`--only drc,lvs,routing,slack,electrical,clocks`) gives DRC PASS (every judged rule), LVS clean, slack PASS (every item, both modes, every corner, with no pending row), and electrical open on the same pin (`place24640/A`, 343.3 ps); routing PASS (0 faults in the command's own replay); its clocks check had not ended when the run was stopped for this landing. Own checks in the functional mode: flat setup -59.4 ps, flat hold -4.1 ps at FF, skew 78.6 and 91.3 ps (pass), the broadcast element -26.7 ps at SS (`u_tile_p3_l1`).
+- release5 (`runs/release5.rst`): `make signoff THREADS=8` from an empty `build/`, begun at commit
+  83887a7 and run at commit e3cc862 from the top's global route on (that commit changes only the top's
+  ECO stage). It had not ended at this landing: the tile's layout and its whole `signoff run --record`
+  ended, the top's layout and sign-off had not (see the record for where it stood). The tile: SIGNOFF
+  FAIL on one check, routing, whose every rule passes (0 router faults; release3 left 1) while its
+  pending row had become stale; the row is taken out. Open on slack (setup -7.9 ps inside the tile,
+  -44.7 ps on the shift-count output budget) and electrical (5 slew pins, worst 335.8 ps). DRC and LVS
+  clean, IR drop 0.22%, hold met at every corner. The tile did not repeat release3's figures: its stages
+  were equal database for database up to the clock tree, and its global-route stage's legalisation
+  ended 0.2 um of wire length apart.
+- release4b (`runs/release4b.rst`): the top's repair on the routed database at commit 59cd499 on
+  release3's route, with the top's whole `signoff run --record` (the tile's verdict release3b's):
+  SIGNOFF OPEN on electrical (1 pin, `place24640/A`, 343.3 ps at SS) and levels (the tile) alone; the
+  other 27 checks pass, among them slack (setup +0.15 ps, hold +1.83 ps at worst over both modes and
+  every corner), clocks (53.3 ps of clock slew at TT), DRC, routing, LVS, IR drop (VDD 1.52%, VSS
+  1.47%) and the SDC audit. Own checks (functional mode): flat setup -59.4 ps, flat hold -4.1 ps at FF,
+  skew 78.6 and 91.3 ps (pass), the broadcast element -26.7 ps at SS.
+- release4c and release4d (`runs/release4c.rst`, `runs/release4d.rst`): trials on release3's route. The
+  ECO that commit e3cc862 takes from them (the pair paths' buffers in SLVT, and the threshold swaps into
+  the tiles with 40 ps more setup uncertainty) took flat setup to -36.6 ps on 55 endpoints (249 in
+  release4b) and passed the stall and broadcast report at SS and FF, with the top's slack check still
+  passing every item (release4d). A hold margin at the tiles' inputs (4c) and the slew repair on M2's
+  estimate (4c, 4d) each brought a worse miss than it mended and were not taken.
 
 Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit c178225. Release 1.0
 is not named, since the design is not signed off.
 
 ## Targets against measured results
 
-Figures name their run: release3b (`make signoff` at commit acfcf85 on release3's databases, which
-release3 built from the RTL at commit 8846978), release4 (the top's repair on the routed database redone
-at commit b4cbc91 on release3's route, then the top's whole sign-off run and every own check) and
-release4b (the same at commit 59cd499, with a partial sign-off run). The tile's figures are release3b's;
-release2 and release3 gave the same to the digit.
+Figures name their run: release5 (`make signoff` from an empty `build/`, at commit e3cc862 from the
+top's global route on; the tile's figures), release4b (the top's repair on the routed database at commit
+59cd499 on release3's route, with the top's whole sign-off run), release4d (the ECO of commit e3cc862
+on release4b's route, as a trial) and older runs where a row says so. The top's figures are on
+release3's tile (release3b's); release5's top had not been signed off at this landing.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Sign-off: SIGNOFF PASS at every level | not signed off; tile: SIGNOFF OPEN (routing, slack and electrical open, each on its pending row); top: SIGNOFF FAIL in release4, on DRC and on the stale slack and clocks rows, open on electrical and levels; release4b's partial run: DRC, LVS, routing and slack pass, electrical open on 1 pin, clocks not ended | release3b, release4, release4b |
-| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile, sign-off: -22.4 ps (ctl_valid to a clock gate's enable), outputs -37.1 ps (fwd_high_in[0] through the count mux); top, sign-off on the tile's views: met at SS, TT and FF in both modes (+0.2 ps at worst; release3b: -6.3 ps on `aclk_en` into counter 3's gate enable); flat over both levels: -62.8 ps (the broadcast element into `u_tile_p2_l1`, 248 endpoints; release3b -59.3 ps, a lane-0 tile's shift count into the lane-1 tile) | release4 |
-| Hold at every corner, 8 ps uncertainty | tile, sign-off: met at SS, TT and FF in both modes; top, sign-off: met at SS, TT and FF in both modes (+1.6 ps at worst; release3b: -4.84 ps at FF and -1.9 ps at SS on scan paths); flat: -4.1 ps at FF on 6 endpoints in both modes (the mask reader into the shifters of `u_tile_p0_l0` and `u_tile_p4_l0`) | release4 |
-| Skew within 100 ps across tiles and top | met: flat on extracted parasitics over 24,862 registers, 78.8 ps at SS and 91.3 ps at FF (release3b: 76.4 and 101.7 ps) | release4 |
+| Sign-off: SIGNOFF PASS at every level | not signed off; tile (release5): SIGNOFF FAIL on the stale routing row (every routing rule passes), open on slack and electrical; top (release4b, whole run): SIGNOFF OPEN on electrical (1 pin) and levels, 27 checks pass | release5, release4b |
+| Core clock 900 MHz, setup at SS with 5% OCV and 33 ps uncertainty | tile, sign-off: -7.9 ps (ctl_valid to a clock gate's enable), outputs -44.7 ps (fwd_high_in[0] to shift_count_out[2]); top, sign-off on the tile's views: met at SS, TT and FF in both modes (+0.15 ps at worst, release4b; met again in release4d); flat over both levels: -59.4 ps in release4b (a lane-0 tile's shift count into the lane-1 tile, 249 endpoints), -36.6 ps on 55 endpoints with commit e3cc862's ECO (release4d: the same path, now the source tile's own output budget) | release5 (tile), release4b, release4d |
+| Hold at every corner, 8 ps uncertainty | tile, sign-off: met at SS, TT and FF in both modes (+1.8 ps); top, sign-off: met at SS, TT and FF in both modes (+1.83 ps at worst); flat: -4.1 ps at FF on 6 endpoints in both modes (the mask reader into the shifters of `u_tile_p0_l0` and `u_tile_p4_l0`; release4d -4.4 ps on 7) | release5 (tile), release4b, release4d |
+| Skew within 100 ps across tiles and top | met: flat on extracted parasitics over 24,862 registers, 78.6 ps at SS and 91.3 ps at FF (release4d: 91.7 ps at FF) | release4b, release4d |
 | AXI4-Lite clock 450 MHz, divided from the core clock | clock gate on `aclk_en`, generated clock in the SDC; port skew of `axi_clk` 13 ps against 111 | release3b |
 | Port budgets: register file 445 ps, issue and stall 610 ps, AXI 890 ps | in the SDC, from the mean clock arrival; the tile's minimum input delays are the cluster's shortest paths at FF | cluster_route3 |
 | Modes: functional, 100 MHz scan shift, clock gating, synchronous reset | both modes constrained and timed at both levels and flat; 8 clock gates per tile and 68 in the top; synchronous resets | |
@@ -66,15 +62,15 @@ release2 and release3 gave the same to the digit.
 | Channels between tiles at most 12 um | 8.10 um between tiles, 8.21 um between the halves | release3 |
 | South edge: operand and result buses in the register file's order | 6,144 data pins in order, 54 valid and tag pins at the west end (6,198 in all) | release3 |
 | West edge: issue, stall, AXI4-Lite, clocks, scan | 514 pins | release3 |
-| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: 1 router fault (M3 spacing to a VSS strap), DRC and LVS clean; top: 0 router faults, LVS clean (release3b, release4), DRC passes every judged rule in release3b and fails in release4 (the repair's database written after the extraction); release4b, with the database written before the extraction: DRC passes every judged rule, routing passes and LVS is clean | release3b, release4, release4b |
-| Static IR drop within 3% per rail (1% tile, 2% top) | tile 0.22%; top VDD 1.58% and VSS 1.49% (release3b), VDD 1.52% and VSS 1.47% (release4) | release3b, release4 |
-| Clock slew at most 60 ps | top: 53.4 ps at TT, every clock pin under the limit (release2: 27 pins, 65.7 ps); tile: passes | release3b |
-| Slew at most 320 ps | tile: 10 pins at SS, worst 346.4 ps; top: 1 pin at SS, `place24640/A` at 344.7 ps, TT and FF pass (release3b: 10 pins at SS) | release3b, release4 |
-| SLVT at most 28% of cells per level | tile 6.4%, top 1.1% (394 cells, all of the ECO) | release4 |
+| Tiles route on M1 to M5, the top to M7, M8 and M9 power only | tile: 0 router faults, DRC and LVS clean (release5; release3's tile left 1 fault); top: 0 router faults, DRC passes every judged rule, LVS clean | release5, release4b |
+| Static IR drop within 3% per rail (1% tile, 2% top) | tile VDD 0.19% and VSS 0.22%; top VDD 1.52% and VSS 1.47% | release5, release4b |
+| Clock slew at most 60 ps | top: 53.3 ps at TT, every clock pin under the limit; tile: 17.0 ps | release4b, release5 |
+| Slew at most 320 ps | tile: 5 pins at SS, worst 335.8 ps (`place7636/A`); top: 1 pin at SS, `place24640/A` at 343.3 ps, TT and FF pass | release5, release4b |
+| SLVT at most 28% of cells per level | tile 6.4% (release3's tile); top 7.0% with commit e3cc862's ECO (2,535 cells, all of the ECO; release4: 1.1%) | release4d |
 | About 330,000 cells: tile 26,000, top 15,000 | tile 22,982 at synthesis (12% under, at the largest `FWD_DEPTH` of 3) and 27,573 routed; top 14,659 at synthesis and 36,173 routed; 367,049 routed cells in all (twelve tiles and the top) | release4 |
 | Six 256-bit ops per cycle (goal 5.99) | 6.00 in the workload run, no freeze | release1 (bench), every sign-off run since |
 | Latency at most 3 cycles (add, logic, compare, min/max) and 4 (the rest) | 3 and 4 cycles, checked on every result by the bench | release1 (bench) |
-| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics: the broadcast element -62.8 ps at SS at `u_tile_p2_l1/bcast_own` (release3b: -25.2 ps at `u_tile_p3_l1`), the freeze +32.6 ps at worst (`u_tile_p5_l1/hold`); at FF setup +450.7 ps and worst hold +55.0 ps; release4b: -26.7 ps at SS at `u_tile_p3_l1/bcast_own`, FF +451.3 ps setup and +55.0 ps hold; the table per tile and corner in `doc/stall_broadcast.rst` is from `make handoff` on release2 | release4, release4b |
+| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics: release4b: the broadcast element -26.7 ps at SS at `u_tile_p3_l1/bcast_own`, FF +451.3 ps setup and +55.0 ps hold; release4d, with commit e3cc862's ECO: passes at SS (worst +33.1 ps, the freeze at `u_tile_p5_l1/hold`) and FF (+507.9 ps setup, +54.6 ps hold); the table per tile and corner in `doc/stall_broadcast.rst` is from `make handoff` on release2 | release4b, release4d |
 
 ## Building and testing
 
@@ -117,7 +113,9 @@ detailed route 48 at 11.1 GB, repair on the routed database 30 at 15.2 GB), so t
 began 4 h 52 min after the start; the whole run needs about seven hours (runs/release3.rst). The tile
 gave the same figures at eight threads as at four. In release4 the top's repair on the routed database
 took 37 minutes in its three sessions (12.8 GB at most, in its detailed route), the ECO 8 minutes, and
-the top's whole sign-off run 93 minutes at ten jobs.
+the top's whole sign-off run 93 minutes at ten jobs (release4b's: 95 minutes at six jobs, beside other
+runs). In release run 5 the tile took 1 h 29 min from the RTL to its views (detailed route 55.6 minutes
+at eight threads, 4.7 GB) and its whole sign-off run 30 minutes (runs/release5.rst).
 
 `make handoff`, after `make signoff`, writes the cluster's views for core integration into
 `build/handoff` (merged GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, the SDC of each mode,
@@ -153,7 +151,7 @@ committed.
 
 ## What is closed and what is open
 
-The figures in this section name their run (release3b, release4 or release4b; see the targets table).
+The figures in this section name their run (release5, release4b or release4d; see the targets table).
 
 Closed: the specification, interface specification and review table (R1 to R25); the reference model and
 its vectors; the RTL at full size with `FWD_DEPTH` 3, frozen; the bench (all runs passing, with a register
@@ -161,12 +159,13 @@ file model that has no same-cycle write-through and a trace of every legal bypas
 coverage and mutants passing their bars; the floorplans, pins and scan chains of both levels; `make
 signoff` from a clean checkout through both levels' layouts to GDS (release1, release3) and to its
 summary (release2, release3b), with each level's whole `signoff run --record` (`runs/signoff.csv` holds
-the figures of both levels, the top's from release4) and every one of the project's own checks; `make
-handoff` on release2's databases, with every view read back and the models held to flat timing; the
-tile's DRC, LVS, IR drop, hold at every corner, utilization (51.4% routed) and scan-enable slew; the top's
-routing (0 router faults), LVS, IR drop, clock slew (the clock split, release3b), setup and hold at every
-corner in both modes on the tile's views (release4), and clock skew over both levels (78.8 ps at SS and
-91.3 ps at FF, release4); the project's own scan-shift, four-state, floorplan, flat-timing, skew, stall
+the figures of both levels, the top's from release4b and the tile's from release5) and every one of the
+project's own checks; `make handoff` on release2's databases, with every view read back and the models
+held to flat timing; the tile's routing (0 router faults, release5), DRC, LVS, IR drop, hold at every
+corner, utilization (51.4% routed) and scan-enable slew; the top's routing (0 router faults), DRC, LVS,
+IR drop, clocks, setup and hold at every corner in both modes on the tile's views (release4b's whole
+run), clock skew over both levels (78.6 ps at SS and 91.3 ps at FF, release4b), and the stall and
+broadcast report with commit e3cc862's ECO (release4d); the project's own scan-shift, four-state, floorplan, flat-timing, skew, stall
 and broadcast, SLVT and tile-edge scripts, each seen to fail on a bad input (records own_checks2,
 cluster_power_grid, cluster_route4, cluster_hold_eco, and the tile-edge reader's tests in `tests/flow`).
 
@@ -191,30 +190,31 @@ early and late clock arrival, where the flat check reads the late arrival: on re
 database has no second hold round: the extraction rewrites the wires in memory, so a round after it
 would route and write on them (release4 met hold at FF with one round, +1.63 ps once routed).
 `place24640/A` stays over the slew limit after the repair at SS, which reported it mended on its
-estimate. The global-route hold stage writes the route's segments for the repair, which cannot read
+estimate; the repair on M2's estimate mended it but routed another net over the limit (release4d). The
+tile's global-route stage does not repeat exactly from equal inputs (release5), so a rebuild can give a
+tile other than the recorded one. The global-route hold stage writes the route's segments for the repair, which cannot read
 them back on the routed database (GRT-0263), so they are unused.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- The tile: one router fault (M3 spacing between a signal and a VSS strap, where about 16 cells have pins
-  under the strap pair), setup -22.4 ps and -37.1 ps on one path through the tile after the ECO of
-  threshold swaps, and 10 pins from 320 to 346 ps of slew on two count flops' nets. Three different
-  attempts are recorded (tile_route5, tile_eco2, tile_eco3): ECOs that moved the cells under the straps
-  routed clean, but the long nets they routed again lost 199 ps of setup in one and brought 35 slew pins
-  in the other, so neither was taken. These items stay pending; release1, release2 and release3
-  reproduced tile_route5's figures exactly.
-- The top: in release4b, slack passes every item, DRC, routing and LVS pass and electrical is open on 1 pin; its clocks check did not end (release4's whole run passed every clock item). No whole run has judged release4b yet. Levels is open while the tile is.
-- Electrical: 1 pin over the slew limit at SS in release4 (`place24640/A`, 344.7 ps, a BUFx6f's net of
-  about 170 um along a pair channel), after five attempts (the port buffers at the pins, a repair over
-  the whole design on the routed database, a second repair round on the pair paths, the slew session
-  on the global route, and the repair at SS on the route's extraction).
-- Flat over both levels: setup -62.8 ps at SS in release4 (-59.3 ps in release3b), all of it across a
-  tile boundary: the broadcast element into the lane-1 tiles and the lane-0 tiles' shift counts into the
-  lane-1 tiles, where the source tile's own output budget misses by 37.1 ps and the top adds two
-  buffers at up to 168 ps of slew; hold -4.1 ps at FF on 6 endpoints (the mask reader into two tiles'
-  shifters), which the top's repair on the tile's FF model does not see. In release4b flat setup is -59.4 ps and hold -4.1 ps.
-- The stall and broadcast report at SS: the broadcast element -62.8 ps at `u_tile_p2_l1/bcast_own` in
-  release4 (release3b: -25.2 ps at `u_tile_p3_l1`). In release4b, which leaves the pair paths to the slew session, -26.7 ps at `u_tile_p3_l1/bcast_own`.
+- Release run 5 had not ended at this landing: the top's layout on release5's tile, its whole sign-off
+  run and the own checks are still to come, with the same command on the same `build/`.
+- The tile (release5): setup -7.9 ps inside the tile (ctl_valid to a clock gate's enable) and -44.7 ps
+  on the shift-count output budget, and 5 pins from 320 to 336 ps of slew on two count flops' nets.
+  Three different attempts are recorded for each (tile_route5, tile_eco2, tile_eco3), so the items stay
+  pending with their figures.
+- The top (release4b): electrical, 1 pin over the slew limit at SS (`place24640/A`, 343.3 ps), after six
+  attempts (the port buffers at the pins, a repair over the whole design on the routed database, a second
+  repair round on the pair paths, the slew session on the global route, the repair at SS on the route's
+  extraction, and that repair on M2's estimate in release4d); levels, while the tile is open.
+- Flat over both levels: setup -59.4 ps at SS in release4b, -36.6 ps on 55 endpoints with commit
+  e3cc862's ECO (release4d): a lane-0 tile's shift count into its lane-1 tile, where the source tile's
+  own output budget misses, then an operand behind release4d's slew pin (-31.3 ps) and the mask
+  reader's captures from the tiles (-4.6 ps); hold -4.1 ps at FF on 6 endpoints (the mask reader into
+  two tiles' shifters), which the top's repair on the tile's FF model does not see (a margin for it at
+  the tiles' inputs, release4c, broke the top's own hold once routed).
+- The stall and broadcast report: passes at SS and FF with commit e3cc862's ECO in release4d; not yet
+  judged on release5's layout, so its pending row stays until then.
 - Release 1.0 is not named, since neither level is signed off. `make handoff` was last run on release2's
   databases.
 
