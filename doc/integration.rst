@@ -17,6 +17,13 @@ as tile_route5, and release2 kept that tile, so figures of the tile's internals 
 hold for it unchanged. Against release1, release2 repairs the top's hold on the routed database and
 routes again the one net that touched a tile's own metal.
 
+``make handoff`` ran again on the databases of release4d, a trial of the top's ECO of commit e3cc862 on
+release3's route (runs/release4d.rst). Its abstract (6,714 pins), GDS and model checks passed, and the
+document Stall and broadcast arrivals and the table under Stall and broadcast below come from it. The
+other figures of these notes are release2's where they say so, since release4d is a trial and not a
+release run; release run 5, which builds both levels from the RTL with that ECO, had not ended when
+these notes were last written.
+
 Outline and pins
 ================
 
@@ -300,9 +307,11 @@ held to its pin sides, supply layers and obstructions, and the GDS in KLayout ag
 outline and its twelve tiles. Each model is read in OpenSTA with each port's arrival or required time
 from the flat session of the same corner at nominal delay. Every slack at every port must then agree
 with the flat session's within 1 ps, except that a setup slack may stand up to 39 ps lower in the
-model. At each corner 23,112 figures on 6,711 ports were compared, and none fell outside (release2).
+model. At each corner 23,112 figures on 6,711 ports were compared, and none fell outside (release2, and again
+release4d).
 The models' arcs into the outputs come out later than the flat paths, by up to 34.2 ps at SS
-(``iss_stall``, with its 10 fF load) and 14.4 ps at FF, and never earlier (release2). In tile_route5 and
+(``iss_stall``, with its 10 fF load) and 14.4 ps at FF, and never earlier (release2; release4d: 34.2 and
+14.5 ps). Its check on a damaged model, one input arc moved, rejected that arc alone (release4d). In tile_route5 and
 cluster_route4 the AXI valid and address inputs, which reach the ready outputs through logic, carried
 up to 6.4 ps of this at SS. Hold at the outputs is left out, for the
 reason above.
@@ -313,8 +322,10 @@ Stall and broadcast
 The freeze leaves the arbiter's register and the broadcast element leaves operand B's OP0 register in
 each pipe's lane-0 tile, and both must reach every tile that takes them in one cycle. The document
 Stall and broadcast arrivals gives the arrival and slack at every tile's pins, and at ``iss_stall``,
-for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff`` on release2, are below
-(slack in ps).
+for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff`` on release4d, are below
+(slack in ps). On release2 the element missed setup at SS by 90.2 ps at ``u_tile_p2_l1`` and the freeze
+by 0.4 ps at ``u_tile_p5_l1``; the ECO of commit e3cc862 puts the top's buffers on the element's paths
+in SLVT.
 
 .. list-table::
    :header-rows: 1
@@ -327,30 +338,29 @@ for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff``
      - Element, hold
      - ``iss_stall``, setup and hold
    * - SS
-     - -0.4 (``u_tile_p5_l1``)
-     - 231.6 (``u_tile_p2_l0``)
-     - -90.2 (``u_tile_p2_l1``)
-     - 170.3 (``u_tile_p3_l0``)
-     - 52.0 and 264.9
+     - 33.2 (``u_tile_p5_l1``)
+     - 235.7 (``u_tile_p2_l0``)
+     - 155.6 (``u_tile_p0_l1``)
+     - 170.8 (``u_tile_p3_l0``)
+     - 53.9 and 282.6
    * - TT
-     - 321.0 (``u_tile_p5_l1``)
-     - 114.4 (``u_tile_p2_l0``)
-     - 243.2 (``u_tile_p2_l1``)
-     - 108.7 (``u_tile_p3_l0``)
-     - 227.2 and 140.6
+     - 335.9 (``u_tile_p5_l1``)
+     - 121.6 (``u_tile_p2_l0``)
+     - 378.5 (``u_tile_p2_l1``)
+     - 109.1 (``u_tile_p3_l0``)
+     - 230.2 and 152.3
    * - FF
-     - 507.6 (``u_tile_p5_l1``)
-     - 46.5 (``u_tile_p2_l0``)
-     - 427.5 (``u_tile_p2_l1``)
-     - 71.5 (``u_tile_p3_l0``)
-     - 332.3 and 64.6
+     - 510.5 (``u_tile_p5_l1``)
+     - 54.5 (``u_tile_p2_l0``)
+     - 507.9 (``u_tile_p2_l1``)
+     - 72.1 (``u_tile_p3_l0``)
+     - 333.1 and 75.6
 
-At SS the element misses setup only at the lane-1 tiles of the middle pair, the farthest from the
-lane-0 tiles that send it: the pipe's own element at ``u_tile_p2_l1`` (-90.2 ps) and ``u_tile_p3_l1``
-(-18.3 ps), and the pair's element at ``u_tile_p3_l1`` (-26.3 ps). The freeze misses setup at SS by
-0.1 and 0.4 ps at the lane-1 tiles of the top pair (``u_tile_p4_l1`` and ``u_tile_p5_l1``), the
-farthest from the arbiter in the west strip. ``iss_stall`` meets setup and hold at every corner, and
-the element's and the freeze's hold at FF, 46.5 ps at the least, have room.
+In release4d the freeze and the element meet setup and hold at every tile and every corner. The tightest
+is the freeze's setup at SS at the lane-1 tiles of the top pair (33.2 ps at ``u_tile_p5_l1``), the
+farthest from the arbiter in the west strip; the element's tightest setup at SS is at the lane-1 tiles
+(155.6 ps at ``u_tile_p0_l1``). ``iss_stall`` meets setup and hold at every corner, and the element's and
+the freeze's hold at FF, 54.5 ps at the least, have room.
 
 Rebuilding the views
 ====================
@@ -384,43 +394,37 @@ Known misses
      - Figure
      - Run
    * - Sign-off
-     - tile: SIGNOFF OPEN (routing, slack and electrical open on their pending rows). Top: SIGNOFF FAIL
-       on the sdc check alone (the shift mode's AXI clock was not listed in the sign-off configuration;
-       listed since), slack, clocks, electrical
-       and levels open on their pending rows
-     - release2
+     - tile: SIGNOFF FAIL in release run 5 on its stale routing row alone (every routing rule passes;
+       the row is taken out), open on slack and electrical. Top: SIGNOFF OPEN on electrical and levels
+       alone, 27 checks passing (release4b, on release3's tile)
+     - release5, release4b
    * - Tile routing
-     - one router fault (M3 spacing between a signal and a VSS strap); no DRC marker beyond a stock
-       block's, LVS clean
-     - release2 (as tile_route5)
-   * - Top LVS and DRC
-     - closed: LVS clean (release1's short, a top wire touching a tile's own M5 inside its pin band, routed
-       again by the repair on the routed database); DRC passes every judged rule on 236 of 1,180 windows
-     - release2
+     - closed: 0 router faults, DRC and LVS clean (release3's tile left one M3 spacing fault)
+     - release5
+   * - Top routing, LVS and DRC
+     - closed: 0 router faults, LVS clean, DRC passes every judged rule
+     - release4b
    * - Setup at SS
-     - tile -22.4 ps (``ctl_valid`` to a clock gate's enable), outputs -37.1 ps (``fwd_high_in[0]``
-       through the count mux); top on the tile's views -13.5 ps (a tile's shift count into the pair's
-       upper tile, 3 endpoints); flat over both levels -90.2 ps (the broadcast element into the lane-1
-       tiles, 241 endpoints)
-     - release2
+     - tile -7.9 ps (``ctl_valid`` to a clock gate's enable), outputs -44.7 ps (``fwd_high_in[0]`` to
+       ``shift_count_out[2]``); top on the tile's views met in both modes at every corner (+0.15 ps);
+       flat over both levels -59.4 ps (a lane-0 tile's shift count into its lane-1 tile, 249 endpoints),
+       -36.6 ps on 55 endpoints with the ECO of commit e3cc862 (release4d)
+     - release5 (tile), release4b, release4d
    * - Hold
-     - tile met at every corner; top on the tile's views met at SS and TT in both modes, -0.82 ps at FF
-       in both modes on 1 endpoint (a scan path in the top); flat -3.7 ps at FF on 5 endpoints in both
-       modes (the mask reader into ``u_tile_p2_l0``)
-     - release2
+     - tile met at every corner (+1.8 ps); top on the tile's views met at every corner in both modes
+       (+1.83 ps); flat -4.1 ps at FF on 6 endpoints in both modes (the mask reader into the shifters of
+       ``u_tile_p0_l0`` and ``u_tile_p4_l0``; release4d -4.4 ps on 7)
+     - release5 (tile), release4b, release4d
    * - Clock skew over both levels
-     - met: 84.2 ps at SS and 98.4 ps at FF against 100 ps, over 24,862 registers
-     - release2
+     - met: 78.6 ps at SS and 91.3 ps at FF against 100 ps, over 24,862 registers
+     - release4b
    * - Clock slew
-     - top: 27 of 1,798 clock pins over 60 ps at TT, worst 65.7 ps at a CSR counter's registers; SS and
-       FF pass
-     - release2
+     - met: top 53.3 ps at TT, tile 17.0 ps
+     - release4b, release5
    * - Slew
-     - tile: 10 pins from 320 to 346 ps; top: 37 pins over 320 ps at SS, the worst pipe 3's result
-       output ``rf_p3_res[107]`` at 537 ps
-     - release2
+     - tile: 5 pins from 320 to 336 ps at SS; top: 1 pin, ``place24640/A`` at 343.3 ps at SS
+     - release5 (tile), release4b
    * - Stall and broadcast
-     - setup at SS: the element -90.2 ps at ``u_tile_p2_l1/bcast_own`` (and below zero at
-       ``u_tile_p3_l1``), the freeze -0.4 ps at ``u_tile_p5_l1/hold``; at FF setup +427.5 ps and hold
-       +46.5 ps
-     - release2
+     - met at every tile and corner with the ECO of commit e3cc862 (worst setup +33.2 ps at SS, the
+       freeze at ``u_tile_p5_l1``); without it the element missed by 26.7 ps at SS (release4b)
+     - release4d, release4b
