@@ -70,7 +70,7 @@ release3's tile (release3b's); release5's top had not been signed off at this la
 | About 330,000 cells: tile 26,000, top 15,000 | tile 22,982 at synthesis (12% under, at the largest `FWD_DEPTH` of 3) and 27,573 routed; top 14,659 at synthesis and 36,173 routed; 367,049 routed cells in all (twelve tiles and the top) | release4 |
 | Six 256-bit ops per cycle (goal 5.99) | 6.00 in the workload run, no freeze | release1 (bench), every sign-off run since |
 | Latency at most 3 cycles (add, logic, compare, min/max) and 4 (the rest) | 3 and 4 cycles, checked on every result by the bench | release1 (bench) |
-| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics: release4b: the broadcast element -26.7 ps at SS at `u_tile_p3_l1/bcast_own`, FF +451.3 ps setup and +55.0 ps hold; release4d, with commit e3cc862's ECO: passes at SS (worst +33.1 ps, the freeze at `u_tile_p5_l1/hold`) and FF (+507.9 ps setup, +54.6 ps hold); the table per tile and corner in `doc/stall_broadcast.rst` is from `make handoff` on release2 | release4b, release4d |
+| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics: release4b: the broadcast element -26.7 ps at SS at `u_tile_p3_l1/bcast_own`, FF +451.3 ps setup and +55.0 ps hold; release4d, with commit e3cc862's ECO: passes at SS (worst +33.1 ps, the freeze at `u_tile_p5_l1/hold`) and FF (+507.9 ps setup, +54.6 ps hold); the table per tile and corner in `doc/stall_broadcast.rst` is from `make handoff` on release4d | release4b, release4d |
 
 ## Building and testing
 
@@ -160,7 +160,7 @@ coverage and mutants passing their bars; the floorplans, pins and scan chains of
 signoff` from a clean checkout through both levels' layouts to GDS (release1, release3) and to its
 summary (release2, release3b), with each level's whole `signoff run --record` (`runs/signoff.csv` holds
 the figures of both levels, the top's from release4b and the tile's from release5) and every one of the
-project's own checks; `make handoff` on release2's databases, with every view read back and the models
+project's own checks; `make handoff` on release2's and release4d's databases, with every view read back and the models
 held to flat timing; the tile's routing (0 router faults, release5), DRC, LVS, IR drop, hold at every
 corner, utilization (51.4% routed) and scan-enable slew; the top's routing (0 router faults), DRC, LVS,
 IR drop, clocks, setup and hold at every corner in both modes on the tile's views (release4b's whole
@@ -215,8 +215,9 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   the tiles' inputs, release4c, broke the top's own hold once routed).
 - The stall and broadcast report: passes at SS and FF with commit e3cc862's ECO in release4d; not yet
   judged on release5's layout, so its pending row stays until then.
-- Release 1.0 is not named, since neither level is signed off. `make handoff` was last run on release2's
-  databases.
+- Release 1.0 is not named, since neither level is signed off. `make handoff` last ran on release4d's
+  databases (34 minutes; abstract, GDS and model checks pass, the damaged model is rejected); its views
+  are to be built again on release run 5's.
 
 RTL freeze: declared at commit c178225, with R25. From that commit on, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and its run record.
