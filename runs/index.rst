@@ -452,7 +452,7 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - release4c.rst
    * - Trial 4d: 4c without the hold margin, and the ECO's swaps into the tiles with 40 ps more setup uncertainty (release3's route)
      - top
-     - GDS; top sign-off (slack and electrical read); flat sessions
+     - GDS; top sign-off whole: SIGNOFF OPEN on electrical and levels alone, 27 checks pass; flat sessions; make handoff
      - top +0.02 (ECO, on the models; sign-off slack passes every item); flat -36.6 (55 endpoints)
      - flat -0.365
      - top +1.30 (7_1, FF); flat -4.4

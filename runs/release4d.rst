@@ -41,10 +41,14 @@ Sign-off and own checks
            fail slew/func/TT: 1 pins over; worst u_tile_p4_l0/opb[110] 0.3295 ns (at most 0.32)
            (the same pin in the shift mode)
    PASS  slack        30 of 30 items passed, 1926 s
+   PASS  drc, routing, lvs, ir, clocks, exceptions, constrained, sdc and 19 more
+   OPEN  levels (release3b's tile)
+   SIGNOFF OPEN viu_cluster (not signed off): 27 passed; open: electrical, levels (106.3 minutes)
 
    flat_timing func/SS/setup:  FAIL WNS -36.6 ps, TNS -365.1 ps, 55 of 53152 endpoints failing (release4b: -59.4 ps, -3530.4 ps, 249)
    flat_timing func/FF/hold:   FAIL WNS -4.4 ps, TNS -18.4 ps, 7 of 53272 endpoints failing (release4b: -4.1 ps, 6)
    flat_timing shift/SS/setup: PASS WNS 1580.6 ps
+   slvt_share:                 PASS viu_cluster 7.0% against 28% (2,535 SLVT of 36,175 cells)
    clock_skew func:            PASS 78.6 ps at SS, 91.7 ps at FF
    stall_broadcast_report SS:  PASS worst setup slack 33.1 ps at u_tile_p5_l1/hold (release4b: -26.7 ps at u_tile_p3_l1/bcast_own)
    stall_broadcast_report FF:  PASS worst setup slack 507.9 ps, worst hold slack 54.6 ps at u_tile_p2_l0/hold

@@ -8,6 +8,9 @@ is built from the RTL. At 06:29 UTC, while the top's global route ran, the clone
 e3cc862, which changes only the top's ECO stage (7) and that stage's list of inputs; no stage that had
 run or was running reads either file, and the running make, which had read the Makefiles at its start,
 runs the ECO from the new script. Every result of the run is therefore that of commit e3cc862's flow.
+The clone was moved on to 0fb765a at 06:32 and to 50f9422 at 07:38 UTC; those commits change only the
+run records, the README, the documents and `signoff/pending`, which the top's sign-off run reads when
+it starts (the tile's run had ended at 05:24, with the pending list of commit 83887a7).
 
 The working window ends before the top's whole sign-off run can finish (it takes about 95 minutes after
 the top's GDS). The run is stopped at the landing and is to be taken up again in the next window with

@@ -33,7 +33,8 @@ to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event coun
   ECO that commit e3cc862 takes from them (the pair paths' buffers in SLVT, and the threshold swaps into
   the tiles with 40 ps more setup uncertainty) took flat setup to -36.6 ps on 55 endpoints (249 in
   release4b) and passed the stall and broadcast report at SS and FF, with the top's slack check still
-  passing every item (release4d). A hold margin at the tiles' inputs (4c) and the slew repair on M2's
+  passing every item (release4d, whose whole run is SIGNOFF OPEN on electrical and levels alone, as
+  release4b's). A hold margin at the tiles' inputs (4c) and the slew repair on M2's
   estimate (4c, 4d) each brought a worse miss than it mended and were not taken.
 
 Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit c178225. Release 1.0
