@@ -213,7 +213,14 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   own output budget misses, then an operand behind release4d's slew pin (-31.3 ps) and the mask
   reader's captures from the tiles (-4.6 ps); hold -4.1 ps at FF on 6 endpoints (the mask reader into
   two tiles' shifters), which the top's repair on the tile's FF model does not see (a margin for it at
-  the tiles' inputs, release4c, broke the top's own hold once routed).
+  the tiles' inputs, release4c, broke the top's own hold once routed). The cause of these misses across
+  the tile boundary: the tile's timing views are at nominal delay (write_timing_model leaves out the
+  constraints' 5% derates), so the top's timing on them does not derate the tile's own clock tree and
+  paths, which flat timing does. At `u_tile_p0_l0/mask_bits[4]` at FF (release4b) the model's hold time
+  is 113.0 ps and flat timing's 122.1 ps; the 5% derates on the tile's clock path from its pin (153.1
+  ps in flat timing) and its data path (28.2 ps) account for 8.8 ps of the 9.1. Views that carry the derates, or derates on the models' check arcs in the top's repairs, are
+  the next step; commit e3cc862's 40 ps of setup uncertainty at the tiles' clock pins stands in for
+  them in the ECO.
 - The stall and broadcast report: passes at SS and FF with commit e3cc862's ECO in release4d; not yet
   judged on release5's layout, so its pending row stays until then.
 - Release 1.0 is not named, since neither level is signed off. `make handoff` last ran on release4d's
