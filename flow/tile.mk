@@ -214,7 +214,7 @@ $(TILE_DIR)/6_final.gds: $(TILE_STAMPS)/gds.sha
 
 # Views of the routed tile for the cluster, one session a corner
 $(TILE_STAMPS)/views.sha: $(TILE_DIR)/6_final.odb FORCE
-	$(call content_stamp,$< flow/common.tcl flow/tile/views.tcl $(TILE_FUNC_SDC),TILE_LATE_VTS)
+	$(call content_stamp,$< flow/common.tcl flow/tile/views.tcl flow/tile/view_derates.tcl flow/tile/view_derates.py $(TILE_FUNC_SDC),TILE_LATE_VTS)
 
 $(TILE_LEF): $(TILE_STAMPS)/views.sha
 	@mkdir -p $(@D)
@@ -229,6 +229,7 @@ $(TILE_DIR)/views/$(TILE)_%.lib: $(TILE_STAMPS)/views.sha
 	$(TILE_ENV) TILE_INPUT=$(TILE_DIR)/6_final.odb TILE_VIEW=liberty TILE_VIEWS=1 TILE_OUTPUT=$@ \
 	KIT_VTS="$(TILE_LATE_VTS)" KIT_CORNERS=$* \
 	$(TIMED) $(TILE_LOGS)/views_$*.time $(OPENROAD_TCL) -log $(TILE_LOGS)/views_$*.log flow/tile/views.tcl
+	$(PYTHON) flow/tile/view_derates.py $@ $(basename $@).derates | tee -a $(TILE_LOGS)/views_$*.log
 
 # Constraint and tap check of the placed tile
 tile-early: $(TILE_DIR)/6_place.odb
@@ -262,5 +263,7 @@ tile-interim-views: $(TILE_DIR)/8_groute.odb
 	for corner in SS TT FF; do \
 	  $(TILE_ENV) TILE_INPUT=$< TILE_VIEW=liberty TILE_VIEWS=1 TILE_INTERIM=1 \
 	    TILE_OUTPUT=$(TILE_INTERIM_VIEWS)/$(TILE)_$$corner.lib KIT_VTS="$(TILE_LATE_VTS)" KIT_CORNERS=$$corner \
-	    $(OPENROAD_TCL) -log $(TILE_LOGS)/interim_$$corner.log flow/tile/views.tcl; \
+	    $(OPENROAD_TCL) -log $(TILE_LOGS)/interim_$$corner.log flow/tile/views.tcl && \
+	  $(PYTHON) flow/tile/view_derates.py $(TILE_INTERIM_VIEWS)/$(TILE)_$$corner.lib \
+	    $(TILE_INTERIM_VIEWS)/$(TILE)_$$corner.derates || exit 1; \
 	done

@@ -460,9 +460,9 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - 1 slew pin (u_tile_p4_l0/opb[110], 386.9 ps, from M2's estimate); broadcast passes at SS and FF; the ECO taken (e3cc862), M2's estimate not
      - not read
      - release4d.rst
-   * - Release run 5: make signoff THREADS=8 from an empty build/, begun at 83887a7, at e3cc862 from the top's global route on; stopped at the landing
+   * - Release run 5: make signoff THREADS=8 from an empty build/, begun at 83887a7, at e3cc862 from the top's global route on; stopped in the top's repair on the routed database when the machine was replaced, its build/ lost
      - tile and top
-     - tile: whole sign-off run; top: see the record
+     - tile: whole sign-off run; top: detailed route (0 violations), not signed off
      - tile -44.7 (sign-off, outputs), -7.9 (inside)
      - tile -0.350
      - tile +1.8 (sign-off)

@@ -1,6 +1,6 @@
-==========================================================================================
-Release run 5: make signoff from an empty build/, begun at commit 83887a7 (in progress)
-==========================================================================================
+=====================================================================================================
+Release run 5: make signoff from an empty build/, begun at commit 83887a7 (stopped in the top's repair)
+=====================================================================================================
 
 This run is `make signoff THREADS=8` in a clone of the project whose `build/` was an empty folder on
 this machine, begun at 03:18 UTC at commit 83887a7 (the head of main then). Every stage of both levels
@@ -12,11 +12,11 @@ The clone was moved on to 0fb765a at 06:32 and to 50f9422 at 07:38 UTC; those co
 run records, the README, the documents and `signoff/pending`, which the top's sign-off run reads when
 it starts (the tile's run had ended at 05:24, with the pending list of commit 83887a7).
 
-The working window ends before the top's whole sign-off run can finish (it takes about 95 minutes after
-the top's GDS). The run is stopped at the landing and is to be taken up again in the next window with
-the same command on the same `build/`: each stage is redone only when the content of its inputs
-changes, so the layout stages will stand, and `make signoff` reruns every sign-off step and own check.
-This record gives what had ended by the stop.
+The run did not end. At about 08:00 UTC, while the top's repair on the routed database (stage 7_1) was
+in its fast-corner session, the machine was shut down and replaced, and the run's `build/` folder was
+lost with it. Nothing of the top was signed off, and no figure of the top in this record comes from a
+sign-off run. Release run 6 (runs/release6.rst) starts again from an empty `build/` on the new
+machine. This record gives what had ended by the stop.
 
 Time and memory
 ===============
@@ -72,4 +72,12 @@ corner (+1.8 ps); cell area 3,137.3 um2. `runs/signoff.csv` holds these figures 
 Top
 ===
 
-To be filled in at the stop.
+What the run's logs showed before the stop (read while it ran; the logs were lost with `build/`):
+
+- global route (5_1) ended at 06:48 UTC, and the slew session and hold repair on it (5_2) at 06:57;
+- the detailed route (6) ended at 07:42 UTC with 0 violations;
+- the repair on the routed database (7_1) had ended its slow-corner session, which upsized 94 of the
+  output ports' buffers, and was in its fast-corner session at the stop.
+
+The top's ECO (7), its GDS, its whole sign-off run and the project's own checks on both levels did not
+run. The top's figures of the README stay release4b's and release4d's.

@@ -46,3 +46,8 @@ if {[info exists ::env(TILE_INTERIM)]} {
   read_spef $spef
 }
 write_timing_model -library_name viu_tile_$::env(KIT_CORNERS) $::env(TILE_OUTPUT)
+
+# What the SDC's derates take from each input's setup and hold checks, which write_timing_model leaves
+# at nominal delay; flow/tile/view_derates.py adds it to the model's check tables after this session.
+source flow/tile/view_derates.tcl
+view_derates [file rootname $::env(TILE_OUTPUT)].derates
