@@ -320,6 +320,16 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - 0 (router)
      - not read
      - tile_eco3.rst
+   * - Trial tile_slew4: the tile's slew repair on the global route with a 10% margin (release run 6's tile from stage 8; not taken)
+     - tile
+     - route; sign-off slack, electrical, routing, DRC
+     - -25.3 (sign-off, outputs), -20.0 (inside)
+     - not read
+     - not read
+     - 0
+     - 0 (router); 29 slew pins at SS (345.7 ps at FF), against 5
+     - not read
+     - tile_slew4.rst
    * - Top clock balanced on the first global route; that route kept to hold repair (two trials on the tree of cluster_clock3)
      - top
      - hold (second trial; its detailed route was cut off)
