@@ -542,8 +542,28 @@ if {$unguided} {
 # Detailed route of the changed nets, at the route stage's thread count
 set_thread_count 8
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -droute_end_iter $::env(CLUSTER_ROUTE_PASSES) \
-  -output_drc $reports/7_1_route_drc.rpt -drc_report_iter_step 4 -verbose 1
+set stopped [catch {detailed_route -droute_end_iter $::env(CLUSTER_ROUTE_PASSES) \
+  -output_drc $reports/7_1_route_drc.rpt -drc_report_iter_step 4 -verbose 1} message]
+
+# The router rips up nets in the windows of its faults, and on release run 6's and 7's routes it then
+# found a tile pin of u_tile_p1_l0 without an access point (DRT-1231) and stopped. Every signal net's
+# wiring then comes off, and the whole top is routed again on its guides.
+if {$stopped} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+  puts "route_hold: the route stopped on a pin without an access point; $unwired nets routed again from their guides"
+  detailed_route -droute_end_iter $::env(CLUSTER_ROUTE_PASSES) \
+    -output_drc $reports/7_1_route_drc.rpt -drc_report_iter_step 4 -verbose 1
+}
 set_thread_count 4
 
 # Fill as in the route stage
