@@ -12,16 +12,20 @@ to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event coun
 
 **Status: not signed off.** The figures below come from these runs (records in `runs/`):
 
-- release5 (`runs/release5.rst`): `make signoff THREADS=8` from an empty `build/`, begun at commit
-  83887a7 and run at commit e3cc862 from the top's global route on (that commit changes only the top's
-  ECO stage). It had not ended at this landing: the tile's layout and its whole `signoff run --record`
-  ended, the top's layout and sign-off had not (see the record for where it stood). The tile: SIGNOFF
-  FAIL on one check, routing, whose every rule passes (0 router faults; release3 left 1) while its
-  pending row had become stale; the row is taken out. Open on slack (setup -7.9 ps inside the tile,
-  -44.7 ps on the shift-count output budget) and electrical (5 slew pins, worst 335.8 ps). DRC and LVS
-  clean, IR drop 0.22%, hold met at every corner. The tile did not repeat release3's figures: its stages
-  were equal database for database up to the clock tree, and its global-route stage's legalisation
-  ended 0.2 um of wire length apart.
+- release run 6 (`runs/release6.rst`): `make signoff THREADS=12` from an empty `build/` on a new machine
+  (the old one was replaced, with release run 5's `build/`, before that run ended), at commit 93be208
+  with commit 17558f7's change to the top's repair stage. It had not ended at this landing. The tile
+  came out equal to release5's, figure for figure: SIGNOFF OPEN on its two listed misses alone, slack
+  (setup -7.9 ps inside the tile, -44.7 ps on the shift-count output budget) and electrical (5 slew pins,
+  worst 335.8 ps); 0 router faults, DRC and LVS clean, IR drop 0.22%, hold met at every corner. The top
+  routed with 0 violations; its repair on the routed database stopped once on a tile pin without an
+  access point (DRT-1231), which commit 17558f7 answers by routing the whole top again on its guides,
+  and was running again at the landing.
+- release run 7 (`runs/release7.rst`): the same, with the SDC's derates added to the tile's views' setup
+  and hold checks (commits 48751da and f445ae2), beside release run 6 on the same tile, also running at
+  the landing.
+- release5 (`runs/release5.rst`): stopped by the machine's replacement in the top's repair on the routed
+  database; its tile's figures are release run 6's.
 - release4b (`runs/release4b.rst`): the top's repair on the routed database at commit 59cd499 on
   release3's route, with the top's whole `signoff run --record` (the tile's verdict release3b's):
   SIGNOFF OPEN on electrical (1 pin, `place24640/A`, 343.3 ps at SS) and levels (the tile) alone; the
@@ -38,15 +42,15 @@ to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event coun
   estimate (4c, 4d) each brought a worse miss than it mended and were not taken.
 
 Every miss stands in `signoff/pending` with its figure. The RTL is frozen at commit c178225. Release 1.0
-is not named, since the design is not signed off.
+is not named yet (see the last item under What is closed and what is open).
 
 ## Targets against measured results
 
-Figures name their run: release5 (`make signoff` from an empty `build/`, at commit e3cc862 from the
-top's global route on; the tile's figures), release4b (the top's repair on the routed database at commit
+Figures name their run: release run 6 and release5 (`make signoff` from an empty `build/`; the tile's
+figures, equal in both), release4b (the top's repair on the routed database at commit
 59cd499 on release3's route, with the top's whole sign-off run), release4d (the ECO of commit e3cc862
 on release4b's route, as a trial) and older runs where a row says so. The top's figures are on
-release3's tile (release3b's); release5's top had not been signed off at this landing.
+release3's tile (release3b's); release run 6's top had not been signed off at this landing.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
@@ -116,7 +120,11 @@ gave the same figures at eight threads as at four. In release4 the top's repair 
 took 37 minutes in its three sessions (12.8 GB at most, in its detailed route), the ECO 8 minutes, and
 the top's whole sign-off run 93 minutes at ten jobs (release4b's: 95 minutes at six jobs, beside other
 runs). In release run 5 the tile took 1 h 29 min from the RTL to its views (detailed route 55.6 minutes
-at eight threads, 4.7 GB) and its whole sign-off run 30 minutes (runs/release5.rst).
+at eight threads, 4.7 GB) and its whole sign-off run 30 minutes (runs/release5.rst). On the machine of
+release run 6 (15 cores, 47 GB, no swap space) the tile took 36 minutes to its views (detailed route
+25.5 minutes at twelve threads, 4.8 GB) and its whole sign-off run 13 minutes; the top's clock stage
+took 13 minutes, its global route 23 and its detailed route 26 (11.2 GB), with a second top at four
+threads beside it (runs/release6.rst).
 
 `make handoff`, after `make signoff`, writes the cluster's views for core integration into
 `build/handoff` (merged GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, the SDC of each mode,
@@ -192,18 +200,20 @@ database has no second hold round: the extraction rewrites the wires in memory, 
 would route and write on them (release4 met hold at FF with one round, +1.63 ps once routed).
 `place24640/A` stays over the slew limit after the repair at SS, which reported it mended on its
 estimate; the repair on M2's estimate mended it but routed another net over the limit (release4d). The
-tile's global-route stage does not repeat exactly from equal inputs (release5), so a rebuild can give a
-tile other than the recorded one. The global-route hold stage writes the route's segments for the repair, which cannot read
+tile's global-route stage did not repeat release3's legalisation exactly in release5, though release5
+and release runs 6 and 7 (at eight, twelve and four threads, on two machines) gave the same tile. The global-route hold stage writes the route's segments for the repair, which cannot read
 them back on the routed database (GRT-0263), so they are unused.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- Release run 5 had not ended at this landing: the top's layout on release5's tile, its whole sign-off
-  run and the own checks are still to come, with the same command on the same `build/`.
-- The tile (release5): setup -7.9 ps inside the tile (ctl_valid to a clock gate's enable) and -44.7 ps
-  on the shift-count output budget, and 5 pins from 320 to 336 ps of slew on two count flops' nets.
-  Three different attempts are recorded for each (tile_route5, tile_eco2, tile_eco3), so the items stay
-  pending with their figures.
+- Release runs 6 and 7 had not ended at this landing: the top's repair on the routed database, its
+  ECO, GDS and whole sign-off run and the own checks of both levels are still to come, with the same
+  command on the same `build/`.
+- The tile (release5, release run 6): setup -7.9 ps inside the tile (ctl_valid to a clock gate's enable)
+  and -44.7 ps on the shift-count output budget, and 5 pins from 320 to 336 ps of slew on two count
+  flops' nets. Three different attempts are recorded for the slack items (tile_route5, tile_eco2,
+  tile_eco3) and four for the slew pins (those and tile_slew4), so the items stay pending with their
+  figures.
 - The top (release4b): electrical, 1 pin over the slew limit at SS (`place24640/A`, 343.3 ps), after six
   attempts (the port buffers at the pins, a repair over the whole design on the routed database, a second
   repair round on the pair paths, the slew session on the global route, the repair at SS on the route's
@@ -218,14 +228,15 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   constraints' 5% derates), so the top's timing on them does not derate the tile's own clock tree and
   paths, which flat timing does. At `u_tile_p0_l0/mask_bits[4]` at FF (release4b) the model's hold time
   is 113.0 ps and flat timing's 122.1 ps; the 5% derates on the tile's clock path from its pin (153.1
-  ps in flat timing) and its data path (28.2 ps) account for 8.8 ps of the 9.1. Views that carry the derates, or derates on the models' check arcs in the top's repairs, are
-  the next step; commit e3cc862's 40 ps of setup uncertainty at the tiles' clock pins stands in for
-  them in the ECO.
+  ps in flat timing) and its data path (28.2 ps) account for 8.8 ps of the 9.1. Commits 48751da and f445ae2 add the derates' share to the views' setup
+  and hold checks (8.7 ps of hold at `mask_bits[4]` at FF); release run 7 is the first top laid out
+  on those views, and its flat sessions had not run at this landing.
 - The stall and broadcast report: passes at SS and FF with commit e3cc862's ECO in release4d; not yet
-  judged on release5's layout, so its pending row stays until then.
-- Release 1.0 is not named, since neither level is signed off. `make handoff` last ran on release4d's
-  databases (34 minutes; abstract, GDS and model checks pass, the damaged model is rejected); its views
-  are to be built again on release run 5's.
+  judged on release run 6's layout, so its pending row stays until then.
+- Release 1.0 is not named yet. It is to be named from the first release run that ends with only listed
+  misses, each with its three attempts, and the README will then say that it is not signed off.
+  `make handoff` last ran on release4d's databases (34 minutes; abstract, GDS and model checks pass,
+  the damaged model is rejected); its views are to be built again on that run's databases.
 
 RTL freeze: declared at commit c178225, with R25. From that commit on, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and its run record.
