@@ -21,8 +21,8 @@ routes again the one net that touched a tile's own metal.
 release3's route (runs/release4d.rst). Its abstract (6,714 pins), GDS and model checks passed, and the
 document Stall and broadcast arrivals and the table under Stall and broadcast below come from it. The
 other figures of these notes are release2's where they say so, since release4d is a trial and not a
-release run; release run 5, which builds both levels from the RTL with that ECO, had not ended when
-these notes were last written.
+release run; release run 6, which builds both levels from the RTL with that ECO on a new machine
+(release run 5 was lost with the old one), had not ended when these notes were last written.
 
 Outline and pins
 ================
