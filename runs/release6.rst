@@ -1,6 +1,6 @@
-=====================================================================================
-Release run 6: make signoff from an empty build/ on a new machine (in progress)
-=====================================================================================
+=========================================================================
+Release run 6: make signoff from an empty build/ on a new machine (ended)
+=========================================================================
 
 The machine that ran release run 5 was replaced, and every `build/` folder with it. This run is
 `make signoff THREADS=12` in a clone of the project at commit 93be208 (the head of main then), with an
@@ -89,5 +89,31 @@ the channels and the west strip.
 
 .. image:: pictures/release6_layout.png
 
-The repair on the routed database, the ECO, the top's GDS, its whole sign-off run and the own checks
-on both levels had not ended at this landing.
+In the restarted 7_1 the fast session met DRT-1231 again (the same pin), took the wiring off 46,019
+nets and routed the whole top again on its guides: after 15 passes 211 router faults were left, and hold
+at FF on the new extraction stood at +2.04 ps. The ECO and GDS followed, then the top's whole sign-off
+run and the own checks; `make signoff` ended in its summary (21 passed, 6 missed):
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed
+           fail setup/func/SS: -0.072358 ns, u_issue.g_pipe[5].kreg_q[2]$_DFF_P_/QN to u_mask_regs.g_reader[5].bits_q[24]$_DFF_P_/D; 9 of 16715 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 22 pins over; worst _24879_/A2 0.52 ns (TT 13 pins, FF 7)
+   OPEN  levels (the tile: SIGNOFF OPEN)
+   SIGNOFF FAIL viu_cluster (not signed off): 26 passed; failed: slack; open: electrical, levels
+
+   pass  flat_timing func/FF/hold: WNS 1.8 ps, 0 of 53272 endpoints failing (release4d: -4.4 ps on 7)
+   MISS  flat_timing func/SS/setup: WNS -72.4 ps, TNS -1545.4 ps, 142 of 53152 endpoints
+   pass  flat_timing shift/SS/setup and shift/FF/hold (+1.8 ps)
+   pass  clock_skew: 79.7 ps at SS, 86.4 ps at FF over 24862 registers
+   pass  stall_broadcast_report SS: worst setup slack 3.3 ps at u_tile_p5_l1/hold; FF: +489.4 ps setup, +70.7 ps hold
+   pass  slvt_share: tile 6.4%, top 7.0%; scan_shift both levels; four_state; floorplan
+
+Reading: the whole re-route came after every repair of 7_1, so nothing mended what it changed. The
+new setup miss (a mask path of the top's own) and the 22 slew pins, up to 520 ps, are nets that the
+re-route laid out longer than the repaired ones. The route's own count of 211 faults did not fail
+sign-off's routing and DRC checks. The flat hold and the stall and broadcast report pass for the first
+time on a whole run. The fallback of commit 17558f7 gets the run to its end, but a re-route of every net
+needs a repair round after it; that is the next change to this stage. The record was written in haste
+at the end of the working window: the slack and slew paths were not read further than these lines.

@@ -1,6 +1,6 @@
-======================================================================================
-Release run 7: make signoff from an empty build/ with the derates in the tile's views (in progress)
-======================================================================================
+=======================================================================================================================
+Release run 7: make signoff from an empty build/ with the derates in the tile's views (ended without the top's verdict)
+=======================================================================================================================
 
 The top is timed on the tile's Liberty models, and write_timing_model writes their arcs at nominal
 delay. OpenSTA applies the top's 5% derates to a model's delay arcs (a clock-to-output arc went from
@@ -64,7 +64,18 @@ Top, against release run 6
      - 0 violations, setup -109.4 ps at SS before the repair
      - 0 violations, setup -89.7 ps at SS before the repair
 
-The derated views cost 1,171 more hold buffers before the route, and the route stayed clean. Whether
-the flat hold misses at the tiles' inputs go, and what the top's sign-off and the flat sessions read,
-was not known at this landing: the repair on the routed database, the ECO, the GDS, the sign-off runs
-and the own checks had not ended.
+The derated views cost 1,171 more hold buffers before the route, and the route stayed clean. The
+restarted 7_1 met DRT-1231 again and routed the whole top again (439 router faults left after 15
+passes; hold at FF -7.17 ps on the new extraction). The top's whole sign-off run was killed (exit 137,
+no report) while release run 6's ran beside it on this machine without swap space, so the top has no
+verdict. The flat sessions ran:
+
+.. code-block:: text
+
+   MISS  flat_timing func/SS/setup: WNS -69.2 ps, 171 of 53151 endpoints
+   MISS  flat_timing func/FF/hold:  WNS -6.0 ps, TNS -10.3 ps, 2 of 53271 endpoints
+   MISS  flat_timing shift/FF/hold: WNS -6.0 ps, 2 endpoints
+
+Release run 6, on nominal views, met flat hold (+1.8 ps) after the same kind of re-route, so this run
+does not show the derated views helping; the re-route without a repair after it blurs both. The views
+are not taken into a release until a run whose 7_1 ends in its ECO route is compared.

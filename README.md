@@ -18,12 +18,16 @@ to k7, the writeback arbiter and an AXI4-Lite slave for mode bits and event coun
   came out equal to release5's, figure for figure: SIGNOFF OPEN on its two listed misses alone, slack
   (setup -7.9 ps inside the tile, -44.7 ps on the shift-count output budget) and electrical (5 slew pins,
   worst 335.8 ps); 0 router faults, DRC and LVS clean, IR drop 0.22%, hold met at every corner. The top
-  routed with 0 violations; its repair on the routed database stopped once on a tile pin without an
-  access point (DRT-1231), which commit 17558f7 answers by routing the whole top again on its guides,
-  and was running again at the landing.
+  routed with 0 violations; its repair on the routed database stopped on a tile pin without an access
+  point (DRT-1231), which commit 17558f7 answers by routing the whole top again on its guides, with no
+  repair after it. `make signoff` then ended in its summary (21 passed, 6 missed): the top SIGNOFF FAIL
+  on slack (setup -72.4 ps at SS, 9 endpoints of a mask path), open on electrical (22 slew pins, 520 ps)
+  and levels, 26 checks passing; flat hold met at FF (+1.8 ps, every endpoint), flat setup -72.4 ps on
+  142 endpoints, skew 79.7 and 86.4 ps, the stall and broadcast report met at SS (+3.3 ps) and FF, SLVT,
+  scan shift, four-state and floorplan checks passing.
 - release run 7 (`runs/release7.rst`): the same, with the SDC's derates added to the tile's views' setup
-  and hold checks (commits 48751da and f445ae2), beside release run 6 on the same tile, also running at
-  the landing.
+  and hold checks (commits 48751da and f445ae2), beside release run 6 on the same tile: its top's sign-off run was killed
+  for memory beside release run 6's, and its flat hold missed by 6.0 ps on 2 endpoints.
 - release5 (`runs/release5.rst`): stopped by the machine's replacement in the top's repair on the routed
   database; its tile's figures are release run 6's.
 - release4b (`runs/release4b.rst`): the top's repair on the routed database at commit 59cd499 on
@@ -206,9 +210,9 @@ them back on the routed database (GRT-0263), so they are unused.
 
 Open, each with its figure in `signoff/pending` or `runs/`:
 
-- Release runs 6 and 7 had not ended at this landing: the top's repair on the routed database, its
-  ECO, GDS and whole sign-off run and the own checks of both levels are still to come, with the same
-  command on the same `build/`.
+- Release run 6's top (runs/release6.rst): setup -72.4 ps at SS and 22 slew pins, from the whole
+  re-route that 7_1 now runs after DRT-1231 with no repair after it. A repair round after that re-route
+  is the next change; until then release4b's top figures stand as the best routed top.
 - The tile (release5, release run 6): setup -7.9 ps inside the tile (ctl_valid to a clock gate's enable)
   and -44.7 ps on the shift-count output budget, and 5 pins from 320 to 336 ps of slew on two count
   flops' nets. Three different attempts are recorded for the slack items (tile_route5, tile_eco2,
