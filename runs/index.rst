@@ -480,9 +480,9 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - tile: 0 router faults, DRC and LVS clean, 5 slew pins (335.8 ps); SIGNOFF FAIL on the stale routing row, taken out
      - tile 3,137.3
      - release5.rst
-   * - Release run 6: make signoff THREADS=12 from an empty build/ on a new machine, at 93be208 (7_1 at 041d005, 93be208 with commit 17558f7's route_hold.tcl); in progress at the landing
+   * - Release run 6: make signoff THREADS=12 from an empty build/ on a new machine, at 93be208 (7_1 at 041d005, 93be208 with commit 17558f7's route_hold.tcl); ended in its summary
      - tile and top
-     - tile: whole sign-off run (SIGNOFF OPEN on slack and electrical alone); top: detailed route, repair on the routed database running again
+     - tile: SIGNOFF OPEN on slack and electrical alone; top: SIGNOFF FAIL on slack (-72.4 ps after 7_1's whole re-route), open on electrical (22 pins) and levels; flat hold met, stall and broadcast met
      - tile -44.7 (sign-off, outputs), -7.9 (inside); top -109.4 (6, before the repair)
      - tile -0.350
      - tile +1.8 (sign-off); top -10.3 (5_2, estimate)
@@ -490,9 +490,9 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - tile: 0 router faults, DRC and LVS clean, 5 slew pins (335.8 ps), equal to release5's; top: 0 router faults at stage 6; 7_1 stopped once on DRT-1231
      - tile 3,137.3
      - release6.rst
-   * - Release run 7: release run 6's flow with the derates in the tile's views (48751da, f445ae2; 7_1 at 17558f7), THREADS=4; in progress at the landing
+   * - Release run 7: release run 6's flow with the derates in the tile's views (48751da, f445ae2; 7_1 at 17558f7), THREADS=4; top sign-off killed for memory
      - tile and top
-     - tile: equal to release run 6's; top: detailed route, repair on the routed database running again
+     - tile: equal to release run 6's; top: GDS, no verdict; flat setup -69.2 ps, flat hold -6.0 ps on 2 endpoints
      - top -89.7 (6, before the repair)
      - not read
      - top -11.9 (5_2, estimate)

@@ -54,7 +54,7 @@ Figures name their run: release run 6 and release5 (`make signoff` from an empty
 figures, equal in both), release4b (the top's repair on the routed database at commit
 59cd499 on release3's route, with the top's whole sign-off run), release4d (the ECO of commit e3cc862
 on release4b's route, as a trial) and older runs where a row says so. The top's figures are on
-release3's tile (release3b's); release run 6's top had not been signed off at this landing.
+release3's tile (release3b's); release run 6's top failed sign-off on slack after a whole re-route (see above).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
