@@ -165,10 +165,11 @@ The issue fields of one pipe are 45 bits.
 An op is presented in cycle 0 together with its operands and is accepted at the
 edge that ends cycle 0, unless ``iss_stall`` is high in cycle 0. While
 ``iss_stall`` is high, the scheduler and the register file must keep presenting
-the same op and the same operands, and the op is accepted at the end of the
-first cycle in which ``iss_stall`` is low. Fields of a pipe whose ``valid`` is
-low are ignored. ``iss_stall`` comes straight from two registers (the internal
-core reset and the freeze) and never depends on an input in the same cycle.
+the same op and the operand bits that it reads, and the op is accepted at the
+end of the first cycle in which ``iss_stall`` is low. Fields of a pipe whose
+``valid`` is low are ignored. ``iss_stall`` comes straight from two registers
+(the internal core reset and the freeze) and never depends on an input in the
+same cycle.
 
 .. list-table:: Operand source selects
    :header-rows: 1
@@ -239,7 +240,10 @@ merge source under masking and the first input of the three-input logic op.
 Operand B carries the broadcast element in bits 63:0 (64-bit elements) or 31:0
 (smaller elements), and the count of a shift by register in bits 63:0. An
 operand whose select is not ``0000`` is not read from the pins, so the register
-file can drive anything there.
+file can drive anything there. The broadcast element is the exception. It is
+read from the element's bits of operand B alone, on the op's own pipe, or on
+the lower pipe for the upper half of a 512-bit op, whatever the lower pipe's
+own select.
 
 Results
 -------
@@ -338,11 +342,12 @@ and operands, the lower pipe with bits 255:0 and the upper pipe with bits
 operand B of the lower pipe, and its mask bits from the upper part of the mask.
 Each pipe returns its half with its own tag.
 
-If a 512-bit op is presented on the lower pipe and the upper pipe does not carry
-its other half, the lower pipe computes its half as a 256-bit op. The value
-returned by the upper pipe in that case is unspecified, and so is any mask
-register that the two pipes write. The same holds if the two halves differ in
-any of the shared fields, or if only the upper pipe has ``wide`` high. Results
+A pair is mismatched if a 512-bit op is presented on the lower pipe and the
+upper pipe does not carry its other half, if the two halves differ in any of
+the shared fields, or if only the upper pipe has ``wide`` high. The lower pipe
+then computes its op as a 256-bit op. The value returned by the upper pipe is
+unspecified, and so are any mask register that the two pipes write and the
+MASK_WRITE and MASK_ERROR counts of the cycle in which it is written. Results
 still appear at their normal cycles with their own tags, and other pairs are
 never affected.
 
@@ -482,11 +487,13 @@ There are no protection signals. A write is accepted, with ``axi_awready`` and
 ``axi_wready`` both high, in an AXI cycle in which ``axi_awvalid`` and
 ``axi_wvalid`` are both high, no write response is pending, the AXI reset is not
 asserted, and the address is not a core-domain register while the core reset is
-asserted. A master must therefore present the address and the data together. A
-read is accepted under the same conditions with ``axi_arvalid`` and no read
-response pending. The ready signals depend on valid and address in the same
-cycle. ``axi_bvalid`` and ``axi_rvalid`` rise in the AXI cycle after the
-handshake and stay high until ``axi_bready`` or ``axi_rready``.
+asserted. The slave waits for both valids, so a master can raise them in either
+order. A read is accepted under the same conditions with ``axi_arvalid`` and no
+read response pending. The ready signals depend on valid and address in the
+same cycle. ``axi_bvalid`` and ``axi_rvalid`` rise in the AXI cycle after the
+handshake and stay high until ``axi_bready`` or ``axi_rready``. A response is
+pending up to and including the AXI cycle in which it is taken, so the next
+transfer on its channel is accepted at the following AXI edge at the earliest.
 
 Mapped addresses answer OKAY (``00``) and unmapped ones SLVERR (``10``). An
 unmapped read returns zero and an unmapped write does nothing. Address bits 1:0
@@ -584,7 +591,8 @@ Timing of register accesses
 A read handshaken at the AXI edge that ends core cycle h returns the register
 as it stood in cycle h. For a counter, that is the count of the events up to
 and including cycle h-1. MODE and the high shadows change at the edge of the
-write or read handshake.
+write or read handshake, so a MODE[1] write handshaken at the edge that ends
+cycle h governs the events from cycle h+1 on.
 
 A write to COUNTER_CTRL takes effect one core cycle later than other writes. It
 is handshaken at the AXI edge that ends cycle h and is applied at the edge that
@@ -754,8 +762,9 @@ only, because its one reader is the scan unload, which samples it while
 ``scan_en`` is high. A tile's last scan flop can stand 520 um from the west
 edge, which the 610 ps budget of the other west-edge outputs would not allow.
 
-MODE[0] turns fine-grain clock gating on. It changes only power. The results,
-``iss_stall`` and every register read are the same whether it is on or off.
+MODE[0] turns fine-grain clock gating on. The result of every op whose
+operands have a source, ``iss_stall`` and every register read are the same
+whether it is on or off.
 
 Errors and meetings on one resource
 ===================================
@@ -773,8 +782,9 @@ Errors and meetings on one resource
    * - Masked op accepted one cycle after the compare that writes its mask
      - Sees the old mask value
    * - Consumer at a distance with no source
-     - Reads whatever its select gives. A register file select returns the
-       value from before the producer (section Bypass distances)
+     - Reads a free value, which can differ with MODE[0] and with inputs that
+       are otherwise ignored. A register file select returns the value from
+       before the producer (section Bypass distances)
    * - 512-bit op on one pipe of its pair
      - Section 512-bit ops
    * - Reserved opcode

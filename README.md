@@ -185,8 +185,9 @@ cluster_power_grid, cluster_route4, cluster_hold_eco, and the tile-edge reader's
 Known weaknesses of the bench: mutants in fine-grain clock-gate enables survive (in CI's draw `viu_issue.sv`
 line 150 stuck at 1 and `gate_en` inverted in a tile's enable decode; in the tile's whole run `gate_en`
 inverted or stuck in the same decode, and R1's valid bit set at reset). Each only changes when a register
-group is clocked, which the ports cannot show (the gating run gives identical results with gating off),
-and the proof that would set them aside did not finish. The counters' high halves are checked only at
+group is clocked, which the ports can show only in the value read by a consumer with no source (the
+gating run gives identical results with gating off), and the proof that would set them aside did not
+finish. The counters' high halves are checked only at
 zero, since no run reaches 2^32 events. The two copies of the broadcast element (R25) always carry the
 same value in the cluster, so the bench cannot tell them apart. Each tile holds 65 inverters that drive
 nothing (`u_operand.g_slice[*].far_b[*]`, loadless after synthesis).
