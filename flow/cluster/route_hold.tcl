@@ -540,18 +540,56 @@ if {$unguided} {
 }
 
 # Detailed route of the changed nets, at the route stage's thread count
+# The router rips up nets in the windows of its faults, and on release run 6's and 7's routes it then
+# found a tile pin of u_tile_p1_l0 without an access point (DRT-1231) and stopped. The router plans
+# access only for the pins of nets that it routes, so the net on each pin that it names loses its
+# wiring too, and the route starts again, up to four times. After that every signal net's wiring comes
+# off, and the whole top is routed again on its guides.
 set_thread_count 8
 set_routing_layers -signal M2-M7 -clock M4-M7
-set stopped [catch {detailed_route -droute_end_iter $::env(CLUSTER_ROUTE_PASSES) \
-  -output_drc $reports/7_1_route_drc.rpt -drc_report_iter_step 4 -verbose 1} message]
-
-# The router rips up nets in the windows of its faults, and on release run 6's and 7's routes it then
-# found a tile pin of u_tile_p1_l0 without an access point (DRT-1231) and stopped. Every signal net's
-# wiring then comes off, and the whole top is routed again on its guides.
-if {$stopped} {
-  if {![string match *DRT-1231* $message]} {
+proc route_changed {} {
+  utl::teeStringBegin
+  set stopped [catch {detailed_route -droute_end_iter $::env(CLUSTER_ROUTE_PASSES) \
+    -output_drc $::reports/7_1_route_drc.rpt -drc_report_iter_step 4 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$stopped && ![string match *DRT-1231* $message]} {
     error $message
   }
+  set pins [lmap {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {set pin}]
+  if {$stopped && ![llength $pins]} {
+    error "route_hold: the route stopped with DRT-1231, and its log names no pin"
+  }
+  return [expr {$stopped ? $pins : {}}]
+}
+
+set access_nets {}
+for {set attempt 1} {$attempt <= 5} {incr attempt} {
+  set pins [route_changed]
+  set nets {}
+  foreach pin $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+    set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || $net in $access_nets} {
+      puts "route_hold: route $attempt stopped at pin $pin, whose net is unknown or was routed again already"
+      set nets {}
+      break
+    }
+    lappend nets $net
+    puts "route_hold: route $attempt stopped at pin $pin without an access point; net [$net getName] routed again too"
+  }
+  if {![llength $nets]} {
+    break
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend access_nets $net
+  }
+}
+if {[llength $pins]} {
   set unwired 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
@@ -560,7 +598,7 @@ if {$stopped} {
     odb::dbWire_destroy [$net getWire]
     incr unwired
   }
-  puts "route_hold: the route stopped on a pin without an access point; $unwired nets routed again from their guides"
+  puts "route_hold: the route stopped on pins without an access point; $unwired nets routed again from their guides"
   detailed_route -droute_end_iter $::env(CLUSTER_ROUTE_PASSES) \
     -output_drc $reports/7_1_route_drc.rpt -drc_report_iter_step 4 -verbose 1
 }
