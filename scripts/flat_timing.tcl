@@ -158,10 +158,6 @@ if {[llength $parasitics]} {
       [llength $loadless]]
 }
 
-# Setup at the slow corner, hold at the fast one
-set check [expr {$corner eq "FF" ? "min" : "max"}]
-set check_name [expr {$check eq "min" ? "hold" : "setup"}]
-
 # Level of a pin: the tile instance that holds it, or the top
 proc level_of {pin} {
   set name [get_full_name $pin]
@@ -170,53 +166,6 @@ proc level_of {pin} {
   }
   return top
 }
-
-# Worst slack, TNS and failing endpoints by level
-# A path whose start and end lie in one tile is that tile's. Every other path crosses a boundary.
-set totals [dict create]
-set endpoints [find_timing_paths -path_delay $check -group_path_count 10000000 -endpoint_path_count 1 \
-  -unique_paths_to_endpoint]
-foreach path_end $endpoints {
-  set slack [get_property $path_end slack]
-  set start [level_of [get_property $path_end startpoint]]
-  set end [level_of [get_property $path_end endpoint]]
-  set groups [list all]
-  if {$start eq $end} {
-    lappend groups [expr {$start eq "top" ? "top" : "inside a tile"}]
-    if {$start ne "top"} {
-      lappend groups $start
-    }
-  } else {
-    lappend groups "across a boundary"
-  }
-  foreach group $groups {
-    if {![dict exists $totals $group]} {
-      dict set totals $group [list inf 0.0 0 0]
-    }
-    lassign [dict get $totals $group] worst total count failing
-    set worst [expr {min($worst, $slack)}]
-    incr count
-    if {$slack < 0} {
-      set total [expr {$total + $slack}]
-      incr failing
-    }
-    dict set totals $group [list $worst $total $count $failing]
-  }
-}
-
-set table [open $out/timing.txt w]
-puts $table "Flat $check_name timing, mode $mode, corner $corner, parasitics: [expr {[llength $parasitics] ? [join $parasitics " and "] : "none"}]"
-puts $table ""
-puts $table [format "%-20s %10s %12s %10s %9s" paths "WNS (ps)" "TNS (ps)" endpoints failing]
-foreach group [concat {all top "inside a tile" "across a boundary"} $tile_names] {
-  if {[dict exists $totals $group]} {
-    lassign [dict get $totals $group] worst total count failing
-    puts $table [format "%-20s %10.1f %12.1f %10d %9d" $group $worst $total $count $failing]
-  } else {
-    puts $table [format "%-20s %10s" $group "no paths"]
-  }
-}
-close $table
 
 # Clocks at the registers
 # A register whose clock pin gets no rising or no falling edge is not timed at all, so the mode fails.
@@ -246,22 +195,80 @@ set clock_text [expr {[llength $unclocked] ? \
   ", [llength $unclocked] of $registers registers without a clock (first [lindex $unclocked 0])" : \
   ", every one of $registers registers clocked"}]
 
-if {![dict exists $totals all]} {
-  result flat_timing $mode/$corner/$check_name 0 "no constrained endpoint$clock_text"
-} else {
-  lassign [dict get $totals all] worst total count failing
-  result flat_timing $mode/$corner/$check_name [expr {$worst >= 0 && $registers && [llength $unclocked] == 0}] \
-    [format "WNS %.1f ps, TNS %.1f ps, %d of %d endpoints failing%s" $worst $total $failing $count $clock_text]
-}
-
-# Worst paths overall and through the tiles' pins
-report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 \
-  -fields {slew cap input_pins fanout} -digits 1 > $out/worst_paths.txt
+# Setup and hold at the slow corner, hold at the fast one
+set checks [expr {$corner eq "FF" ? {hold} : {setup hold}}]
 set boundary [get_pins [lmap tile $tile_names {string cat $tile /*}]]
-report_checks -path_delay $check -through $boundary -group_path_count 20 -endpoint_path_count 1 \
-  -format end -digits 1 > $out/crossing_paths.txt
-report_checks -path_delay $check -through $boundary -group_path_count 5 -endpoint_path_count 1 \
-  -fields {slew cap input_pins fanout} -digits 1 >> $out/crossing_paths.txt
+foreach check_name $checks {
+  set check [expr {$check_name eq "hold" ? "min" : "max"}]
+
+  # Worst slack, TNS and failing endpoints by level
+  # A path whose start and end lie in one tile is that tile's. Every other path crosses a boundary.
+  set totals [dict create]
+  set endpoints [find_timing_paths -path_delay $check -group_path_count 10000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint]
+  foreach path_end $endpoints {
+    set slack [get_property $path_end slack]
+    set start [level_of [get_property $path_end startpoint]]
+    set end [level_of [get_property $path_end endpoint]]
+    set groups [list all]
+    if {$start eq $end} {
+      lappend groups [expr {$start eq "top" ? "top" : "inside a tile"}]
+      if {$start ne "top"} {
+        lappend groups $start
+      }
+    } else {
+      lappend groups "across a boundary"
+    }
+    foreach group $groups {
+      if {![dict exists $totals $group]} {
+        dict set totals $group [list inf 0.0 0 0]
+      }
+      lassign [dict get $totals $group] worst total count failing
+      set worst [expr {min($worst, $slack)}]
+      incr count
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+      dict set totals $group [list $worst $total $count $failing]
+    }
+  }
+
+  set table [open $out/timing_$check_name.txt w]
+  puts $table "Flat $check_name timing, mode $mode, corner $corner, parasitics: [expr {[llength $parasitics] ? [join $parasitics " and "] : "none"}]"
+  puts $table ""
+  puts $table [format "%-20s %10s %12s %10s %9s" paths "WNS (ps)" "TNS (ps)" endpoints failing]
+  foreach group [concat {all top "inside a tile" "across a boundary"} $tile_names] {
+    if {[dict exists $totals $group]} {
+      lassign [dict get $totals $group] worst total count failing
+      puts $table [format "%-20s %10.1f %12.1f %10d %9d" $group $worst $total $count $failing]
+    } else {
+      puts $table [format "%-20s %10s" $group "no paths"]
+    }
+  }
+  close $table
+
+  if {![dict exists $totals all]} {
+    result flat_timing $mode/$corner/$check_name 0 "no constrained endpoint$clock_text"
+  } else {
+    lassign [dict get $totals all] worst total count failing
+    set crossing ""
+    if {[dict exists $totals "across a boundary"]} {
+      set crossing [format ", across a boundary %.1f ps" [lindex [dict get $totals "across a boundary"] 0]]
+    }
+    result flat_timing $mode/$corner/$check_name [expr {$worst >= 0 && $registers && [llength $unclocked] == 0}] \
+      [format "WNS %.1f ps, TNS %.1f ps, %d of %d endpoints failing%s%s" $worst $total $failing $count \
+        $crossing $clock_text]
+  }
+
+  # Worst paths overall and through the tiles' pins
+  report_checks -path_delay $check -group_path_count 10 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -digits 1 > $out/worst_$check_name.txt
+  report_checks -path_delay $check -through $boundary -group_path_count 20 -endpoint_path_count 1 \
+    -format end -digits 1 > $out/crossing_$check_name.txt
+  report_checks -path_delay $check -through $boundary -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -digits 1 >> $out/crossing_$check_name.txt
+}
 
 # Skew, then the stall and broadcast arrivals, from the same session
 source [file dirname [info script]]/clock_skew.tcl

@@ -127,14 +127,15 @@ for mode in MODES:
         folder = arguments.folder / "flat" / f"{mode}_{corner}"
         found = read_results(folder / "results.txt")
         log = steps / f"{step}.log"
-        check = "hold" if corner == "FF" else "setup"
+        checks = ("hold",) if corner == "FF" else ("setup", "hold")
         text = (folder / "results.txt").read_text() if (folder / "results.txt").is_file() else ""
         parasitics = re.search(r"^parasitics: (.*)$", text, re.M)
         if parasitics and parasitics[1] != "top and tiles":
             which = "without parasitics" if parasitics[1] == "none" else f"with the parasitics of the {parasitics[1]} only"
             miss("flat_timing", f"{mode}/{corner}", f"timed {which}")
         judge("flat_timing", f"{mode}/{corner}/parasitics", found, step, log)
-        judge("flat_timing", f"{mode}/{corner}/{check}", found, step, log)
+        for check in checks:
+            judge("flat_timing", f"{mode}/{corner}/{check}", found, step, log)
         judge("clock_skew", f"{mode}/{corner}", found, step, log)
         if mode == "func":
             judge("stall_broadcast_report", corner, found, step, log)
