@@ -394,37 +394,40 @@ Known misses
      - Figure
      - Run
    * - Sign-off
-     - tile: SIGNOFF FAIL in release run 5 on its stale routing row alone (every routing rule passes;
-       the row is taken out), open on slack and electrical. Top: SIGNOFF OPEN on electrical and levels
-       alone, 27 checks passing (release4b, on release3's tile)
-     - release5, release4b
+     - tile: SIGNOFF OPEN on slack and electrical alone. Top: SIGNOFF OPEN on slack, electrical and
+       levels, 26 checks passing (release run 8); SIGNOFF OPEN on electrical and levels alone, 27
+       checks passing (release4b, on release3's tile)
+     - release run 8, release4b
    * - Tile routing
-     - closed: 0 router faults, DRC and LVS clean (release3's tile left one M3 spacing fault)
-     - release5
+     - closed: 0 router faults after the ECO stage's move of one cell, DRC and LVS clean
+     - release run 8
    * - Top routing, LVS and DRC
-     - closed: 0 router faults, LVS clean, DRC passes every judged rule
-     - release4b
+     - closed: 0 violations in sign-off's routing rules, LVS clean, DRC passes every judged rule
+     - release run 8, release4b
    * - Setup at SS
-     - tile -7.9 ps (``ctl_valid`` to a clock gate's enable), outputs -44.7 ps (``fwd_high_in[0]`` to
-       ``shift_count_out[2]``); top on the tile's views met in both modes at every corner (+0.15 ps);
-       flat over both levels -59.4 ps (a lane-0 tile's shift count into its lane-1 tile, 249 endpoints),
-       -36.6 ps on 55 endpoints with the ECO of commit e3cc862 (release4d)
-     - release5 (tile), release4b, release4d
+     - tile -22.3 ps (``ctl_valid`` to a clock gate's enable), outputs -37.1 ps (``fwd_high_in[0]`` to
+       ``shift_count_out[3]``); top on the tile's views -64.9 ps on 14 endpoints (the MODE[0]
+       register into ``u_tile_p0_l1/gate_en``); flat over both levels -84.2 ps on 410 endpoints (a top
+       issue register through ``ctl_valid`` into the lane-1 tiles' decode clock gates). Release4b's top
+       met every corner (+0.15 ps)
+     - release run 8, release4b
    * - Hold
-     - tile met at every corner (+1.8 ps); top on the tile's views met at every corner in both modes
-       (+1.83 ps); flat -4.1 ps at FF on 6 endpoints in both modes (the mask reader into the shifters of
-       ``u_tile_p0_l0`` and ``u_tile_p4_l0``; release4d -4.4 ps on 7)
-     - release5 (tile), release4b, release4d
+     - tile met at every corner (+3.4 ps); top on the tile's views met at SS, -1.9 ps at TT and -2.1 ps
+       at FF on three endpoints of its own paths; flat met at SS in both modes (+5.5 ps, +97.4 ps
+       across the boundary), -2.6 ps at FF on 2 endpoints of the top's own paths (+3.8 ps across the
+       boundary)
+     - release run 8
    * - Clock skew over both levels
-     - met: 78.6 ps at SS and 91.3 ps at FF against 100 ps, over 24,862 registers
-     - release4b
+     - met: 78.9 ps at SS and 92.6 ps at FF against 100 ps, over 24,862 registers
+     - release run 8
    * - Clock slew
-     - met: top 53.3 ps at TT, tile 17.0 ps
-     - release4b, release5
+     - met: top 33.6 ps at TT, tile 16.8 ps
+     - release run 8
    * - Slew
-     - tile: 5 pins from 320 to 336 ps at SS; top: 1 pin, ``place24640/A`` at 343.3 ps at SS
-     - release5 (tile), release4b
+     - tile: 10 pins from 320 to 346 ps at SS; top: 12 pins at SS, worst ``place24311/A`` at 454.1 ps
+       (1 pin at TT and FF)
+     - release run 8
    * - Stall and broadcast
-     - met at every tile and corner with the ECO of commit e3cc862 (worst setup +33.2 ps at SS, the
-       freeze at ``u_tile_p5_l1``); without it the element missed by 26.7 ps at SS (release4b)
-     - release4d, release4b
+     - met at every tile and corner (worst setup +14.4 ps at SS, the freeze at ``u_tile_p0_l1``; FF
+       +489.2 ps setup, +49.1 ps hold)
+     - release run 8

@@ -500,3 +500,13 @@ unless the stage says otherwise. Area is standard-cell area without taps and fil
      - 5,473 hold buffers before the route (4,302 in release run 6); 7_1 stopped once on DRT-1231
      - not read
      - release7.rst
+   * - Release run 8: make signoff THREADS=12 from an empty build/ on a new machine, at 7c8a937 with e65cd95, ee63a12 and 58488a8 (the tile ECO's move of a cell beside a router fault); ended in its summary
+     - tile and top
+     - tile: SIGNOFF OPEN on slack and electrical alone (release3's tile); top: SIGNOFF OPEN on slack, electrical (12 pins, 454.1 ps) and levels, 26 checks pass; flat hold at SS met (+5.5 ps), at FF -2.6 ps on 2 endpoints; flat setup -84.2 ps
+     - tile -37.1 (sign-off, outputs), -22.3 (inside); top -179.5 (6, before the repair), -64.9 (sign-off)
+     - tile -0.183 (outputs); top -0.495
+     - tile +3.4 (sign-off); top -2.1 (sign-off, FF), -1.9 (TT), met at SS
+     - 0
+     - tile: 1 router fault after the route, 0 after the ECO's move, DRC and LVS clean, 10 slew pins (346.4 ps); top: 0 at stage 6, 314 in the router's report after 7_1 (one DRT-1231 stop), 0 in sign-off's routing rules, DRC and LVS clean
+     - tile 3,155; top 4,118.6
+     - release8.rst
