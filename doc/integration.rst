@@ -17,12 +17,11 @@ as tile_route5, and release2 kept that tile, so figures of the tile's internals 
 hold for it unchanged. Against release1, release2 repairs the top's hold on the routed database and
 routes again the one net that touched a tile's own metal.
 
-``make handoff`` ran again on the databases of release4d, a trial of the top's ECO of commit e3cc862 on
-release3's route (runs/release4d.rst). Its abstract (6,714 pins), GDS and model checks passed, and the
-document Stall and broadcast arrivals and the table under Stall and broadcast below come from it. The
-other figures of these notes are release2's where they say so, since release4d is a trial and not a
-release run; release run 6, which builds both levels from the RTL with that ECO on a new machine
-(release run 5 was lost with the old one), had not ended when these notes were last written.
+``make handoff`` ran last on the databases of release run 8, both levels built from the RTL by ``make
+signoff`` on this machine (runs/release8.rst). Its abstract (6,714 pins), GDS and model checks passed
+(the model check found no port outside its 1 ps tolerance at SS and FF, and rejected a damaged arc), and the document
+Stall and broadcast arrivals, the table under Stall and broadcast below and the table of known misses
+come from it. Other figures of these notes are release2's where they say so.
 
 Outline and pins
 ================
@@ -307,11 +306,11 @@ held to its pin sides, supply layers and obstructions, and the GDS in KLayout ag
 outline and its twelve tiles. Each model is read in OpenSTA with each port's arrival or required time
 from the flat session of the same corner at nominal delay. Every slack at every port must then agree
 with the flat session's within 1 ps, except that a setup slack may stand up to 39 ps lower in the
-model. At each corner 23,112 figures on 6,711 ports were compared, and none fell outside (release2, and again
-release4d).
+model. At each corner 23,112 figures on 6,711 ports were compared, and none fell outside (release2, release4d
+and release run 8).
 The models' arcs into the outputs come out later than the flat paths, by up to 34.2 ps at SS
-(``iss_stall``, with its 10 fF load) and 14.4 ps at FF, and never earlier (release2; release4d: 34.2 and
-14.5 ps). Its check on a damaged model, one input arc moved, rejected that arc alone (release4d). In tile_route5 and
+(``iss_stall``, with its 10 fF load) and 14.4 ps at FF, and never earlier (release2; release run 8: 34.1 and
+14.4 ps). Its check on a damaged model, one input arc moved, rejected that arc alone (release run 8). In tile_route5 and
 cluster_route4 the AXI valid and address inputs, which reach the ready outputs through logic, carried
 up to 6.4 ps of this at SS. Hold at the outputs is left out, for the
 reason above.
@@ -322,10 +321,9 @@ Stall and broadcast
 The freeze leaves the arbiter's register and the broadcast element leaves operand B's OP0 register in
 each pipe's lane-0 tile, and both must reach every tile that takes them in one cycle. The document
 Stall and broadcast arrivals gives the arrival and slack at every tile's pins, and at ``iss_stall``,
-for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff`` on release4d, are below
-(slack in ps). On release2 the element missed setup at SS by 90.2 ps at ``u_tile_p2_l1`` and the freeze
-by 0.4 ps at ``u_tile_p5_l1``; the ECO of commit e3cc862 puts the top's buffers on the element's paths
-in SLVT.
+for SS, TT and FF. Its worst figures, from the flat sessions of ``make handoff`` on release run 8,
+are below (slack in ps). The top's buffers on the element's paths are in SLVT, from the ECO of commit
+e3cc862.
 
 .. list-table::
    :header-rows: 1
@@ -338,29 +336,26 @@ in SLVT.
      - Element, hold
      - ``iss_stall``, setup and hold
    * - SS
-     - 33.2 (``u_tile_p5_l1``)
-     - 235.7 (``u_tile_p2_l0``)
-     - 155.6 (``u_tile_p0_l1``)
-     - 170.8 (``u_tile_p3_l0``)
-     - 53.9 and 282.6
+     - 14.4 (``u_tile_p0_l1``)
+     - 227.2 (``u_tile_p2_l0``)
+     - 160.8 (``u_tile_p2_l1``)
+     - 164.7 (``u_tile_p3_l0``)
+     - 49.2 and 276.6
    * - TT
-     - 335.9 (``u_tile_p5_l1``)
-     - 121.6 (``u_tile_p2_l0``)
-     - 378.5 (``u_tile_p2_l1``)
-     - 109.1 (``u_tile_p3_l0``)
-     - 230.2 and 152.3
+     - 314.5 (``u_tile_p0_l1``)
+     - 115.0 (``u_tile_p2_l0``)
+     - 384.0 (``u_tile_p2_l1``)
+     - 107.3 (``u_tile_p3_l0``)
+     - 238.0 and 143.9
    * - FF
-     - 510.5 (``u_tile_p5_l1``)
-     - 54.5 (``u_tile_p2_l0``)
-     - 507.9 (``u_tile_p2_l1``)
-     - 72.1 (``u_tile_p3_l0``)
-     - 333.1 and 75.6
+     - 489.2 (``u_tile_p0_l1``)
+     - 49.1 (``u_tile_p2_l0``)
+     - 522.4 (``u_tile_p2_l1``)
+     - 73.5 (``u_tile_p3_l0``)
+     - 345.7 and 67.8
 
-In release4d the freeze and the element meet setup and hold at every tile and every corner. The tightest
-is the freeze's setup at SS at the lane-1 tiles of the top pair (33.2 ps at ``u_tile_p5_l1``), the
-farthest from the arbiter in the west strip; the element's tightest setup at SS is at the lane-1 tiles
-(155.6 ps at ``u_tile_p0_l1``). ``iss_stall`` meets setup and hold at every corner, and the element's and
-the freeze's hold at FF, 54.5 ps at the least, have room.
+The freeze and the element meet setup and hold at every tile and every corner. The tightest is the
+freeze's setup at SS at ``u_tile_p0_l1`` (14.4 ps). The freeze's hold at FF, 49.1 ps at the least, has room.
 
 Rebuilding the views
 ====================

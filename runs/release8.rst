@@ -206,8 +206,11 @@ Reading
   so the two effects of the derated views and of the tile are not separated by this run.
 - Hold at SS across the boundary has 97.4 ps to spare in flat timing, so the views' derated SS checks
   were not what bound the top.
-- Not run: `make handoff` had not ended when this record was written; the integration notes' figures are
-  still release4d's.
+- `make handoff THREADS=12` on this run's databases took about 20 minutes: the abstract (6,714 pins),
+  the GDS (twelve tiles) and the models pass their checks at SS and FF, and the damaged model is
+  rejected. The stall and broadcast document and the integration notes' tables come from it.
+- Not done: a last ECO round for the top's three hold endpoints, a setup repair on the routed top, and
+  a look at the router's 314 faults against sign-off's own rule check, one by one.
 
 .. image:: pictures/release8_layout.png
 

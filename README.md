@@ -78,7 +78,7 @@ trial) and older runs where a row says so.
 | About 330,000 cells: tile 26,000, top 15,000 | tile 22,982 at synthesis (12% under, at the largest `FWD_DEPTH` of 3) and 27,573 placed after routing; top 14,659 at synthesis and 40,017 placed after routing; 370,893 placed cells in all (twelve tiles and the top) | release run 8 |
 | Six 256-bit ops per cycle (goal 5.99) | 6.00 in the workload run, no freeze | release1 (bench), every sign-off run since |
 | Latency at most 3 cycles (add, logic, compare, min/max) and 4 (the rest) | 3 and 4 cycles, checked on every result by the bench | release1 (bench) |
-| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics: passes at SS (worst +14.4 ps, the freeze at `u_tile_p0_l1/hold`) and FF (+489.2 ps setup, +49.1 ps hold); the table per tile and corner in `doc/stall_broadcast.rst` is from `make handoff` on release4d | release run 8, release4d |
+| Stall and broadcast arrival at each tile's pins, per corner, with slack | flat on extracted parasitics: passes at SS (worst +14.4 ps, the freeze at `u_tile_p0_l1/hold`) and FF (+489.2 ps setup, +49.1 ps hold); the table per tile and corner in `doc/stall_broadcast.rst` is from `make handoff` on release run 8 | release run 8 |
 
 ## Building and testing
 
@@ -158,7 +158,7 @@ coverage and mutants passing their bars; the floorplans, pins and scan chains of
 signoff` from a clean checkout through both levels' layouts to GDS (release1, release3) and to its
 summary (release2, release3b), with each level's whole `signoff run --record` (`runs/signoff.csv` holds
 the figures of both levels from release run 8) and every one of the
-project's own checks; `make handoff` on release2's and release4d's databases, with every view read back and the models
+project's own checks; `make handoff` on release2's, release4d's and release run 8's databases, with every view read back and the models
 held to flat timing; the tile's routing (0 router faults, release run 8), DRC, LVS, IR drop, hold at every
 corner, utilization (51.4% routed) and scan-enable slew; the top's routing (0 router faults), DRC, LVS,
 IR drop, clocks, setup and hold at every corner in both modes on the tile's views (release4b's whole
@@ -215,8 +215,11 @@ Open, each with its figure in `signoff/pending` or `runs/`:
   inside the tile misses too), and hold -2.6 ps at FF on the top's own two paths above. Hold at SS is
   met in both modes (+5.5 ps, +97.4 ps across the boundary).
 - Release 1.0 is not named yet. It is to be named from a release run that ends with only listed misses,
-  each with its three attempts, and the README will then say that it is not signed off. `make handoff`
-  last ran on release4d's databases; its views are to be built again on that run's databases.
+  each with its three attempts, and the README will then say that it is not signed off. Release run 8
+  ends with only listed misses, but the top's hold misses of 2 ps have had no attempt of their own yet
+  (a last ECO round with delay cells on the routed database). `make handoff` ran on release run 8's
+  databases (about 20 minutes): the abstract, GDS and model checks pass and the damaged model is
+  rejected.
 
 RTL freeze: declared at commit c178225, with R25. From that commit on, an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and its run record.
